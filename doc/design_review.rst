@@ -1,0 +1,129 @@
+=============
+Design review
+=============
+
+The findings DR1 to DR7 come from a review of the plan against the
+requirements by engineers who had no part in the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults they could
+show with a failing case. R1 to R3 were found afterwards by reading the plan and
+the requirements while the behavioural rules were written down. Every fix below
+is in the *limavady-pme specification* or the *pme interface*. Any later change
+to the architecture gets the same review.
+
+None of the covering runs exists yet, so every entry in the last column is
+planned. The testbench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - DR1
+     - Two slices of different widths back to back (2048 then 8, or 2048 then
+       1920). Settings that change at the next slice start reach the old
+       slice's last pair while it is still being read, so its blocks are lost,
+       misformed, costed with the wrong ``LAMBDA`` or matched against a cleared
+       history.
+     - high
+     - Each line pair carries a tag from its ``pix_sos`` pixel (width, first and
+       last pair, coding settings), and the reader drains it with that tag. The
+       history is cleared at the ``blk_first`` block's match. APPLY moves a set
+       of registers as one.
+     - ``+test=slices`` (planned)
+   * - DR2
+     - After a core reset alone, a toggle receiver reset to 0 misses a request
+       whose toggle is also back at 0, so the core runs on reset values while
+       the registers read back the programmed ones. A resend alone still lets a
+       ``pix_sos`` pixel in before the set lands. A fabric reset during a
+       transfer can change the data inside the capture window.
+     - high
+     - Four-phase request and acknowledge, with the data in a crossing register
+       that no reset changes. The core's configured flag is cleared by
+       ``rst_n`` and the ``hclk`` side resends while it reads low.
+       ``pix_ready`` stays low until a set has landed with ``ENABLE`` set. A
+       fabric reset alone never changes the core's configuration.
+     - ``+test=core_reset``, ``+test=fabric_reset`` (planned)
+   * - DR3
+     - ``rst_n`` falls just after an edge with ``pix_valid`` high. A
+       synchronously reset ``pix_ready`` is still 1 at the next edge, so a pixel
+       is handed over while the writer is in reset. ``blk_valid``,
+       ``mode_valid`` and ``fifo_valid`` do the same, for the whole reset if
+       ``clk`` stops.
+     - high
+     - The four handshake outputs are ANDed with the asynchronously asserted
+       synchronized reset after their flip-flops, on a path bounded by a
+       maximum delay. ``nbr_valid`` is ignored during reset.
+     - ``+test=core_reset`` (planned)
+   * - DR4
+     - A master starts a NONSEQ in the first cycle after ``hresetn`` rises. A
+       slave held in reset by a two-flop synchronizer answers OKAY and loses
+       the write.
+     - high
+     - The slave uses ``hresetn`` directly as a synchronous reset, which is
+       allowed because the fabric releases it synchronously, and takes no
+       transfer while it is low.
+     - ``+test=fabric_reset`` and, for the first cycle after ``rst_n``,
+       ``+test=core_reset`` (planned)
+   * - DR5
+     - A clock-gated register with a synchronous reset never sees the reset,
+       because its load enable is 0 during reset. History valid bits stay
+       unknown at power-up, and after a core reset alone the first block
+       reuses a stale entry.
+     - medium
+     - Every clock gate's enable includes its group's reset and clear.
+     - The four-state reset simulation and ``+test=core_reset`` with a full
+       history (planned)
+   * - DR6
+     - The north row (eight pairs of 43.4 um, a pixel gap and two FIFO macros
+       with no pin channel) is 453 to 459 um against a 458 um core, and 18 to
+       24 um too long at ``HISTORY_DEPTH`` 16.
+     - high
+     - Pair channels of about 7 um, ``pix_`` pins over a pair channel, and one
+       30 um channel between the FIFO macros. The row is about 420 um plus
+       halos, so the core must be at least 430 um wide, which needs about
+       4,900 um2 of cells.
+     - First floorplan and global route (planned)
+   * - DR7
+     - At RVT the cost unit needs about 1,865 ps in two cycles that give 1,502,
+       and a radix-2 minimum tree puts three 270 ps levels in one stage. The
+       commit moves to cycle 14 at depth 48, or 15 if the distance stage
+       splits, which breaks the limit of 14.
+     - medium
+     - Three cost cycles with the commit at 13, the history-independent
+       candidate computed during cycles 6 to 8, radix-4 minimum nodes. A
+       further stage, if needed, comes from reading the palette input two
+       cycles early.
+     - Trial synthesis and placement (planned), ``+test=workload`` for the bus
+       to commit latency (planned)
+   * - R1
+     - A core reset mid-slice leaves the writer with pixels that arrive before
+       the next ``pix_sos``, and their handling was open.
+     - medium
+     - They are accepted and discarded with SOS_MISSING until a ``pix_sos``
+       pixel, which starts line pair 0.
+     - ``+test=core_reset`` (planned)
+   * - R2
+     - The automatic resend could deliver a set that software never applied:
+       the random crossing register after power-up, or a half-written set after
+       a core reset.
+     - high
+     - An APPLIED flag in the ``hclk`` domain, cleared by ``hresetn`` and set
+       by an apply. The resend happens only while it is set, and always from
+       the crossing register.
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=registers``
+       (planned)
+   * - R3
+     - The history update left open the order of a block's colors and the case
+       of two equal new colors, so the model and the RTL could disagree.
+     - medium
+     - Move to front of the reconstructed values from the last color to the
+       first, each removing an equal entry before it is inserted. The
+       specification gives the closed form.
+     - ``+test=history`` (planned)
+
+The remaining runs, ``+test=neighbor`` and ``+test=fifo_full``, cover the
+neighbor cost window and a full FIFO, which the review did not raise as faults.

@@ -1,0 +1,662 @@
+==========================
+limavady-pme specification
+==========================
+
+The design
+==========
+
+limavady-pme (level and top module ``pme``) is the pattern-mode path of one
+encoder lane in the display engine of our XR headset processor. The engine
+compresses the pictures for two 3840 x 3840 micro-OLED panels at 120 Hz before
+they leave over MIPI DSI, and it has four lanes, two per panel. Each lane tries
+several coding modes on every 8 x 2 block of pixels and keeps the cheapest one.
+
+Our block sits between the composition pipe and the lane's other paths. It
+takes the pixel stream of a slice, forms 8 x 2 blocks and hands each block to
+the transform and prediction paths. It also codes the same block in pattern
+mode: at most four colors per block, each either reused from a history of
+recently sent colors or sent as a new quantized color, plus a color index per
+pixel. Our cost is compared with the best cost that the neighboring paths
+return, and when pattern mode wins the coded block goes to the rate buffer
+through a FIFO. The pattern modes of the VESA Display Compression-M (VDC-M)
+standard are the background for this. The coding rules below are our own and
+the bit string is not the standard's syntax.
+
+A panel needs 3840 x 3840 x 120 = 1.77 Gpixel/s, so each lane must take
+885 Mpixel/s. We take one pixel per clock at 1.06 GHz (943 ps), which leaves
+about 20% for blanking and stalls. In blocks, that rate is one block every
+16 cycles, sustained.
+
+The block is closed on ASAP7 at the SS corner (0.63 V, 100 C). It is one flat
+level of about 48,000 placed cells (an estimate) with 18 SRAM macros: sixteen
+``fakeram_256x64`` for the line store and two ``fakeram7_64x256`` for the FIFO.
+The current memory release has no 256 x 128 macro, and the build removes
+``fakeram_256x128`` from its copy of the platform so that no netlist, DEF or GDS
+can contain it. Registers are on AHB-Lite, on their own asynchronous fabric
+clock (``hclk``, 400 MHz). Ports and registers are specified in the interface
+description (*pme interface*).
+
+The parameter ``HISTORY_DEPTH`` sets the number of history entries. It moves
+the area more than anything else because the matcher compares every color with
+every entry. It is 32 by default and may be set from 16 to 48, with the same
+throughput and latency at every depth. The value that comes nearest to 48,000
+placed cells is chosen from the first synthesis, and the README and the run
+records give the resulting cell count as it is.
+
+Data flow and pipeline
+======================
+
+Pixels (three 10-bit components) arrive in raster order. A slice is
+W = 8 to 2048 pixels wide and H = 2 to 8192 lines high (both set by registers),
+and ``pix_sos`` marks its first pixel. Lines 2k and 2k+1 of a slice form line
+pair k, and block b of a pair holds pixels 8b to 8b+7 of both lines, so a pair
+has W/8 blocks.
+
+The writer stores pixels into one of two line-pair buffers in the line store
+while the reader drains the other one. When the writer finishes a pair, the
+pair is full and takes a tag with the slice width, the first-pair and last-pair
+flags and the coding settings (``LAMBDA``, ``THRESH``, ``QSTEP``) that the slice
+took at its ``pix_sos`` pixel. The reader drains full pairs in the order they
+were written, block 0 first, and each block carries its pair's settings down
+the pipeline. A pair is free again once its last block has been read. After a
+core reset the first slice goes into buffer 0, and from then on the buffers
+alternate 0, 1, 0, 1 across slice boundaries.
+
+The reader issues a block when all of the following hold:
+
+* a pair is full,
+* at least 16 cycles have passed since the previous ``blk_valid`` edge,
+* the FIFO has room: FIFO level plus blocks in flight is below 128, where a
+  block is in flight from its edge 0 until its edge 13.
+
+A pair takes 2W cycles to write and 16 x W/8 = 2W cycles to drain, so with
+pixels every cycle and the rate buffer always ready the two sides keep pace and
+the rate is exactly one block per 16 cycles. The reader finishes a pair 16
+cycles before the writer needs it again, so the writer never waits in that
+case.
+
+Cycle table
+-----------
+
+Edge 0 is the ``clk`` edge that raises ``blk_valid``. Since blocks are at least
+16 cycles apart and a block is finished at edge 13, only one block is ever in
+the coding pipeline. Every stage register loads once per block and holds its
+value until the next one, so a later stage may read an earlier stage's
+register directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - edge
+     - unit
+     - work
+   * - -1
+     - reader
+     - The eight macros of the pair being drained sample one row address.
+   * - 0
+     - line store
+     - 218 ps access, buffer select, capture in the bus register (at the
+       ``blk_data`` pins) and in the palette input register. ``blk_valid`` rises.
+       The pair's settings load with the palette input register.
+   * - 1 to 5
+     - palette builder
+     - Colors, color count and pixel indices, registered at edge 5.
+   * - 1 to 6
+     - decision
+     - Window in which ``nbr_valid`` is sampled (first one captured).
+   * - 6
+     - matcher
+     - 4 x ``HISTORY_DEPTH`` distances registered.
+   * - 7 to 8
+     - matcher
+     - Radix-4 minimum trees, carrying the best entry's color and index.
+   * - 6 to 8
+     - cost unit
+     - Quantized candidate, its reconstruction and distortion for every
+       color (these do not depend on the history).
+   * - 9 to 11
+     - cost unit
+     - Reuse or new per color, distortion over 16 pixels, packing, cost.
+   * - 12
+     - decision
+     - Our cost against the neighbor cost.
+   * - 13
+     - decision, history, FIFO
+     - ``mode_valid`` rises. On a pattern win the history is updated and the
+       coded block is pushed into the FIFO.
+
+Read to bus is therefore 1 cycle (edge -1 to edge 0) against a limit of 3, and
+bus to commit is 13 cycles (edge 0 to edge 13) against a limit of 14. The
+testbench measures both on every block. Our model of the line-store macro
+records the read edge, and an RTL assertion ties the history commit to the
+``mode_valid`` edge, because both happen on fixed cycles. The testbench prints
+them as ``FIGURE read_to_bus_cycles``, ``FIGURE bus_to_commit_cycles`` and, in
+the workload run, ``FIGURE cycles_per_block``.
+
+If trial placement shows that the palette path needs one more stage, the
+palette input register can be loaded from the line store two cycles ahead of
+the bus read. The reading buffer is idle 15 cycles of 16, so this buys two
+cycles without changing the bus latency. The next block's match is at edge
+22 of the current block (edge 6 of the next), well after the commit at 13.
+All four colors are matched in parallel because a matcher shared over four
+cycles would use up the two spare cycles of the loop.
+
+Coding algorithm
+================
+
+Pixel components are c0, c1 and c2 (``pix_data[29:20]``, ``[19:10]``,
+``[9:0]``). The 16 pixels of a block are numbered p = 0 to 15 in raster order
+within the block, pixels 0 to 7 from the upper line.
+
+Palette builder
+---------------
+
+The builder first counts the distinct 30-bit values among the 16 pixels.
+
+*Exact mode* applies with at most four distinct values. The colors are the
+distinct values in the order of their first occurrence (pixel 0 first), n is
+their number, and a pixel's index is the position of its value in that list.
+
+*Luma mode* applies otherwise. Each pixel gets the luma
+l = c0 + 2 x c1 + c2 (12 bits). With lmin and lmax the extremes over the block
+and r = lmax - lmin, the level of a pixel is floor(4 x (l - lmin) / (r + 1)),
+which lies in 0 to 3. In hardware the level is the number of k in {1, 2, 3}
+with 4 x (l - lmin) >= k x (r + 1). Every non-empty level gets the mean color of
+its pixels, floor(sum / count) per component. The colors are the non-empty
+levels in ascending order, n is their number and a pixel's index is the rank of
+its level among the non-empty levels. Note that n can be 1 in luma mode, when
+five or more distinct colors have the same luma (for example (4, 0, 0),
+(3, 0, 1), (2, 0, 2), (1, 0, 3) and (0, 0, 4)).
+
+The division can use a reciprocal, because floor(s / c) equals
+(s x ceil(2^18 / c)) >> 18 for every sum s below 2^14 and every count c from 1
+to 16.
+
+The builder's result (n from 1 to 4, four colors with unused ones 0, and 16
+indices of 2 bits) is registered at edge 5.
+
+Matcher
+-------
+
+For every color j < n and every valid history entry e, the distance is
+d(j, e) = abs(c0 - h0) + abs(c1 - h1) + abs(c2 - h2) (12 bits), where h0 to h2
+are the entry's components. The best entry of color j
+is the one with the smallest distance, ties going to the lowest index. A color
+has no match when the history holds no valid entry. The history of a slice's
+first block (``blk_first``) is cleared before its match, so that block always
+sees an empty history.
+
+Cost unit
+---------
+
+The quantizer step s = ``QSTEP`` is 0 to 7. The new candidate of a component c
+is q = c >> s, and its reconstruction is (q << s) | 2^(s-1) for s > 0 and q for
+s = 0, which never exceeds 1023.
+
+Color j is *reused* when it has a match and d(j, best) <= ``THRESH`` (unsigned
+12-bit compare). Its reconstruction is then the history color of its best entry
+and its code is that entry's index. Otherwise it is *new*, its reconstruction is
+the per-component reconstruction above, and its code is the three q values.
+
+The distortion D is the sum over the 16 pixels of the distance between the
+pixel and the reconstruction of its color (16 bits, at most 16 x 3 x 1023 =
+49,104).
+
+The coded block is a bit string packed from ``fifo_data[191]`` downward, with
+all bits below it 0. Its fields, in order, are:
+
+#. n - 1, 2 bits,
+#. for j = 0 to n - 1 a flag bit (1 for reuse), followed by the history index
+   in ``IDX_BITS`` = ceil(log2(``HISTORY_DEPTH``)) bits for a reused color, or
+   by q0, q1 and q2 in 10 - s bits each for a new color,
+#. for p = 0 to 15 the pixel's index in w bits, where w is 0 for n = 1, 1 for
+   n = 2 and 2 for n = 3 or 4.
+
+Its length L goes to ``fifo_bits``. The longest string is
+2 + 4 x 31 + 32 = 158 bits (four new colors at s = 0), which fits in 192.
+
+As an example, take n = 2 at ``HISTORY_DEPTH`` 32 and s = 2, with color 0
+reused from entry 5 and color 1 new. The string is ``01``, then ``1`` and
+``00101``, then ``0`` and three 8-bit q values, then 16 index bits. It occupies
+``fifo_data[191:143]``, so L = 2 + 6 + 25 + 16 = 49.
+
+The cost is L + ((``LAMBDA`` x D) >> 4), with the 8-bit ``LAMBDA``. It is at
+most 158 + (255 x 49,104 >> 4) = 782,753, so it always fits in 20 bits below
+2^20 - 1 and never needs saturation.
+
+Decision
+--------
+
+``nbr_valid`` and ``nbr_cost`` are registered at the port. The first
+``nbr_valid`` sampled at edges 1 to 6 of the block in flight is captured, and
+the interface description gives the outcome of an early, late, repeated or
+missing one. A missing neighbor cost counts as 2^20 - 1, so pattern mode always
+wins then. Pattern mode wins when our cost is strictly lower than the neighbor
+cost, and a tie goes to the neighbor. At edge 13 ``mode_valid`` pulses with
+``mode_pattern`` set to the result. A win updates the history and pushes the
+coded block at the same edge. A loss leaves both unchanged.
+
+History update
+--------------
+
+The history holds ``HISTORY_DEPTH`` entries of 30 bits, each with a valid bit,
+in flip-flops. Valid entries are always contiguous from entry 0. On a win with
+reconstructions r0 to r(n-1), the update is the same as a move to front of
+r(n-1) first, then r(n-2), down to r0 last. Each move removes a valid entry equal
+to the value (exact 30-bit compare) and then inserts the value at entry 0.
+
+This gives a closed form, which the RTL implements in one cycle. The new
+history is the distinct values among r0 to r(n-1), in order of first
+occurrence, followed by the old valid entries, in their order, that equal none
+of those values. The result is cut to ``HISTORY_DEPTH`` entries.
+
+For example, take an old history A, B, C, D and a block with n = 4 and
+reconstructions B, Y, B, A (colors 0 and 2 both reuse B, and Y is new). The
+sequential form moves A, then B, then Y, then B to the front and ends with
+B, Y, A, C, D. The closed form takes B, Y, A, then the old entries that are
+none of them (C, D), and gives the same history. B appears once, although two
+colors reuse it.
+
+A clear (at the first block of a slice, or by a core reset) makes every entry
+invalid.
+
+Memories
+========
+
+Line store
+----------
+
+The line store holds four lines, two line pairs double buffered, in sixteen
+``fakeram_256x64`` macros. Every line is split across four banks, so each macro
+holds one line position (upper or lower line of a pair), one bank and one
+buffer. A 64-bit word holds two pixels, and bits 63 to 60 are 0.
+
+Pixel x of a line (0 to 2047) is stored in bank x[2:1], row x[10:3], in word
+bits [29:0] when x is even and [59:30] when x is odd. For example, pixel 1234
+(binary 100 1101 0010) of the lower line of buffer 1 is in the macro for lower
+line, bank 1, buffer 1, at row 154, bits [29:0]. It belongs to block 154, and
+that block's other 15 pixels are at row 154 of the other seven macros of
+buffer 1.
+
+Because the banks interleave by word, the eight pixels of one block row are at
+the same row address in all four banks. A block is therefore read from eight
+macros in one cycle, and the read path has no bank select. The only select is
+between the two buffers, whose macros stand side by side. The writer keeps an
+even pixel until its odd neighbor arrives and then writes the word, so a macro
+is written at most once every eight cycles while a line fills. Reads and writes
+always go to different buffers, so the single port never conflicts.
+
+FIFO
+----
+
+The FIFO holds 128 entries of 200 bits (``fifo_data`` in word bits [191:0] and
+``fifo_bits`` in [199:192], with bits [255:200] written 0) in two
+``fakeram7_64x256`` macros. Entry i is in macro i[0], row i[6:1], so successive
+entries alternate between the macros. A push comes at most once every 16
+cycles and wins a macro over a read in the same cycle, and the read follows a
+cycle later. Reads refill a two-entry output buffer, so ``fifo_valid``,
+``fifo_data`` and ``fifo_bits`` leave from flip-flops. The reader's room check
+keeps the level at or below 128, so the FIFO never overflows. A full FIFO
+stops the reader, then the writer, and so ``pix_ready``.
+
+Macro models
+------------
+
+The macros' Liberty is typical only. We give their timing a 10% derate, and
+every figure below that rests on it is marked as an estimate. The kit's
+simulation model of ``fakeram_256x64`` ORs writes into memory and the
+``fakeram7_64x256`` model is empty, so we use our own models of both. They are
+single port and read first. At a rising edge with ``ce`` high the output takes
+the old contents of the addressed row, and the row is written when ``we`` is
+also high. With ``ce`` low the output holds.
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+``clk`` (943 ps) runs every unit except the register file. ``hclk`` (2.5 ns,
+asynchronous to ``clk``) runs the AHB-Lite slave and the register file. Two
+signals cross between them, each through ``pme_sync2`` two-flop synchronizers
+with no reset:
+
+* The configuration goes from ``hclk`` to ``clk`` as one set. An apply loads a
+  crossing register, which no reset changes, and starts a four-phase request and
+  acknowledge. The core loads its own configuration register from the crossing
+  register when it sees the synchronized request high while its acknowledge is
+  low.
+* Status goes from ``clk`` to ``hclk`` as a snapshot (error events, block and win
+  counters, FIFO level), by a four-phase handshake that repeats all the time.
+  The core's configured flag crosses as a level.
+
+Both receivers act on levels, not edges, so a transfer that a reset on the
+sending side cuts short is either taken whole or not at all. The data paths
+from the crossing register and from the snapshot register are held to one
+``clk`` period by a data-path-only maximum delay, because the data is stable for
+at least two cycles of the receiving clock before the synchronized request
+loads it. The two clocks are otherwise asynchronous groups.
+
+The ``clk`` root is in the middle of the south edge. The SRAM clock pins hang on
+the register tree, and the port registers along the south edge are balanced to
+within 5% of the period (47 ps).
+
+Configuration delivery
+----------------------
+
+The core has a configured flag that ``rst_n`` clears. The ``hclk`` side has an
+APPLIED flag that ``hresetn`` clears and an apply sets. While APPLIED is set, no
+transfer is busy and the synchronized configured level is low, the ``hclk``
+side sends the crossing register again unchanged. A core reset therefore gets
+back the last applied set without software, and delivery never depends on the
+parity of a toggle. Nothing is sent while APPLIED is clear, so the core never
+gets the random contents of the crossing register after power-up, nor a set
+that software has written but not applied. ``pix_ready`` stays low until a set
+has landed with ``ENABLE`` set.
+
+Resets
+------
+
+``rst_n`` is the core reset. It is asserted asynchronously and released
+through ``pme_reset_sync`` after two ``clk`` edges. Every other core flip-flop
+has a synchronous reset, because ASAP7 has no scan flip-flop with an
+asynchronous reset. The four handshake outputs (``pix_ready``, ``blk_valid``,
+``mode_valid``, ``fifo_valid``) are ANDed with the synchronized reset after their
+flip-flops, so they fall in the same cycle as ``rst_n`` even while ``clk`` is
+running slowly or stopped. That AND path is bounded by a maximum-delay
+constraint.
+
+A core reset alone empties the line store state, the coding pipeline, the
+history, the FIFO (entries not yet popped are lost), the counters and the error
+events not yet sent to the register file. It clears the core's configuration to
+0 and its configured flag. The register file keeps its values. After release
+the configuration is resent (if APPLIED is set), and the writer waits for a
+``pix_sos`` pixel, which starts line pair 0 in buffer 0.
+
+``hresetn`` is the fabric reset. The fabric releases it synchronously to
+``hclk`` (as the AMBA AHB-Lite protocol specification requires), so the slave
+uses it directly as a synchronous reset and takes a transfer in the first cycle
+after release. A fabric reset alone returns the register file to its reset
+values, clears ERRORS and APPLIED and returns the ``hclk`` side of both
+handshakes to idle. It never changes the core's configuration, and pixel
+traffic goes on. The crossing register has no reset, so a configuration transfer
+cut short by ``hresetn`` can still complete in the core with the unchanged set.
+
+A clock gate's enable includes its group's reset and clear, so every gated
+register with a reset value sees the reset. The history valid bits depend on
+this most.
+
+Test
+----
+
+Full scan uses SDFH flip-flops, swapped in after the floorplan. Sixteen chains
+are stitched by location after the first global placement: one for the ``hclk``
+domain and fifteen balanced chains for ``clk``. No chain crosses a clock domain
+or ends on the first stage of a synchronizer. The clock gates are
+``ICGx1_ASAP7_75t_R`` cells in the ``pme_clock_gate`` wrapper, with ``scan_en`` on
+their test enable. The registers that load once per block (palette, matcher,
+cost stages and history) are gated. ``test_mode`` takes the ``rst_n``
+synchronizer out of the reset path. Shift mode runs every clock at 10 ns
+(100 MHz). The RTL leaves ``scan_in`` unused and ties ``scan_out`` low until the
+flow stitches the chains.
+
+Floorplan
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - contents
+   * - north row, west to east
+     - Eight line-store pairs. A pair holds one line position and bank in both
+       buffers, placed face to face (FN, then N) so that both pin edges share one
+       channel with the buffer select. The pairs run upper line banks 0 to 3,
+       then lower line banks 0 to 3, which is the order of ``blk_data``.
+   * - north row, east end
+     - The two FIFO macros, face to face around one channel.
+   * - north edge
+     - The ``pix_`` pins above the channel of the fifth pair, near the middle.
+   * - south band
+     - Bus register slices along the south edge under their pairs, the pixel
+       packer and palette builder in the middle, the matcher and history east of
+       them, cost and decision near the ``nbr_`` and ``mode_`` pins, FIFO control
+       and output buffer under the FIFO channel and in the south-east corner.
+   * - west end
+     - AHB-Lite slave, register file and synchronizers, under the first pair.
+
+Macros keep orientation N or FN, sit flush with the core's north edge and have
+a halo for tap cells. The grid uses M1 and M2 rails, straps on M5 and M6 (M5
+over the macros to reach their M4 supply pins), M7, and a mesh on M8 and M9
+that carries power only. The block's supply pins are the M9 straps. Signals
+stay on M1 to M7.
+
+Derived sizes and margins
+=========================
+
+The figures below are worked from the macro views of the installed ASAP7
+platform and from the limits of this specification. None of them comes from a
+layout run yet. The first floorplan and global route, and the first synthesis,
+check them and are reported in the run records.
+
+Macro area
+----------
+
+A ``fakeram_256x64`` is 16.72 x 42.0 um = 702.24 um2, and sixteen of them take
+11,235.84 um2. A ``fakeram7_64x256`` is 33.25 x 46.8 um = 1,556.10 um2, and two
+take 3,112.20 um2. The macros therefore take 14,348 um2.
+
+North row width
+---------------
+
+A line-store pair is 2 x 16.72 um plus a channel of about 7 um for the
+2 x 131 used pins (60 read, 60 write, 8 address, clock, enable and write enable
+per macro), which makes 40.44 um. Eight pairs take 323.5 um. The FIFO pair is
+2 x 33.25 um plus a 30 um channel, because each FIFO macro uses 409 of its pins
+(200 read, 200 write, 6 address and 3 control), which makes 96.5 um. The row is
+420.0 um. With a halo of about 1 um between neighboring groups and at both ends
+of the row (ten gaps), it needs about 430 um, so the core must be at least
+430 um wide. The channel widths are estimates, which the first global route
+sets from its congestion.
+
+Core and die
+------------
+
+Utilization counts standard cells and macros over the core area, as the
+sign-off placement figure does. For a cell area A_cells, a starting
+utilization of 52% and an outline of 5:1:
+
+  A_core = (A_cells + 14,348 um2) / 0.52
+
+  W_core = sqrt(5 x A_core),  H_core = W_core / 5
+
+The die adds 1 um to the north and south of the core and 5 um to the west and
+east, so it is also 5:1:
+
+  W_die = W_core + 10 um,  H_die = H_core + 2 um
+
+At the first estimate of about 7,500 um2 of cells, A_core is
+21,848 / 0.52 = 42,015 um2, W_core is 458.3 um and H_core is 91.7 um, and the
+die is 468.3 x 93.7 um. The core is 28 um wider than the north row needs. The
+south band under the line store is 91.7 - 42.0 - 1 = 48.7 um high, and
+43.9 um under the FIFO.
+
+The row sets a lower bound on the cell area. A 430 um core at 5:1 is
+430 x 86 = 36,980 um2, and at 52% that holds 19,230 um2, of which
+19,230 - 14,348 = 4,882 um2 must be standard cells. Every ``HISTORY_DEPTH``
+from 16 to 48 is expected to give more than that, and the first synthesis at
+the chosen depth sets the real figure.
+
+Die and core outline at RTL freeze
+----------------------------------
+
+This subsection holds the outline that joins the locked limits at RTL freeze.
+It is filled in from the cell area of the frozen synthesis with the formulas
+above:
+
+  A_core = (A_cells + 14,348 um2) / 0.52,  W_core = sqrt(5 x A_core),
+  H_core = W_core / 5,  W_die = W_core + 10 um,  H_die = H_core + 2 um
+
+The core must be at least 430 um wide. The figures are not filled in yet
+because there is no frozen synthesis.
+
+Pins per edge
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - edge
+     - ports
+     - pins
+   * - north
+     - ``pix_valid``, ``pix_ready``, ``pix_data``, ``pix_sos``
+     - 33
+   * - south
+     - ``blk_valid``, ``blk_first``, ``blk_data`` (482), ``nbr_valid``,
+       ``nbr_cost`` (21), ``mode_valid``, ``mode_pattern`` (2), ``clk``,
+       ``rst_n`` (2)
+     - 507
+   * - east
+     - ``fifo_valid``, ``fifo_ready``, ``fifo_data``, ``fifo_bits``
+     - 202
+   * - west
+     - AHB-Lite (86), ``hclk``, ``hresetn`` (2), ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out`` (34)
+     - 122
+
+That is 864 pins. ``clk`` and ``rst_n`` go in the middle of the south edge,
+beside the clock root. The south edge has 507 pins in 458 um, about 0.9 um per
+pin. The 480 ``blk_data`` pins sit under the line-store pairs, 60 per pair in
+40.44 um, with bits in pixel order west to east (pixels 2b and 2b+1 of the upper
+line under upper-line bank b, pixels 8 + 2b and 9 + 2b under lower-line bank b).
+The east edge has 202 pins in 91.7 um, about 0.45 um per pin, which is still
+more than nine M4 tracks (48 nm pitch) per pin. The west edge has 122 pins and
+the north edge 33.
+
+Static IR drop
+--------------
+
+The limit is 2% of 0.63 V, which is 12.6 mV on each rail. The design is one
+flat level, so the whole 2% is measured inside the block from its M9 supply
+pins, and the chip's grid above them takes its own share. We take every macro
+as active, with the memory release's estimates of 1.2 mW per
+``fakeram_256x64`` and 1.8 mW per ``fakeram7_64x256``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macros
+     - power (mW)
+     - current at 0.63 V (mA)
+     - per macro (mA)
+   * - 16 x ``fakeram_256x64``
+     - 19.2
+     - 30.5
+     - 1.90
+   * - 2 x ``fakeram7_64x256``
+     - 3.6
+     - 5.7
+     - 2.86
+   * - all macros
+     - 22.8
+     - 36.2
+     -
+
+The same 36.2 mA flows in on VDD and out on VSS. For the macros alone the grid
+must keep the effective resistance from the M9 pins below
+12.6 mV / 36.2 mA = 0.35 ohm on each rail. The standard cells add their own
+current, which is taken from the activity of the workload run once it exists.
+All of these figures are estimates, because the macro power is.
+
+Line-store read timing
+----------------------
+
+The tightest path across the floorplan is the capture of line-store data in the
+palette input register at edge 0. Out of the 943 ps period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - ps
+     - left (ps)
+   * - period
+     -
+     - 943
+   * - setup uncertainty
+     - 30
+     - 913
+   * - macro access, 218 ps with the 10% derate (estimate)
+     - 240
+     - 673
+   * - setup of the capture flip-flop at SS (about)
+     - 25
+     - 648
+
+About 650 ps is left for the buffer select and the wire. The palette input
+register is in the middle of the south band, and the farthest pair (at the
+west end) is about 210 um away along the row and 25 to 70 um across it, so the
+wire is up to about 300 um with repeaters. The bus register has no such path,
+because each of its slices sits under its own pair. All of this is an
+estimate. If the first placement shows that the path does not fit, the palette
+input register is loaded two cycles early, as described under the cycle table.
+
+Port budgets
+------------
+
+A port budget is the external delay at the pin, counted from the mean clock
+arrival at the port registers, with a minimum of 0. The driving cell is
+``BUFx2_ASAP7_75t_R`` and every port load is 4 fF. The time left inside the
+block is the period less the budget and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - interface
+     - budget (ps)
+     - period (ps)
+     - left inside (ps)
+   * - ``pix_`` in and out
+     - 425
+     - 943
+     - 488
+   * - ``blk_`` out
+     - 470
+     - 943
+     - 443
+   * - ``nbr_`` in
+     - 520
+     - 943
+     - 393
+   * - ``mode_`` out
+     - 380
+     - 943
+     - 533
+   * - ``fifo_`` in and out
+     - 380
+     - 943
+     - 533
+   * - ``ahb_`` and ``hresetn`` in and out
+     - 1,250
+     - 2,500
+     - 1,220
+
+``nbr_cost`` has the least time, and it is registered at its pin. ``blk_data``
+leaves from the bus register at the pins, so its 443 ps is mostly the flip-flop
+and a short wire.
+
+Timing at the slow corner
+-------------------------
+
+The slow corner is SS at 0.63 V and 100 C, with 30 ps setup and 8 ps hold
+uncertainty and a 5% derate on cells and nets. Besides the line-store read, the
+long paths we expect are the matcher's distance stage, the minimum trees, the
+``LAMBDA`` multiply and the history commit, which fans out to every entry. SLVT
+cells must stay at or below 32% of all cells.
