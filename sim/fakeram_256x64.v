@@ -1,0 +1,38 @@
+// Simulation model of the 256 x 64 line-store SRAM: single port, read-first,
+// read data held while ce_in is low. Every read also stamps its edge time in
+// pme_sim_pkg for the read-to-bus measurement.
+
+`timescale 1ps/1ps
+
+module fakeram_256x64 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [63:0] rd_out;
+    input      [7:0]  addr_in;
+    input             we_in;
+    input      [63:0] wd_in;
+    input             clk;
+    input             ce_in;
+
+    import pme_sim_pkg::last_line_read_time;
+
+    reg [63:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= mem[addr_in];
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end else begin
+                last_line_read_time <= $realtime;
+            end
+        end
+    end
+
+endmodule
