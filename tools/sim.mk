@@ -1,0 +1,33 @@
+# Simulator commands and file lists of the reset and scan checks
+
+# Simulator
+SIM_FOUR_STATE   = poppy sim --threads 4 --build-threads 4
+SIM_GATE_OPTIONS = -nospecify
+SIM_SEED        ?= 1
+SIM_TIMEOUT     ?= 1800
+SIMCHECK_DIR     = build/simchecks
+
+# Models
+FLOW_HOME        ?= /opt/orfs/flow
+SIM_CELL_DIR      = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_ICG_MODEL     = $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELL_MODELS   = $(SIM_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                    $(SIM_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                    $(SIM_CELL_DIR)/asap7sc7p5t_OA_RVT_TT_201020.v \
+                    $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                    $(SIM_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                    $(SIM_CELL_DIR)/empty.v
+SIM_MACRO_MODELS  = sim/pme_sim_pkg.sv sim/fakeram_256x64.v sim/fakeram7_64x256.v
+SIM_RTL_FILES     = $(sort $(wildcard rtl/*.v))
+
+# Reset check on the RTL
+RESET_X_TOP   = pme_reset_x_tb
+RESET_X_FILES = $(SIM_MACRO_MODELS) $(SIM_ICG_MODEL) $(SIM_RTL_FILES) tests/reset_x_tb.sv
+
+# Scan shift check on a netlist, which the runner adds to the list
+SCAN_SHIFT_TOP   = pme_scan_shift_tb
+SCAN_SHIFT_FILES = $(SIM_MACRO_MODELS) $(SIM_CELL_MODELS) tests/scan_shift_tb.sv
+
+# The runners read the settings above through this rule
+sim-print-%:
+	@echo '$($*)'
