@@ -1,0 +1,78 @@
+# Flow settings for pme, by stage
+
+# Design
+DESIGN        = pme
+HISTORY_DEPTH = 16
+RTL_FILES     = $(sort $(wildcard rtl/*.v))
+THREADS       = 4
+
+# Folders
+BUILD_DIR    = build/$(DESIGN)
+REPORT_DIR   = $(BUILD_DIR)/reports
+LOG_DIR      = $(BUILD_DIR)/logs
+STAMP_DIR    = $(BUILD_DIR)/stamps
+PLATFORM_DIR = build/platform/asap7
+
+# Platform
+# The 256x128 line-store macro is withdrawn, so the platform copy leaves out every file of it.
+WITHDRAWN_MACRO = fakeram_256x128
+LINE_MACRO      = fakeram_256x64
+FIFO_MACRO      = fakeram7_64x256
+MACROS          = $(LINE_MACRO) $(FIFO_MACRO)
+SITE            = asap7sc7p5t
+VT_NAMES        = RVT LVT SLVT
+VT_TAGS         = R L SL
+TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS       = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEFS      = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LIB_DIR         = $(PLATFORM_DIR)/lib/NLDM
+slow_libs       = $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+# Macro views come last: the first library sets the time unit (ps), and theirs is ns.
+SLOW_LIBS       = $(foreach vt,$(VT_NAMES),$(call slow_libs,$(vt))) \
+                  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TRACKS_TCL      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RC_TCL          = $(PLATFORM_DIR)/setRC.tcl
+TAP_CELL        = TAPCELL_ASAP7_75t_R
+
+# Constraints
+FUNC_SDC  = constraints/pme_func.sdc
+SHIFT_SDC = constraints/pme_shift.sdc
+
+# Synthesis
+# DFFHQx4 and DFFLQx4 have no scan twin, and the fractional sizes are barred as in the kit's own flow.
+# Scan flops come only from the scan step.
+LAYOUT_DONT_USE = DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*
+DONT_USE        = $(LAYOUT_DONT_USE) SDF*
+SLVT_MAX_PCT    = 32
+
+# Floorplan
+ASPECT_RATIO       = 5
+CORE_UTILIZATION   = 52
+DIE_MARGIN         = 1.08
+MACRO_HALO         = 2.0
+TAP_DISTANCE       = 25
+# Channels are sized from the used pins that cross them on the vertical layers M3 and M5. The
+# FIFO macros put about three times as many pins on each um of their edge as the line store
+# (409 on 46.8 um against 135 on 42 um), so less of their channel's tracks can be used.
+CHANNEL_LAYERS     = M3 M5
+LINE_CHANNEL_SHARE = 0.80
+FIFO_CHANNEL_SHARE = 0.56
+PIN_HOR_LAYER      = M4
+PIN_VER_LAYER      = M5
+MIN_ROUTING_LAYER  = M2
+MAX_ROUTING_LAYER  = M7
+
+# Power grid
+PDN_TOP_LAYER = M9
+
+# Placement
+PLACE_DENSITY = 0.62
+SCAN_CHAINS   = 16
+
+# Tests
+# Checks of the sign-off command that the bench run covers
+BENCH_CHECKS = lock,design,bench

@@ -1,0 +1,292 @@
+# Floorplan: outline, macros, pins and taps
+
+source flow/common.tcl
+
+read_physical_libraries
+read_libraries
+read_verilog $build/1_synth.v
+link_design $::env(DESIGN)
+read_constraints $::env(FUNC_SDC)
+check_constraints
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set log [open $reports/2_floorplan.txt w]
+
+proc note {text} {
+    global log
+    puts $text
+    puts $log $text
+}
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# Site and row
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# Core from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set ratio $::env(ASPECT_RATIO)
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {round(sqrt($core_target / $ratio) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_target / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set margin $::env(DIE_MARGIN)
+
+note "Core"
+note [format "  standard cells     %10.1f um2" $cell_area]
+note [format "  macros             %10.1f um2" $macro_area]
+note [format "  at %d%% utilization %10.1f um2" $::env(CORE_UTILIZATION) $core_target]
+note [format "  height at %s:1      sqrt(%.1f / %s) = %.2f um, %d rows of %.3f um = %.3f um" \
+    $ratio $core_target $ratio [expr {sqrt($core_target / $ratio)}] $rows $row_height $core_height]
+note [format "  width              %.1f / %.3f = %.2f um, %d sites of %.3f um = %.3f um" \
+    $core_target $core_height [expr {$core_target / $core_height}] $sites $site_width $core_width]
+note [format "  core %.3f x %.3f um (%.2f:1, %.1f%%), die %.3f x %.3f um with %.2f um margins" \
+    $core_width $core_height [expr {$core_width / $core_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}] $margin]
+
+initialize_floorplan -site $::env(SITE) \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(TRACKS_TCL)
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set die [$block getDieArea]
+set die_right [um [$die xMax]]
+set die_top [um [$die yMax]]
+
+# Macros by name
+# Line-store macros are u_ram_l<line>_b<bank>_p<buffer>; pair <line><bank> holds both buffers.
+set line_pairs {}
+set fifo_macros {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq $::env(LINE_MACRO) && [regexp {u_ram_l(\d)_b(\d)_p(\d)} $name -> line bank buffer]} {
+        dict set line_pairs [expr {4 * $line + $bank}] $buffer $inst
+    } elseif {$master eq $::env(FIFO_MACRO) && [regexp {u_ram_(\d)\.} $name -> index]} {
+        dict set fifo_macros $index $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        error "macro $name ($master) has no place in the floorplan"
+    }
+}
+if {[dict size $line_pairs] != 8 || [dict size $fifo_macros] != 2} {
+    error "expected 8 line-store pairs and 2 FIFO macros, found [dict size $line_pairs] and [dict size $fifo_macros]"
+}
+
+# Signal pins that carry a net to other cells. Pins on a tie cell's net route locally.
+proc used_pins {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {!$tied && [$net getITermCount] + [$net getBTermCount] > 1} { incr count }
+    }
+    return $count
+}
+
+# Channel widths from the used pins and the vertical tracks of the channel layers
+set tracks_per_um 0.0
+foreach name $::env(CHANNEL_LAYERS) {
+    set tracks_per_um [expr {$tracks_per_um + 1.0 / [um [[$tech findLayer $name] getPitchX]]}]
+}
+proc channel_width {pins share} {
+    global tracks_per_um site_width
+    set width [expr {$pins / ($tracks_per_um * $share)}]
+    expr {ceil($width / $site_width) * $site_width}
+}
+set pair_pins 0
+dict for {pair buffers} $line_pairs {
+    set pins [expr {[used_pins [dict get $buffers 0]] + [used_pins [dict get $buffers 1]]}]
+    set pair_pins [expr {max($pair_pins, $pins)}]
+}
+set fifo_pins [expr {[used_pins [dict get $fifo_macros 0]] + [used_pins [dict get $fifo_macros 1]]}]
+set line_channel [channel_width $pair_pins $::env(LINE_CHANNEL_SHARE)]
+set fifo_channel [channel_width $fifo_pins $::env(FIFO_CHANNEL_SHARE)]
+
+note "Channels ($::env(CHANNEL_LAYERS): [format %.1f $tracks_per_um] vertical tracks per um)"
+note [format "  line-store pair  %d used pins / (%.1f x %s) = %.2f um" \
+    $pair_pins $tracks_per_um $::env(LINE_CHANNEL_SHARE) $line_channel]
+note [format "  FIFO pair        %d used pins / (%.1f x %s) = %.2f um" \
+    $fifo_pins $tracks_per_um $::env(FIFO_CHANNEL_SHARE) $fifo_channel]
+
+# Macro row along the north edge
+set line_master [[dict get $line_pairs 0 0] getMaster]
+set fifo_master [[dict get $fifo_macros 0] getMaster]
+set line_width [um [$line_master getWidth]]
+set line_height [um [$line_master getHeight]]
+set fifo_width [um [$fifo_master getWidth]]
+set fifo_height [um [$fifo_master getHeight]]
+set pair_width [expr {2 * $line_width + $line_channel}]
+set fifo_row [expr {2 * $fifo_width + $fifo_channel}]
+set halo $::env(MACRO_HALO)
+set row_width [expr {8 * $pair_width + $fifo_row + 2 * $halo}]
+set spare [expr {$core_width - $row_width}]
+
+note "Macro row against the core"
+note [format "  8 pairs x (2 x %.2f + %.2f) + (2 x %.2f + %.2f) + 2 x %.1f halo = %.2f um" \
+    $line_width $line_channel $fifo_width $fifo_channel $halo $row_width]
+note [format "  core width %.2f um, %.2f um to spare" $core_width $spare]
+if {$spare < 0} {
+    close $log
+    error "the macro row is [format %.2f [expr {-$spare}]] um wider than the core"
+}
+
+# The macros' pins are on M4, so their bottoms go on the M4 track grid and every pin lies on a track.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_start [um [lindex [$m4_grid getGridY] 0]]
+set m4_pitch [expr {[um [lindex [$m4_grid getGridY] 1]] - $m4_start}]
+proc flush_north {height} {
+    global core_top m4_pitch
+    expr {floor(($core_top - $height) / $m4_pitch) * $m4_pitch}
+}
+proc on_site {x} {
+    global site_width
+    expr {round($x / $site_width) * $site_width}
+}
+
+# Pairs run west to east in bus order, line 0 banks 0 to 3 then line 1 banks 0 to 3. In each,
+# buffer 0 is mirrored (FN) and buffer 1 upright (N), so both pin edges face the channel.
+set line_y [flush_north $line_height]
+set x $core_left
+set channels {}
+foreach pair [lsort -integer [dict keys $line_pairs]] {
+    set west [on_site $x]
+    set east [on_site [expr {$x + $line_width + $line_channel}]]
+    place_macro -macro_name [[dict get $line_pairs $pair 0] getName] -location [list $west $line_y] -orientation MY -exact
+    place_macro -macro_name [[dict get $line_pairs $pair 1] getName] -location [list $east $line_y] -orientation R0 -exact
+    dict set channels $pair [list [expr {$west + $line_width}] $east]
+    set x [expr {$east + $line_width}]
+}
+set line_end $x
+
+# FIFO macros face each other at the east end, flush with the core's east edge.
+set fifo_y [flush_north $fifo_height]
+set fifo_east [on_site [expr {$core_right - $fifo_width}]]
+set fifo_west [on_site [expr {$fifo_east - $fifo_channel - $fifo_width}]]
+place_macro -macro_name [[dict get $fifo_macros 0] getName] -location [list $fifo_west $fifo_y] -orientation MY -exact
+place_macro -macro_name [[dict get $fifo_macros 1] getName] -location [list $fifo_east $fifo_y] -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+check_macros
+note [format "  line store %.2f to %.2f um, FIFO %.2f to %.2f um, gap %.2f um" \
+    $core_left $line_end $fifo_west $core_right [expr {$fifo_west - $line_end}]]
+
+# Pins
+# Each group is spread evenly over its stretch of an edge and pushed onto a free track there.
+proc spread {names layer edge from to} {
+    global die_right die_top
+    set count [llength $names]
+    set step [expr {($to - $from) / $count}]
+    set at [expr {$from + $step / 2}]
+    foreach name $names {
+        switch $edge {
+            south { set location [list $at 0] }
+            north { set location [list $at $die_top] }
+            west  { set location [list 0 $at] }
+            east  { set location [list $die_right $at] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set at [expr {$at + $step}]
+    }
+}
+proc bits {name from to} {
+    set names {}
+    for {set bit $from} {$bit <= $to} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
+}
+set vertical $::env(PIN_VER_LAYER)
+set horizontal $::env(PIN_HOR_LAYER)
+set middle [expr {$die_right / 2}]
+
+# clk is at the middle of the south edge, where the tree starts. rst_n sits beside it because
+# the reset synchronizer is clocked there and its output fans out to the whole core.
+place_pin -pin_name clk -layer $vertical -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $vertical -location [list [expr {$middle + 0.5}] 0] -force_to_die_boundary
+
+# Block bus: each pair's 60 bits (its two pixels) under that pair, in pixel order west to east.
+# The pair over the middle leaves room for clk and rst_n.
+dict for {pair span} $channels {
+    set from [expr {[lindex $span 0] - $line_width + 0.5}]
+    set to [expr {[lindex $span 1] + $line_width - 0.5}]
+    set names [bits blk_data [expr {60 * $pair}] [expr {60 * $pair + 59}]]
+    if {$from < $middle && $middle < $to} {
+        set half [expr {[llength $names] / 2}]
+        spread [lrange $names 0 $half-1] $vertical south $from [expr {$middle - 1.0}]
+        spread [lrange $names $half end] $vertical south [expr {$middle + 1.5}] $to
+    } else {
+        spread $names $vertical south $from $to
+    }
+}
+spread {blk_first blk_valid} $vertical south $line_end [expr {$line_end + 2.0}]
+
+# Neighbor cost and mode, on the south edge east of the bus
+set names [concat [bits nbr_cost 0 19] nbr_valid mode_valid mode_pattern]
+spread $names $vertical south [expr {$line_end + 3.0}] [expr {$core_right - 2.0}]
+
+# Pixels, on the north edge above the fifth pair's channel
+set span [dict get $channels 4]
+set names [concat pix_valid pix_ready pix_sos [bits pix_data 0 29]]
+spread $names $vertical north [expr {[lindex $span 0] + 0.5}] [expr {[lindex $span 1] - 0.5}]
+
+# FIFO, on the east edge below the FIFO macros
+set names [concat fifo_valid fifo_ready [bits fifo_bits 0 7] [bits fifo_data 0 191]]
+spread $names $horizontal east [expr {$core_bottom + 1.0}] [expr {$fifo_y - $halo - 1.0}]
+
+# AHB-Lite, fabric clock and reset, and test, on the west edge below the first pair
+set names [concat [bits scan_in 0 15] [bits scan_out 0 15] scan_en test_mode \
+    ahb_hsel [bits ahb_haddr 0 11] [bits ahb_htrans 0 1] ahb_hwrite [bits ahb_hsize 0 2] \
+    hresetn hclk ahb_hready [bits ahb_hwdata 0 31] \
+    ahb_hreadyout ahb_hresp [bits ahb_hrdata 0 31]]
+spread $names $horizontal west [expr {$core_bottom + 1.0}] [expr {$line_y - $halo - 1.0}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} {
+    error "ports without a pin: $unplaced"
+}
+
+# Taps
+# Row pieces shorter than the tap distance beside the macros are dropped, so the line-store
+# channels hold routing only.
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(TAP_DISTANCE)
+
+close $log
+write_stage 2_floorplan
