@@ -1,0 +1,123 @@
+#!/usr/bin/env bash
+# Runs every check of scripts/ on its test inputs, which must fail with the expected message or pass
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export PYTHONDONTWRITEBYTECODE=1
+
+cases=tests/cases/checks
+out=build/checks/selftest
+platform=${PLATFORM_DIR:-build/platform/asap7}
+lef_dir=$platform/lef
+lib_dir=$platform/lib/NLDM
+tech_lef=${TECH_LEF:-$lef_dir/asap7_tech_1x_201209.lef}
+cell_lefs=${CELL_LEFS:-$(echo $lef_dir/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef)}
+macro_lefs=${MACRO_LEFS:-$lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_64x256.lef}
+lefs="$tech_lef $cell_lefs $macro_lefs"
+
+rm -rf "$out"
+mkdir -p "$out"
+failures=0
+count=0
+
+# expect pass|fail PATTERN COMMAND...
+expect() {
+    local wanted=$1 pattern=$2
+    shift 2
+    local log=$out/case_$count.log
+    count=$((count + 1))
+    "$@" > "$log" 2>&1
+    local status=$?
+    local verdict=ok
+    if [ "$wanted" = pass ] && [ $status -ne 0 ]; then
+        verdict="exit $status, expected a pass"
+    elif [ "$wanted" = fail ] && [ $status -eq 0 ]; then
+        verdict="passed, expected a failure"
+    elif ! grep -Eq -- "$pattern" "$log"; then
+        verdict="no line matches '$pattern'"
+    fi
+    if [ "$verdict" != ok ]; then
+        failures=$((failures + 1))
+        echo "selftest_checks: MISS: $* : $verdict (log $log)"
+        tail -5 "$log" | sed 's/^/    /'
+    fi
+}
+
+for file in $lefs; do
+    if [ ! -r "$file" ]; then
+        echo "selftest_checks: ERROR: cannot read $file (make platform builds the platform copy)"
+        exit 2
+    fi
+done
+
+# Generated inputs
+python3 $cases/floorplan_cases.py $out/floorplan $lefs || { echo "selftest_checks: ERROR: floorplan cases"; exit 2; }
+python3 $cases/gds_cases.py $out/gds || { echo "selftest_checks: ERROR: GDS cases"; exit 2; }
+
+# Floorplan and scan
+floorplan() {
+    local folder=$out/floorplan/$1
+    python3 scripts/check_floorplan.py --def $folder/layout.def --synth $folder/synth.v \
+        --chains $folder/chains.tsv --config $folder/config.mk --rtl $cases/floorplan_rtl --lef $lefs
+}
+expect pass "PASS: starting utilization 52.0%" floorplan good
+expect fail "u_ram_l0_b1_p0.u_macro is in orientation S, not N or FN" floorplan orientation
+expect fail "pairs run \[1, 0, 2, 3, 4, 5, 6, 7\] west to east, not in bus order" floorplan pair_order
+expect fail "pair 2 .* is not face to face" floorplan back_to_back
+expect fail "u_fifo.u_ram_1.u_macro top is 1.036 um below the core's north edge, not flush" floorplan not_flush
+expect fail "1 standard cells lie within the 2 um halo of a macro, such as intruder" floorplan halo
+expect fail "pin fifo_valid is on the west edge, it belongs on the east" floorplan pin_side
+expect fail "blk_data\[4\] is not east of blk_data\[3\]" floorplan bus_order
+expect fail "signal pin ahb_hsel is on M8, above M7" floorplan signal_layer
+expect fail "supply pin VDD is on \['M8'\], not only M9" floorplan supply_layer
+expect fail "starting utilization is 49.6%, the target is 52% \+/- 1" floorplan utilization
+expect fail "4.739:1, more than 1% from 5:1" floorplan outline
+expect fail "CORE_UTILIZATION is 50, the target is 52" floorplan setting
+expect fail "MAX_ROUTING_LAYER is M8, above M7" floorplan routing_setting
+expect fail "chain 0 must hold only hclk flops" floorplan chain_domain
+expect fail "chain 0 ends on synchronizer first stage u_sync.stage1" floorplan chain_sync
+expect fail "clk chains run from 1 to 5 flops" floorplan chain_balance
+expect fail "the target is 0 to 15" floorplan chain_missing
+expect fail "ERROR: .*chains.tsv:49: cannot parse" floorplan chain_unparsed
+expect fail "ERROR: .*cut short" floorplan truncated
+expect fail "ERROR: cannot read" floorplan no_such_case
+
+# Withdrawn macro
+withdrawn=scripts/check_withdrawn_macro.py
+expect pass "PASS: no fakeram_256x128 in 3 file" python3 $withdrawn $cases/clean.v $cases/clean.def $out/gds/clean.gds
+expect fail "withdrawn_instance.v:12: instance" python3 $withdrawn $cases/clean.v $cases/withdrawn_instance.v
+expect fail "withdrawn_module.v:3: module definition" python3 $withdrawn $cases/withdrawn_module.v
+expect fail "withdrawn_component.def:8: component" python3 $withdrawn $cases/withdrawn_component.def
+expect fail "reference fakeram_256x128" python3 $withdrawn $out/gds/withdrawn_reference.gds
+expect fail "cell fakeram_256x128" python3 $withdrawn $out/gds/withdrawn_cell.gds
+expect fail "ERROR: .*truncated.gds has no ENDLIB" python3 $withdrawn $out/gds/truncated.gds
+expect fail "ERROR: .*truncated.def has no DESIGN or no END DESIGN" python3 $withdrawn $cases/truncated.def
+expect fail "ERROR: .*not_a_netlist.v defines no module" python3 $withdrawn $cases/not_a_netlist.v
+expect fail "ERROR: cannot read" python3 $withdrawn $cases/no_such_file.v
+expect fail "ERROR: .*is not a netlist" python3 $withdrawn $cases/clock_tree.sdc
+expect fail "ERROR: usage" python3 $withdrawn
+
+# SLVT share
+vt=scripts/check_vt_share.py
+expect pass "PASS: SLVT 1 of 4 cells = 25.0%" python3 $vt $cases/vt_share_low.v
+expect fail "SLVT is 3 of 5 cells, 60.0%, over 32%" python3 $vt $cases/vt_share_high.v
+expect fail "SLVT is 2 of 3 cells, 66.7%, over 32%" python3 $vt $cases/vt_share_high.def
+expect fail "ERROR: .*INVX1_OTHERLIB is neither" python3 $vt $cases/vt_share_unknown.v
+expect fail "ERROR: cannot read" python3 $vt $cases/no_such_file.def
+
+# Clock tree, on two flops with and without eight buffers between their clocks
+clock_tree() {
+    CLOCK_TREE_DB=$1 FUNC_SDC=$cases/clock_tree.sdc RC_TCL=${RC_TCL:-$platform/setRC.tcl} \
+        TECH_LEF=$tech_lef CELL_LEFS="$cell_lefs" MACRO_LEFS="$macro_lefs" \
+        SLOW_LIBS="$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+        openroad -no_splash -exit -threads 1 scripts/report_clock_tree.tcl
+}
+expect pass "report_clock_tree: PASS: clk insertion delay" clock_tree $cases/clock_tree_balanced.def
+expect fail "report_clock_tree: FAIL: 2 port registers lie more than 47.2 ps from the mean" \
+    clock_tree $cases/clock_tree_skewed.def
+expect fail "report_clock_tree: ERROR: cannot read" clock_tree $cases/no_such_file.def
+
+if [ $failures -ne 0 ]; then
+    echo "selftest_checks: FAIL: $failures of $count cases did not behave as expected"
+    exit 1
+fi
+echo "selftest_checks: PASS: $count cases, every check failed on its bad inputs and passed on its good ones"

@@ -1,0 +1,1 @@
+// A file cut short before its first module
