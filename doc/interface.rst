@@ -318,8 +318,9 @@ address reads 0 and ignores writes, with OKAY. Bits outside the fields below
 read 0 and ignore writes, and writes to read-only registers are ignored with
 OKAY.
 
-While ``hresetn`` is 0 no transfer is taken, ``ahb_hreadyout`` is 1 and
-``ahb_hresp`` is 0. A NONSEQ whose address phase is the first cycle after
+While ``hresetn`` is 0 no transfer is taken. From the first ``hclk`` edge
+with ``hresetn`` at 0, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, because
+both come from flops that ``hresetn`` resets. A NONSEQ whose address phase is the first cycle after
 ``hresetn`` rises is taken normally.
 
 Registers

@@ -25,3 +25,12 @@ name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["sim/fakeram7_64x256.v"]
+
+# The fabric releases hresetn on hclk, as it does the AHB-Lite inputs, so it
+# has their budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
