@@ -67,7 +67,8 @@ The reader issues a block when all of the following hold:
 * a pair is full,
 * at least 16 cycles have passed since the previous ``blk_valid`` edge,
 * the FIFO has room: FIFO level plus blocks in flight is below 128, where a
-  block is in flight from its edge 0 until its edge 13.
+  block is in flight from its edge 0 until its FIFO entry, pushed at edge 13,
+  is counted in the level one edge later.
 
 A pair takes 2W cycles to write and 16 x W/8 = 2W cycles to drain, so with
 pixels every cycle and the rate buffer always ready the two sides keep pace and
@@ -472,14 +473,14 @@ utilization of 52% and an outline of 5:1:
 
   W_core = sqrt(5 x A_core),  H_core = W_core / 5
 
-The die adds 1 um to the north and south of the core and 5 um to the west and
-east, so it is also 5:1:
+The core is snapped to whole rows (0.27 um) and sites (0.054 um), and the die
+adds a margin of four rows (1.08 um) on every side for the edge pins:
 
-  W_die = W_core + 10 um,  H_die = H_core + 2 um
+  W_die = W_core + 2.16 um,  H_die = H_core + 2.16 um
 
 At the first estimate of about 7,500 um2 of cells, A_core is
 21,848 / 0.52 = 42,015 um2, W_core is 458.3 um and H_core is 91.7 um, and the
-die is 468.3 x 93.7 um. The core is 28 um wider than the north row needs. The
+die is 460.5 x 93.8 um. The core is 28 um wider than the north row needs. The
 south band under the line store is 91.7 - 42.0 - 1 = 48.7 um high, and
 43.9 um under the FIFO.
 
@@ -497,7 +498,7 @@ It is filled in from the cell area of the frozen synthesis with the formulas
 above:
 
   A_core = (A_cells + 14,348 um2) / 0.52,  W_core = sqrt(5 x A_core),
-  H_core = W_core / 5,  W_die = W_core + 10 um,  H_die = H_core + 2 um
+  H_core = W_core / 5,  W_die = W_core + 2.16 um,  H_die = H_core + 2.16 um
 
 The core must be at least 430 um wide. The figures are not filled in yet
 because there is no frozen synthesis.
