@@ -42,7 +42,7 @@ OP = {
     "wait_clk": 0x10, "wait_hclk": 0x11, "wait_pixels": 0x12, "wait_blocks": 0x13, "wait_done": 0x14,
     "pixel_limit": 0x15, "pixel_gaps": 0x16, "fifo_ready": 0x17, "core_reset": 0x18,
     "fabric_reset": 0x19, "segment": 0x1A, "ready_low": 0x1B, "accepted": 0x1C, "quiet": 0x1D,
-    "figures": 0x1E, "test_mode": 0x1F,
+    "figures": 0x1E, "test_mode": 0x1F, "clock_scale": 0x20, "pop": 0x21,
 }
 READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_SPARSE = 0, 1, 2, 3
 TRANS_IDLE, TRANS_BUSY, TRANS_NONSEQ, TRANS_SEQ = 0, 1, 2, 3
@@ -246,10 +246,14 @@ class Run:
             self.core.config = self.crossing.copy()
         self.core_configured = self.applied
 
-    def core_reset(self, phase_pct, hold=4, force_neighbor=False, stop_clock=False):
+    def core_reset(self, phase_pct, hold=4, force_neighbor=False, stop_clock=False, pulse_edge=0):
+        """pulse_edge: the edge after rst_n rises at which one nbr_valid is sampled, 0 for none."""
+        assert 0 <= pulse_edge < 16
         self._new_segment()
-        flags = (int(force_neighbor) << 16) | (int(stop_clock) << 17)
+        flags = (int(force_neighbor) << 16) | (int(stop_clock) << 17) | (pulse_edge << 20)
         self.cmd("core_reset", phase_pct, hold | flags, len(self.segments) - 1)
+        if pulse_edge > pm.RELEASE_EDGES:
+            self.core.events |= pm.NBR_EXTRA
 
     # traffic
 
@@ -451,6 +455,14 @@ def run_core_reset():
     run.send_slice(second, picture(run.rng, 128, 6))
     run.send_slice(second, picture(run.rng, 128, 6))
     run.finish_slice_checks()
+
+    # nbr_valid sampled at the two edges after rst_n rises is ignored without an error, and at the third it counts
+    run.clear_errors()
+    for edge in (2, 1, 3, 2):
+        run.core_reset(40, hold=3, pulse_edge=edge)
+        run.settle()
+        run.read(ERRORS)
+        run.clear_errors()
     run.end()
     return run
 
@@ -630,6 +642,19 @@ def run_fifo_full():
     run.read(BLOCKS, issued)
     run.read(WINS, issued)
 
+    # one entry popped from a full FIFO lets exactly one waiting block in, which fills it to 128 again
+    for extra in range(1, 5):
+        assert wins[issued + extra - 1]
+        run.cmd("pop", 1, 2000)
+        run.popped += 1
+        run.cmd("wait_blocks", issued + extra, 2000)
+        run.cmd("quiet", 300)
+        run.cmd("wait_clk", SETTLE_CLK)
+        run.read(FIFO_LEVEL, pm.FIFO_DEPTH)
+        run.read(BLOCKS, issued + extra)
+        run.read(WINS, issued + extra)
+    run.cmd("accepted", pairs * 2 * config.width)
+
     # drain in order, then run with the FIFO close to full, and with a random ready
     run.draining = True
     run.fifo_ready(READY_ALWAYS)
@@ -646,6 +671,108 @@ def run_fifo_full():
     run.finish_slice_checks()
     run.end()
     return run
+
+
+def first_seen_order(rng, colors):
+    """16 pixels that use every color once at least, the colors first appearing in the order given."""
+    labels = list(range(len(colors))) + [rng.randrange(len(colors)) for _ in range(16 - len(colors))]
+    rng.shuffle(labels)
+    order = []
+    for label in labels:
+        if label not in order:
+            order.append(label)
+    return [colors[order.index(label)] for label in labels]
+
+
+def requantised_blocks(rng, config, depth, passes=2):
+    """Blocks of one slice, every one a pattern win, in which one new color quantises exactly onto a valid
+    history entry while its distance to that entry is above THRESH. After one line pair that fills the
+    history, every pass puts such a color once in every palette slot against every entry. Each of these
+    blocks is followed by one that reuses the four last valid entries, whose indices show whether the entry
+    was removed: had it stayed, every entry behind it would sit one index further down and the last ones
+    would be cut.
+
+    The other slots reuse entries or bring far new colors. Near the end of the history they reuse entries
+    ahead of the target only, because a far new color makes the history cut its last entry, and with it the
+    entries that a kept target would have moved."""
+    step, limit = config.qstep, config.threshold
+    size = 1 << step
+    half = size // 2
+    spread = 2 * limit + 6 * size
+    history = []
+    blocks = []
+    covered = set()
+
+    def far(taken):
+        while True:
+            value = rng.randrange(1 << 30)
+            if all(pm.sad(value, other) > spread for other in taken):
+                return value
+
+    def onto(target):
+        base = [c - half for c in pm.components(target)]
+        for _ in range(1000):
+            value = pm.pack(*(b + rng.randrange(size) for b in base))
+            match = pm.best_match(value, history)
+            if pm.sad(value, target) > limit and match[1] > limit and pm.quantise(value, step)[1] == target:
+                return value
+        return None
+
+    schedule = [(None, None)] * 8
+    for _ in range(passes):
+        pairs = [(slot, entry) for slot in range(4) for entry in range(depth)]
+        rng.shuffle(pairs)
+        for pair in pairs:
+            schedule += [pair, ("tail", None)]
+
+    for number, (slot, entry) in enumerate(schedule):
+        first = number == 0
+        if first:
+            history = []
+        if slot == "tail":
+            tail = history[-4:]
+            rng.shuffle(tail)
+            block = pm.Block(first_seen_order(rng, tail), first, config.lambda_, limit, step, 0, number)
+            coded = pm.code_block(block, history, depth)
+            assert all(coded.reuse)
+            history = pm.move_to_front(history, coded.recon, depth)
+            blocks.append(block.pixels)
+            continue
+        if slot is None:
+            colors = []
+            for _ in range(4):
+                colors.append(far(history + colors))
+            block = pm.Block(first_seen_order(rng, colors), first, config.lambda_, limit, step, 0, number)
+            history = pm.move_to_front(history, pm.code_block(block, history, depth).recon, depth)
+            blocks.append(block.pixels)
+            continue
+        n = 4 if rng.random() < 0.8 or slot == 3 else rng.randint(slot + 1, 3)
+        colors = [None] * n
+        target = None
+        if entry is not None and entry < len(history):
+            target = history[entry]
+            colors[slot] = onto(target)
+            if colors[slot] is None:
+                target = None
+        ahead = entry is not None and entry >= depth - 4
+        for j in range(n):
+            if colors[j] is not None:
+                continue
+            spare = [h for h in (history[:entry] if ahead else history) if h != target and h not in colors]
+            if spare and (ahead or rng.random() < 0.6):
+                colors[j] = rng.choice(spare)
+            else:
+                colors[j] = far(history + [c for c in colors if c is not None])
+        block = pm.Block(first_seen_order(rng, colors), first, config.lambda_, limit, step, 0, number)
+        coded = pm.code_block(block, history, depth)
+        assert coded.colors == colors
+        if target is not None:
+            assert not coded.reuse[slot] and coded.recon[slot] == target
+            covered.add((slot, entry))
+        history = pm.move_to_front(history, coded.recon, depth)
+        blocks.append(block.pixels)
+    assert len(covered) == 4 * depth and len(blocks) % 8 == 0
+    return blocks, history
 
 
 def run_history():
@@ -755,6 +882,17 @@ def run_history():
         run.apply(sized)
         run.send_slice(sized, picture(rng, 64, 4))
         run.finish_slice_checks()
+
+    # new colors that quantise onto a history entry, at three quantiser steps
+    run.policy = always_win
+    for step, limit in ((3, 8), (5, 40), (1, 2), (4, 20), (2, 5)):
+        settings = pm.Config.of_size(64, 2, lambda_=9, threshold=limit, qstep=step)
+        blocks, history = requantised_blocks(rng, settings, run.depth)
+        sized = pm.Config.of_size(64, 2 * len(blocks) // 8, lambda_=9, threshold=limit, qstep=step)
+        run.apply(sized)
+        run.send_slice(sized, raster(blocks, 64))
+        assert run.core.history == history
+        run.finish_slice_checks()
     run.end()
     return run
 
@@ -836,6 +974,21 @@ def run_registers():
         run.write(ERRORS, bit)
         run.read(ERRORS)
 
+    # W1C clear soon after the bit appears, then no event for 100 hclk cycles
+    # We slow the core clock to an eighth of its rate so that the clear comes within one status handshake of
+    # the snapshot that set the bit. At full rate the next snapshot is taken before the bench can clear.
+    run.cmd("clock_scale", 8)
+    for gap in (0, 1, 3, 6):
+        run.cmd("wait_clk", gap)
+        run.send([run.rng.randrange(1 << 30)], sos_first=False)
+        run.errors |= run.core.events
+        run.core.events = 0
+        run.poll(ERRORS, pm.SOS_MISSING, 0xF)
+        run.write(ERRORS, 0xF)
+        run.cmd("wait_hclk", 100)
+        run.read(ERRORS)
+    run.cmd("clock_scale", 1)
+
     # ENABLE cleared mid-slice stops the pixel port, and the slice resumes when it is set
     run.policy = tight
     mark = run.segment_accepted()
@@ -901,12 +1054,24 @@ RUNS = [run_workload, run_slices, run_core_reset, run_fabric_reset, run_neighbor
 
 
 def generate(folder):
+    names = []
     for make in RUNS:
-        make().write_files(folder)
+        run = make()
+        run.write_files(folder)
+        names.append(run.name)
+    return names
 
 
-def compare(expected, actual):
-    differences = []
+def bench_folders(folder):
+    """Folders of tests/cases that hold a bench run's cases. Others, such as the checks' cases, are left alone."""
+    if not os.path.isdir(folder):
+        return []
+    return sorted(name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name, "script.mem")))
+
+
+def compare(expected, actual, names):
+    differences = [f"not generated {name}/" for name in bench_folders(actual) if name not in names]
+    actual_runs = [os.path.join(actual, name) for name in names if os.path.isdir(os.path.join(actual, name))]
     for base, _, files in os.walk(expected):
         for name in files:
             path = os.path.join(base, name)
@@ -916,11 +1081,12 @@ def compare(expected, actual):
                 differences.append(f"missing {relative}")
             elif not filecmp.cmp(path, other, shallow=False):
                 differences.append(f"differs {relative}")
-    for base, _, files in os.walk(actual):
-        for name in files:
-            relative = os.path.relpath(os.path.join(base, name), actual)
-            if not os.path.exists(os.path.join(expected, relative)):
-                differences.append(f"not generated {relative}")
+    for run_folder in actual_runs:
+        for base, _, files in os.walk(run_folder):
+            for name in files:
+                relative = os.path.relpath(os.path.join(base, name), actual)
+                if not os.path.exists(os.path.join(expected, relative)):
+                    differences.append(f"not generated {relative}")
     return differences
 
 
@@ -931,11 +1097,11 @@ def main():
 
     if arguments.check:
         with tempfile.TemporaryDirectory() as scratch:
-            generate(scratch)
+            names = generate(scratch)
             if not os.path.isdir(CASES):
                 print(f"FAIL: {os.path.relpath(CASES, ROOT)} does not exist")
                 return 1
-            differences = compare(scratch, CASES)
+            differences = compare(scratch, CASES, names)
         for line in differences:
             print(f"FAIL: {line}")
         if differences:
@@ -943,8 +1109,8 @@ def main():
         print("tests/cases matches model/gen_cases.py")
         return 0
 
-    if os.path.isdir(CASES):
-        shutil.rmtree(CASES)
+    for name in bench_folders(CASES):
+        shutil.rmtree(os.path.join(CASES, name))
     generate(CASES)
     print(f"wrote {os.path.relpath(CASES, ROOT)}")
     return 0
