@@ -9,6 +9,7 @@ MAKEFLAGS += --no-builtin-rules
 include flow/config.mk
 include tools/tools.mk
 include tools/sim.mk
+include tools/equiv.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -21,9 +22,14 @@ export ASPECT_RATIO CORE_UTILIZATION DIE_MARGIN MACRO_HALO TAP_DISTANCE
 export CHANNEL_LAYERS LINE_CHANNEL_SHARE FIFO_CHANNEL_SHARE
 export PIN_HOR_LAYER PIN_VER_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PDN_TOP_LAYER PLACE_DENSITY SCAN_CHAINS
+export FAST_LIBS CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_BUFFER
+export SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+export MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS RCX_RULES FILL_CELLS FINAL_SOURCE ECO_SPEF
+export KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY VIEW_DIR VIEW_SDC
 
-.PHONY: all help platform synth floorplan pdn scan gplace place picture early ci-flow versions clean-flow FORCE \
-        test bench cases-check checks check-floorplan check-withdrawn check-vt check-selftest reset-x scan-shift
+.PHONY: all help platform synth floorplan pdn scan gplace place cts route final eco gds views picture picture-final \
+        signoff early ci-flow versions clean-flow FORCE \
+        test bench cases-check checks check-floorplan check-withdrawn check-vt check-selftest reset-x scan-shift equiv
 
 all: place
 
@@ -36,9 +42,18 @@ help:
 	@echo "make gplace      global placement and scan stitching: 3_2_gplace.odb, .def, .v"
 	@echo "make place       repair, detailed placement and timing repair: 3_place.odb, .def, .v"
 	@echo "make picture     $(BUILD_DIR)/3_place.png"
+	@echo "make cts         clock tree and repair at both corners: 4_cts.odb, clock tree report"
+	@echo "make route       global and detailed routing, fill: 5_route.odb"
+	@echo "make final       6_final.odb, .def, .v, .spef and the final report (FINAL_SOURCE=7_eco after an ECO)"
+	@echo "make eco         ECO round on the routed database: 7_eco.odb"
+	@echo "make gds         $(BUILD_DIR)/6_final.gds"
+	@echo "make views       abstract LEF, Liberty and SPEF per corner, netlist, SDC, pin orders"
+	@echo "make picture-final  $(BUILD_DIR)/6_final.png"
+	@echo "make signoff     every stage to GDS and views, the whole sign-off and the project's checks"
 	@echo "make early       early sign-off on 3_place.def"
 	@echo "make ci-flow     the flow through placement with its checks, as CI runs it"
 	@echo "make test        cases, own checks, four-state reset check and the bench sign-off"
+	@echo "make equiv       equivalence of NETLIST (default the placed one) with the RTL, in functional mode"
 
 # Stage stamps
 # A stamp holds the checksums of a stage's input files and the values of its settings. It is
@@ -148,6 +163,105 @@ $(STAMP_DIR)/3_place.md5: $(BUILD_DIR)/3_2_gplace.odb FORCE
 $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/3_place.md5
 	$(call run,$(PNR_RUN) flow/place.tcl,3_place)
 
+# Stages timed at both corners
+LATE_COMMON   = flow/corners.tcl $(LAYOUT_COMMON) $(FAST_LIBS)
+LATE_SETTINGS = SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN $(LAYOUT_SETTINGS)
+
+CTS_INPUTS   = $(BUILD_DIR)/3_place.odb flow/cts.tcl $(LATE_COMMON)
+CTS_SETTINGS = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_BUFFER MACRO_HALO \
+               $(LATE_SETTINGS)
+
+cts: $(BUILD_DIR)/4_cts.odb $(REPORT_DIR)/4_cts_clock_tree.txt
+
+$(STAMP_DIR)/4_cts.md5: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.md5
+	$(call run,$(PNR_RUN) flow/cts.tcl,4_cts)
+
+# Insertion delay and skew at the south-edge port registers. The script's FAIL (exit 1) is kept
+# in the report as a figure; a script that can't run (exit 2) stops the build.
+$(REPORT_DIR)/4_cts_clock_tree.txt: $(BUILD_DIR)/4_cts.odb scripts/report_clock_tree.tcl
+	@status=0; CLOCK_TREE_DB=$< $(PNR_RUN) scripts/report_clock_tree.tcl > $@.log 2>&1 || status=$$?; \
+	grep -E '^(clk at|  insertion|  skew|report_clock_tree)' $@.log | tee $@; \
+	if [ $$status -gt 1 ] || ! grep -q '^report_clock_tree: \(PASS\|FAIL\)' $@; then \
+	    tail -20 $@.log; rm -f $@; exit 1; fi
+
+ROUTE_INPUTS   = $(BUILD_DIR)/4_cts.odb flow/route.tcl $(LATE_COMMON) $(RCX_RULES)
+ROUTE_SETTINGS = MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS FILL_CELLS $(LATE_SETTINGS)
+
+route: $(BUILD_DIR)/5_route.odb
+
+$(STAMP_DIR)/5_route.md5: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/5_route.md5
+	$(call run,$(PNR_RUN) flow/route.tcl,5_route)
+
+# Final database, DEF, netlist and report, from the routed database or from the ECO's
+FINAL_INPUTS   = $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/final.tcl $(LATE_COMMON) $(RCX_RULES)
+FINAL_SETTINGS = FINAL_SOURCE $(LATE_SETTINGS)
+FINAL_FILES    = $(addprefix $(BUILD_DIR)/6_final.,odb def v spef)
+
+final: $(FINAL_FILES)
+
+$(STAMP_DIR)/6_final.md5: $(BUILD_DIR)/$(FINAL_SOURCE).odb FORCE
+	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(FINAL_FILES) &: $(STAMP_DIR)/6_final.md5
+	$(call run,$(PNR_RUN) flow/final.tcl,6_final)
+
+# ECO round on the routed database. The final outputs come from it while FINAL_SOURCE is 7_eco.
+ECO_INPUTS   = $(BUILD_DIR)/5_route.odb flow/eco.tcl $(LATE_COMMON) $(RCX_RULES)
+ECO_SETTINGS = ECO_SPEF FILL_CELLS $(LATE_SETTINGS)
+
+eco: $(BUILD_DIR)/7_eco.odb
+
+$(STAMP_DIR)/7_eco.md5: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS) $(subst CORNER,*,$(ECO_SPEF)),$(ECO_SETTINGS))
+
+$(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.md5
+	$(call run,$(PNR_RUN) flow/eco.tcl,7_eco)
+
+# GDS, merged by KLayout from the final DEF and the kit's cell layouts
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_INPUTS   = $(BUILD_DIR)/6_final.def flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+gds: $(BUILD_DIR)/6_final.gds
+
+$(STAMP_DIR)/6_final_gds.md5: $(BUILD_DIR)/6_final.def FORCE
+	$(call stamp,$(GDS_INPUTS),GDS_ALLOW_EMPTY)
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/6_final_gds.md5
+	$(call run,GDS_DEF=$(BUILD_DIR)/6_final.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py,6_final_gds)
+
+# Hand-off views: a Liberty model and SPEF per corner, each from a session of its own, and the
+# abstract LEF, netlist, constraints and pin orders
+VIEW_FILES = $(foreach corner,slow fast,$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+             $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v .sdc _south_pins.txt _east_pins.txt)
+
+views: $(VIEW_FILES)
+
+# The models' constraints leave out the inputs' driving cell (see flow/views.tcl).
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef &: $(BUILD_DIR)/6_final.odb $(VIEW_SDC) flow/views.tcl
+	$(call run,VIEW_PART=$* $(PNR_RUN) flow/views.tcl,views_$*)
+
+$(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v .sdc _south_pins.txt _east_pins.txt) &: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	$(call run,VIEW_PART=layout $(PNR_RUN) flow/views.tcl,views_layout)
+
+# Picture of the routed layout
+picture-final: $(BUILD_DIR)/6_final.png
+
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD_DIR)/6_final_full.png \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_final.log
+	convert $(BUILD_DIR)/6_final_full.png -resize 1600x $@
+	rm $(BUILD_DIR)/6_final_full.png
+
 # Picture of the placed layout, drawn by OpenROAD from the DEF and scaled down by ImageMagick
 picture: $(BUILD_DIR)/3_place.png
 
@@ -156,6 +270,16 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 	convert $(BUILD_DIR)/3_place_full.png -resize 1600x $@
 	rm $(BUILD_DIR)/3_place_full.png
+
+# Whole sign-off of the routed block, then the project's own checks on the final layout. Both
+# run whatever the other's verdict, and either failing fails the target.
+SIGNOFF_DIR = build/signoff/$(DESIGN)
+
+signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPORT_DIR)/4_cts_clock_tree.txt
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j 4 || status=1; \
+	$(MAKE) --no-print-directory checks FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	exit $$status
 
 # Early sign-off of the placed layout
 early: $(BUILD_DIR)/3_place.odb
@@ -199,8 +323,12 @@ reset-x:
 scan-shift: $(BUILD_DIR)/3_place.odb
 	tools/run_scan_shift.sh $(NETLIST) $(BUILD_DIR)/3_2_scan_chains.tsv $(REPORT_DIR)/3_2_scan_chains.txt
 
-# Continuous integration: the flow through placement, its checks and the early sign-off
-ci-flow: $(BUILD_DIR)/3_place.odb checks early
+# Equivalence of a netlist with the RTL in functional mode, the placed one by default
+equiv: $(BUILD_DIR)/3_place.odb
+	$(call run,$(EQUIV_RUN) $(NETLIST),equiv_$(basename $(notdir $(NETLIST))))
+
+# Continuous integration: the flow through placement, its checks, equivalence and the early sign-off
+ci-flow: $(BUILD_DIR)/3_place.odb checks equiv early
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -96,8 +96,10 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Core reset
-# rst_n has a delay of 0 only so that it is seen as clocked input. The bound below times it.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# rst_n has a delay of 0 only so that it is seen as clocked input. The bound below times it. The
+# delay is on the clock alone: against the reference pin of the port budgets it would also hold
+# the tree's latency, which the bound leaves out, and take about 250 ps from it.
+set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n is asserted asynchronously and released through the synchronizer, so it is bounded like a crossing.
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
 # An asynchronous input has no hold check.

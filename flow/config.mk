@@ -31,8 +31,12 @@ slow_libs       = $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+fast_libs       = $(subst _SS_,_FF_,$(call slow_libs,$(1)))
 # Macro views come last: the first library sets the time unit (ps), and theirs is ns.
 SLOW_LIBS       = $(foreach vt,$(VT_NAMES),$(call slow_libs,$(vt))) \
+                  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+# The macros have a typical view only, which both corners read.
+FAST_LIBS       = $(foreach vt,$(VT_NAMES),$(call fast_libs,$(vt))) \
                   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TRACKS_TCL      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 RC_TCL          = $(PLATFORM_DIR)/setRC.tcl
@@ -73,6 +77,54 @@ PDN_TOP_LAYER = M9
 PLACE_DENSITY = 0.62
 SCAN_CHAINS   = 16
 
+# Clock tree
+# Clock wires are estimated on M5, where the trunks are routed. The platform's clock value
+# (51 ohm/um) is nearly three times M5's and overstates the insertion delay.
+CTS_WIRE_LAYER    = M5
+CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_SL
+CTS_BUFFERS       = BUFx12f_ASAP7_75t_SL
+CTS_MAX_SKEW      = 40
+SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+# Margins of the repairs (ps). SRAM inputs get theirs on top of the general hold margin.
+SETUP_MARGIN      = 0
+HOLD_MARGIN       = 5
+SRAM_HOLD_MARGIN  = 15
+# Slew and capacitance limits are repaired with this much in hand (percent), for the
+# difference between estimated and extracted wires.
+SLEW_MARGIN       = 15
+CAP_MARGIN        = 10
+
+# Routing
+# Clock trunks start at M4, as in the platform's own flow. The capacity cuts are above the
+# platform's 0.25: they spread the global routes, so that 0.2% of the die (against 2.8%)
+# asks more of a gcell than detailed routing can fill.
+MIN_CLOCK_LAYER     = M4
+ROUTING_ADJUSTMENTS = M2 0.35 M3-M7 0.30
+RCX_RULES           = $(PLATFORM_DIR)/rcx_patterns.rules
+# Each threshold has its own fill, to match its neighbors' implant.
+FILL_CELLS          = $(foreach tag,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(tag)) \
+                          FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+
+# Final outputs
+# The database that becomes 6_final: 5_route, or 7_eco with the ECO round in the chain. The
+# round is in because extraction of the routed layout left a slew violation on the scan_en tree.
+FINAL_SOURCE = 7_eco
+
+# ECO
+# One SPEF per corner, CORNER standing for its name; empty: the ECO extracts the routed
+# database itself.
+ECO_SPEF =
+
+# GDS
+KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+# The kit ships no layout of its fake SRAMs, so their cells stay empty.
+GDS_ALLOW_EMPTY = fakeram.*
+
+# Views
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_SDC = $(VIEW_DIR)/$(DESIGN)_views.sdc
+
 # Tests
 # Checks of the sign-off command that the bench run covers
-BENCH_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench,coverage,mutants

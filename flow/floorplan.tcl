@@ -150,12 +150,12 @@ set fifo_height [um [$fifo_master getHeight]]
 set pair_width [expr {2 * $line_width + $line_channel}]
 set fifo_row [expr {2 * $fifo_width + $fifo_channel}]
 set halo $::env(MACRO_HALO)
-set row_width [expr {8 * $pair_width + $fifo_row + 2 * $halo}]
+set row_width [expr {8 * $pair_width + 7 * $halo + $fifo_row + 2 * $halo}]
 set spare [expr {$core_width - $row_width}]
 
 note "Macro row against the core"
-note [format "  8 pairs x (2 x %.2f + %.2f) + (2 x %.2f + %.2f) + 2 x %.1f halo = %.2f um" \
-    $line_width $line_channel $fifo_width $fifo_channel $halo $row_width]
+note [format "  8 pairs x (2 x %.2f + %.2f) + 7 x %.1f between pairs + (2 x %.2f + %.2f) + 2 x %.1f halo = %.2f um" \
+    $line_width $line_channel $halo $fifo_width $fifo_channel $halo $row_width]
 note [format "  core width %.2f um, %.2f um to spare" $core_width $spare]
 if {$spare < 0} {
     close $log
@@ -177,6 +177,8 @@ proc on_site {x} {
 
 # Pairs run west to east in bus order, line 0 banks 0 to 3 then line 1 banks 0 to 3. In each,
 # buffer 0 is mirrored (FN) and buffer 1 upright (N), so both pin edges face the channel.
+# Neighboring pairs stand a halo apart: abutted, the obstructions along their M4 edges break
+# the M4 spacing rule.
 set line_y [flush_north $line_height]
 set x $core_left
 set channels {}
@@ -186,9 +188,9 @@ foreach pair [lsort -integer [dict keys $line_pairs]] {
     place_macro -macro_name [[dict get $line_pairs $pair 0] getName] -location [list $west $line_y] -orientation MY -exact
     place_macro -macro_name [[dict get $line_pairs $pair 1] getName] -location [list $east $line_y] -orientation R0 -exact
     dict set channels $pair [list [expr {$west + $line_width}] $east]
-    set x [expr {$east + $line_width}]
+    set line_end [expr {$east + $line_width}]
+    set x [expr {$line_end + $halo}]
 }
-set line_end $x
 
 # FIFO macros face each other at the east end, flush with the core's east edge.
 set fifo_y [flush_north $fifo_height]

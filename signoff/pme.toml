@@ -34,3 +34,58 @@ modes = ["func"]
 input_ns = [0.0, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The layout swaps every flop but the synchronizers' first stages for a scan flop and stitches
+# sixteen chains after placement. The RTL leaves scan_in unread and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout, after synthesis"
+
+# The registers are word aligned and at most 12 bits wide, and a transfer is taken on
+# htrans[1] alone (NONSEQ and SEQ alike), so these AHB-Lite input bits are never read.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+         "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+         "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+         "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+         "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word-aligned registers of at most 12 bits; htrans[0] does not change how a transfer is taken"
+
+# Crossings between clk and hclk, as the specification's Clocks section describes them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.ack", "u_config_cdc.configured", "u_config_cdc.req", "u_status_cdc.ack", "u_status_cdc.req"]
+reason = "the requests and acknowledges of both four-phase handshakes, and the configured level, each into a pme_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.crossing"]
+to = ["u_config_cdc.cfg_enable", "u_config_cdc.cfg_lambda", "u_config_cdc.cfg_qstep", "u_config_cdc.cfg_slice_h",
+      "u_config_cdc.cfg_slice_w", "u_config_cdc.cfg_thresh"]
+reason = "the crossing register holds while its request crosses, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.snapshot"]
+to = ["u_regfile.blocks", "u_regfile.errors", "u_regfile.fifo_level", "u_regfile.wins"]
+reason = "the snapshot holds while its request crosses, and the register file loads it on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+# Behind the synchronizer's asynchronous clear, the core reset reaches every register's
+# synchronous reset at any time. It stays asserted for at least two clk edges after rst_n
+# rises, so a register that samples it while it settles still resets, and its release is
+# synchronous to clk.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion of the core reset through the synchronizer's clear; synchronous release"
