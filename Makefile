@@ -27,7 +27,7 @@ export SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 export MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS RCX_RULES FILL_CELLS FINAL_SOURCE ECO_SPEF
 export KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY VIEW_DIR VIEW_SDC
 
-.PHONY: all help platform synth floorplan pdn scan gplace place cts route final eco gds views picture picture-final \
+.PHONY: all help platform synth floorplan pdn scan gplace place cts route final eco gds views pins picture picture-final \
         signoff early ci-flow versions clean-flow FORCE \
         test bench cases-check checks check-floorplan check-withdrawn check-vt check-selftest reset-x scan-shift equiv
 
@@ -241,6 +241,11 @@ VIEW_FILES = $(foreach corner,slow fast,$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VI
              $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v .sdc _south_pins.txt _east_pins.txt)
 
 views: $(VIEW_FILES)
+
+# Pin orders for the neighbors, committed under doc/pins for integration
+pins: $(VIEW_DIR)/$(DESIGN)_south_pins.txt $(VIEW_DIR)/$(DESIGN)_east_pins.txt
+	mkdir -p doc/pins
+	cp $^ doc/pins/
 
 # The models' constraints leave out the inputs' driving cell (see flow/views.tcl).
 $(VIEW_SDC): $(FUNC_SDC)

@@ -12,21 +12,22 @@ Views
 =====
 
 ``make views`` writes the hand-off views into ``build/pme/views/`` from the
-routed database. None of them is committed, because every one is rebuilt from
-the repository.
+routed database, and ``make gds`` writes the layout as ``build/pme/6_final.gds``.
+None of them is committed, because every one is rebuilt from the repository.
 
 ============================ ==================================================
 view                         use
 ============================ ==================================================
-``pme.gds``                  layout, merged with the standard cells and SRAMs
+``6_final.gds``              layout, merged with the standard cells and SRAMs
 ``pme.lef``                  abstract for the parent floorplan and router
 ``pme_slow.lib``             timing at SS, 0.63 V, 100 C
 ``pme_fast.lib``             timing at the fast corner, for hold
 ``pme.v``                    final netlist, with the scan chains stitched
-``pme_slow.spef``            parasitics at the slow corner
+``pme_slow.spef``            parasitics (ASAP7 has one RC set, so the fast
+                             corner's file is the same)
 ``pme.sdc``                  the functional constraints as the layout used them
-``pins_south.txt``           order and place of the block bus, cost and mode pins
-``pins_east.txt``            order and place of the FIFO pins
+``pme_south_pins.txt``       order and place of the block bus, cost and mode pins
+``pme_east_pins.txt``        order and place of the FIFO pins
 ============================ ==================================================
 
 The Liberty views are written one corner per session, from constraints
@@ -77,8 +78,9 @@ each pixel, pixel 0 at the west end and pixel 15 at the east end, 30 bits per
 pixel in bit order. The transform and prediction paths should place their
 input registers in the same order to keep the 480 wires short and parallel.
 ``nbr_*`` and ``mode_*`` sit on the south edge east of the bus, and the FIFO
-pins on the east edge. ``pins_south.txt`` and ``pins_east.txt`` give each
-pin's layer and position.
+pins on the east edge. ``doc/pins/pme_south_pins.txt`` and
+``doc/pins/pme_east_pins.txt`` give each pin's layer and position, as
+``make pins`` copies them from the views of the routed layout.
 
 Power
 =====

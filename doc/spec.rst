@@ -457,9 +457,10 @@ A line-store pair is 2 x 16.72 um plus a channel of about 7 um for the
 per macro), which makes 40.44 um. Eight pairs take 323.5 um. The FIFO pair is
 2 x 33.25 um plus a 30 um channel, because each FIFO macro uses 409 of its pins
 (200 read, 200 write, 6 address and 3 control), which makes 96.5 um. The row is
-420.0 um. With a halo of about 1 um between neighboring groups and at both ends
-of the row (ten gaps), it needs about 430 um, so the core must be at least
-430 um wide. The channel widths are estimates, which the first global route
+420.0 um. Neighboring pairs stand 2 um apart, because abutted pairs put
+their M4 obstructions closer than the spacing rule allows, and the row keeps a
+2 um halo at both ends. With the channels sized from the used pins (6.97 um and
+30.08 um) the row needs 437.8 um, so the core must be at least 438 um wide. The channel widths are estimates, which the first global route
 sets from its congestion.
 
 Core and die
@@ -484,24 +485,33 @@ die is 460.5 x 93.8 um. The core is 28 um wider than the north row needs. The
 south band under the line store is 91.7 - 42.0 - 1 = 48.7 um high, and
 43.9 um under the FIFO.
 
-The row sets a lower bound on the cell area. A 430 um core at 5:1 is
-430 x 86 = 36,980 um2, and at 52% that holds 19,230 um2, of which
-19,230 - 14,348 = 4,882 um2 must be standard cells. Every ``HISTORY_DEPTH``
-from 16 to 48 is expected to give more than that, and the first synthesis at
-the chosen depth sets the real figure.
+The row sets a lower bound on the cell area. A 438 um core at 5:1 is
+437.8 x 87.6 = 38,339 um2, and at 52% that holds 19,936 um2, of which
+19,936 - 14,348 = 5,588 um2 must be standard cells. The synthesis at
+``HISTORY_DEPTH`` = 16 gives 9,190.6 um2, well above it.
 
 Die and core outline at RTL freeze
 ----------------------------------
 
-This subsection holds the outline that joins the locked limits at RTL freeze.
-It is filled in from the cell area of the frozen synthesis with the formulas
-above:
+The RTL is frozen at commit 596558f with ``HISTORY_DEPTH`` = 16. Its
+synthesis (run r04) gives 68,017 standard cells of 9,190.6 um2, so:
 
-  A_core = (A_cells + 14,348 um2) / 0.52,  W_core = sqrt(5 x A_core),
-  H_core = W_core / 5,  W_die = W_core + 2.16 um,  H_die = H_core + 2.16 um
+  A_core = (9,190.6 + 14,348.0) / 0.52 = 45,266.6 um2
 
-The core must be at least 430 um wide. The figures are not filled in yet
-because there is no frozen synthesis.
+  H_core = sqrt(45,266.6 / 5) = 95.15 um, which is 352 rows of 0.27 um, or 95.04 um
+
+  W_core = 45,266.6 / 95.04 = 476.29 um, which is 8,820 sites of 0.054 um, or 476.28 um
+
+=============== ==================== ================
+outline         width x height (um)  area (um2)
+=============== ==================== ================
+core            476.28 x 95.04       45,265.7
+die             478.44 x 97.20       46,504.4
+=============== ==================== ================
+
+The core is 5.01:1 at 52.0% starting utilization. The north row with its
+2 um gaps between pairs takes 437.8 um, which leaves 38.5 um of the core's
+width between the line store and the FIFO pair.
 
 Pins per edge
 -------------

@@ -1,0 +1,21 @@
+====
+Runs
+====
+
+One line per run that decided something. Setup is at the slow corner (SS,
+0.63 V, 100 C) on ``clk`` and hold at the fast corner once a tree exists.
+Figures before routing use the router's estimates. ``signoff.csv`` holds the
+figures of the last run made with ``--record``, against which the sign-off
+command holds later runs.
+
+===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
+run   commit   stage reached          WNS (ps)     TNS (ps) hold (ps) overflow   DRC   cell area um2  record
+===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
+r01   none     placement, depth 32    +19.5        0        +19.8     n/a        n/a   12,678 (synth) ``r01-trial-depth32.rst``
+r02   87f81b2  placement, depth 16    +23.4        0        +14.8     n/a        n/a   10,578         ``r02-place-depth16.rst``
+r03   1f52fd7  RTL bench              n/a          n/a      n/a       n/a        n/a   n/a            ``r03-bench-readings.rst``
+r04   50e1cdb  GDS, whole sign-off    +20.1        0        +8.3      0          0     10,833         ``r04-route-signoff.rst``
+===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
+
+Hold before the clock tree (r01, r02) is at the slow corner with ideal
+clocks. The r04 figures are from the sign-off run's extraction.
