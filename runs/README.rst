@@ -15,7 +15,9 @@ r01   none     placement, depth 32    +19.5        0        +19.8     n/a       
 r02   87f81b2  placement, depth 16    +23.4        0        +14.8     n/a        n/a   10,578         ``r02-place-depth16.rst``
 r03   1f52fd7  RTL bench              n/a          n/a      n/a       n/a        n/a   n/a            ``r03-bench-readings.rst``
 r04   50e1cdb  GDS, whole sign-off    +20.1        0        +8.3      0          0     10,833         ``r04-route-signoff.rst``
+r05   50e1cdb  sign-off, recorded     +20.1        0        +8.3      0          0     10,833         ``r05-signoff-pass.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
-clocks. The r04 figures are from the sign-off run's extraction.
+clocks. The r04 and r05 figures are from the sign-off runs' extraction, and
+r05 gave SIGNOFF PASS.
