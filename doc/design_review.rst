@@ -10,8 +10,9 @@ the requirements while the behavioural rules were written down. Every fix below
 is in the *limavady-pme specification* or the *pme interface*. Any later change
 to the architecture gets the same review.
 
-None of the covering runs exists yet, so every entry in the last column is
-planned. The testbench runs are named by their plusarg.
+Every covering run below has passed on the frozen RTL and, for the layout
+rows, on the signed-off layout (runs r04 and r05). The testbench runs are named
+by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ planned. The testbench runs are named by their plusarg.
        last pair, coding settings), and the reader drains it with that tag. The
        history is cleared at the ``blk_first`` block's match. APPLY moves a set
        of registers as one.
-     - ``+test=slices`` (planned)
+     - ``+test=slices``
    * - DR2
      - After a core reset alone, a toggle receiver reset to 0 misses a request
        whose toggle is also back at 0, so the core runs on reset values while
@@ -46,7 +47,7 @@ planned. The testbench runs are named by their plusarg.
        ``rst_n`` and the ``hclk`` side resends while it reads low.
        ``pix_ready`` stays low until a set has landed with ``ENABLE`` set. A
        fabric reset alone never changes the core's configuration.
-     - ``+test=core_reset``, ``+test=fabric_reset`` (planned)
+     - ``+test=core_reset``, ``+test=fabric_reset``
    * - DR3
      - ``rst_n`` falls just after an edge with ``pix_valid`` high. A
        synchronously reset ``pix_ready`` is still 1 at the next edge, so a pixel
@@ -57,7 +58,7 @@ planned. The testbench runs are named by their plusarg.
      - The four handshake outputs are ANDed with the asynchronously asserted
        synchronized reset after their flip-flops, on a path bounded by a
        maximum delay. ``nbr_valid`` is ignored during reset.
-     - ``+test=core_reset`` (planned)
+     - ``+test=core_reset``
    * - DR4
      - A master starts a NONSEQ in the first cycle after ``hresetn`` rises. A
        slave held in reset by a two-flop synchronizer answers OKAY and loses
@@ -67,7 +68,7 @@ planned. The testbench runs are named by their plusarg.
        allowed because the fabric releases it synchronously, and takes no
        transfer while it is low.
      - ``+test=fabric_reset`` and, for the first cycle after ``rst_n``,
-       ``+test=core_reset`` (planned)
+       ``+test=core_reset``
    * - DR5
      - A clock-gated register with a synchronous reset never sees the reset,
        because its load enable is 0 during reset. History valid bits stay
@@ -75,8 +76,10 @@ planned. The testbench runs are named by their plusarg.
        reuses a stale entry.
      - medium
      - Every clock gate's enable includes its group's reset and clear.
-     - The four-state reset simulation and ``+test=core_reset`` with a full
-       history (planned)
+     - The four-state reset simulation (``make reset-x``) and
+       ``+test=core_reset`` with a full history. The four-state runs of the
+       bench failed here once, on unwritten history colors, before the fix
+       recorded in run r03
    * - DR6
      - The north row (eight pairs of 43.4 um, a pixel gap and two FIFO macros
        with no pin channel) is 453 to 459 um against a 458 um core, and 18 to
@@ -86,7 +89,8 @@ planned. The testbench runs are named by their plusarg.
        30 um channel between the FIFO macros. The row is about 420 um plus
        halos, so the core must be at least 430 um wide, which needs about
        4,900 um2 of cells.
-     - First floorplan and global route (planned)
+     - First floorplan and global route (r02, r04): the row with 2 um gaps
+       between pairs is 437.8 um against a core of 476.3 um
    * - DR7
      - At RVT the cost unit needs about 1,865 ps in two cycles that give 1,502,
        and a radix-2 minimum tree puts three 270 ps levels in one stage. The
@@ -97,15 +101,16 @@ planned. The testbench runs are named by their plusarg.
        candidate computed during cycles 6 to 8, radix-4 minimum nodes. A
        further stage, if needed, comes from reading the palette input two
        cycles early.
-     - Trial synthesis and placement (planned), ``+test=workload`` for the bus
-       to commit latency (planned)
+     - Trial synthesis and placement (r01, r02), setup +20.1 ps at sign-off
+       (r05) with 20.9% SLVT, and ``+test=workload`` for the bus to commit
+       latency (13 cycles)
    * - R1
      - A core reset mid-slice leaves the writer with pixels that arrive before
        the next ``pix_sos``, and their handling was open.
      - medium
      - They are accepted and discarded with SOS_MISSING until a ``pix_sos``
        pixel, which starts line pair 0.
-     - ``+test=core_reset`` (planned)
+     - ``+test=core_reset``
    * - R2
      - The automatic resend could deliver a set that software never applied:
        the random crossing register after power-up, or a half-written set after
@@ -115,7 +120,7 @@ planned. The testbench runs are named by their plusarg.
        by an apply. The resend happens only while it is set, and always from
        the crossing register.
      - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=registers``
-       (planned)
+      
    * - R3
      - The history update left open the order of a block's colors and the case
        of two equal new colors, so the model and the RTL could disagree.
@@ -123,7 +128,7 @@ planned. The testbench runs are named by their plusarg.
      - Move to front of the reconstructed values from the last color to the
        first, each removing an equal entry before it is inserted. The
        specification gives the closed form.
-     - ``+test=history`` (planned)
+     - ``+test=history``
 
 The remaining runs, ``+test=neighbor`` and ``+test=fifo_full``, cover the
 neighbor cost window and a full FIFO, which the review did not raise as faults.
