@@ -102,8 +102,9 @@ def reached(net, inverters=0, depth=0, found=None):
         for name, pin in loads[net]:
             if pin == "SI":
                 found[("SI", name)].add(inverters)
-            elif pin == "A" and re.match(r"(BUF|INV)", cells[name]):
-                step = 1 if cells[name].startswith("INV") else 0
+            elif pin == "A" and re.match(r"(BUF|INV|CKINVDC|HB[0-9])", cells[name]):
+                # Repair may put a clock inverter (CKINVDC) or a hold buffer (HB) into a link.
+                step = 1 if re.match(r"(INV|CKINVDC)", cells[name]) else 0
                 reached(pins[name].get("Y", ""), inverters + step, depth + 1, found)
     return found
 
