@@ -13,9 +13,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Every scan flop takes its scan input, and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode bypasses the reset synchronizer, so rst_n drives the core reset directly.
+# The tester holds test_mode high while it shifts, so the rst_n synchronizer is bypassed.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds rst_n released while it shifts, so no reset reaches the chains.
 set_case_analysis 1 [get_ports rst_n]
@@ -31,27 +29,52 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
-# Port budgets count from the mean clock arrival at the registers.
+# Functional port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# Ports
-# The specification gives no port budget for scan shift. Every port has a delay of 0 on the clock
-# of its interface (chain 0 and AHB-Lite on hclk) only so that it is seen as clocked.
-set fabric_in [get_ports {scan_in[0] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
-set fabric_out [get_ports {scan_out[0] ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+# Scan ports
+# The tester changes scan_in and scan_en 0.5 to 1.5 ns after the rising shift edge at the clock
+# port, and strobes scan_out at 8.0 ns with a 0.5 ns window. These delays count from the edge at
+# the clock port, not from the registers' mean arrival, so the tree's insertion delay counts
+# against hold at the first flop of each chain.
+set fabric_scan_in [get_ports {scan_in[0]}]
+set fabric_scan_out [get_ports {scan_out[0]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 1} {$chain < 16} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay -clock hclk -min 500 $fabric_scan_in
+set_input_delay -clock hclk -max 1500 $fabric_scan_in
+set_input_delay -clock clk -min 500 $core_scan_in
+set_input_delay -clock clk -max 1500 $core_scan_in
+set_output_delay -clock hclk -min 0 $fabric_scan_out
+set_output_delay -clock hclk -max 2500 $fabric_scan_out
+set_output_delay -clock clk -min 0 $core_scan_out
+set_output_delay -clock clk -max 2500 $core_scan_out
+# scan_en reaches the flops and clock gates of both clocks.
+set_input_delay -clock clk -min 500 [get_ports scan_en]
+set_input_delay -clock clk -max 1500 [get_ports scan_en]
+set_input_delay -clock hclk -min 500 [get_ports scan_en] -add_delay
+set_input_delay -clock hclk -max 1500 [get_ports scan_en] -add_delay
+
+# Functional ports
+# The tester holds the functional ports still while it shifts, and the specification gives them
+# no budget in this mode. Each has a delay of 0 on its interface's clock only so that it is seen
+# as clocked, and is bounded like an asynchronous port, to one functional clk period.
+set fabric_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
+set fabric_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set core_in [get_ports {pix_valid pix_data[*] pix_sos nbr_valid nbr_cost[*] fifo_ready}]
 set core_out [get_ports {pix_ready blk_valid blk_first blk_data[*] mode_valid mode_pattern fifo_valid fifo_data[*] fifo_bits[*]}]
-for {set chain 1} {$chain < 16} {incr chain} {
-    lappend core_in [get_ports "scan_in\[$chain\]"]
-    lappend core_out [get_ports "scan_out\[$chain\]"]
-}
 set_input_delay {*}$fabric 0 $fabric_in
 set_input_delay {*}$core 0 $core_in
 set_output_delay {*}$fabric 0 $fabric_out
 set_output_delay {*}$core 0 $core_out
-# Without a budget, every input is bounded like an asynchronous one, to one functional clk period.
 set_max_delay -ignore_clock_latency 943 -from [concat $fabric_in $core_in]
 # As above, for the outputs.
 set_max_delay -ignore_clock_latency 943 -to [concat $fabric_out $core_out]
@@ -62,11 +85,13 @@ set_false_path -hold -to [concat $fabric_out $core_out]
 
 # Crossings between clk and hclk
 # No chain crosses between the clocks, and the functional crossings end in synchronizers or in
-# registers that a synchronized handshake loads, so one clk period of the functional mode bounds them.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks hclk]
+# registers that a synchronized handshake loads, so one clk period of the functional mode bounds
+# them. The bound starts at the registers alone: scan_en is launched by the tester's edge, which
+# both clocks share in this mode, so it is timed to every SE pin as a clocked input.
+set_max_delay -ignore_clock_latency 943 -from [all_registers -clock clk] -to [get_clocks hclk]
 # As above, from hclk to clk.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 943 -from [all_registers -clock hclk] -to [get_clocks clk]
 # Crossings have no hold check, because the synchronizers and handshakes cover every arrival time.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 # As above, from hclk to clk.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]

@@ -405,6 +405,30 @@ flow stitches the chains.
 Floorplan
 =========
 
+The tester drives ``clk`` and ``hclk`` together in shift mode, and the scan
+ports are timed against the rising edge at the clock pins. Chain 0 runs on
+``hclk`` and chains 1 to 15 on ``clk``. The tester holds ``test_mode`` high and
+``rst_n`` released while it shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - timing at the block's pins, from the rising shift edge
+   * - ``scan_in``, ``scan_en``
+     - change from 0.5 ns and are stable by 1.5 ns
+   * - ``scan_out``
+     - strobed at 8.0 ns, so it must be stable from 7.5 ns to 8.5 ns
+
+We count these from the edge at the clock pin and not from the registers' mean
+arrival, so the clock tree's insertion delay (about 0.24 ns) counts against the
+hold time of each chain's first flop. The tester's 0.5 ns clearance leaves that
+flop about 0.25 ns of hold margin before any wire delay. ``scan_en`` must reach
+every scan flop and clock gate within the cycle, and it is timed to each ``SE``
+pin on both clocks. At chip level these times move by the pads' and wires'
+delays, which the chip's own test timing must cover.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75

@@ -5,7 +5,11 @@ open_stage $build/3_2_gplace.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Every switching port gets its own buffer, so its outside load and slew stay off the logic.
+# buffer_ports skips an input under case analysis, and scan_en, held at 0 here, switches in
+# shift mode, so its case is lifted while the ports are buffered.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 detailed_placement

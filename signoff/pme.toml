@@ -35,6 +35,33 @@ input_ns = [0.0, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Tester timing of the scan ports in shift mode, at the block's pins and against the clock
+# edge at its port: inputs change 0.5 to 1.5 ns after the shift edge, scan_out is strobed
+# 8.0 ns after it with a 0.5 ns window.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.5, 1.5]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.5, 1.5]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # The layout swaps every flop but the synchronizers' first stages for a scan flop and stitches
 # sixteen chains after placement. The RTL leaves scan_in unread and ties scan_out low.
 [[inserted]]
