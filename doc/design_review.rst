@@ -3,16 +3,20 @@ Design review
 =============
 
 The findings DR1 to DR7 come from a review of the plan against the
-requirements by engineers who had no part in the plan. They worked concrete
-cases through it, recomputed its budgets and reported only faults they could
-show with a failing case. R1 to R3 were found afterwards by reading the plan and
-the requirements while the behavioural rules were written down. Every fix below
-is in the *limavady-pme specification* or the *pme interface*. Any later change
-to the architecture gets the same review.
+requirements, in which concrete cases were worked through the plan and its
+budgets were recomputed. Only faults that a failing case could show are
+listed. R1 to R3 were found afterwards by reading the plan and the
+requirements while the behavioural rules were written down, and C1 and C2, in the
+shift-mode constraints, were found after run r05. Every fix below is in the
+*limavady-pme specification* or the *pme interface*, and for C1 and C2 also in the
+constraints and the flow. Any later change to the architecture gets the same review.
 
-Every covering run below has passed on the frozen RTL and, for the layout
-rows, on the signed-off layout (runs r04 and r05). The testbench runs are named
-by their plusarg.
+Every covering run below is part of the closing whole sign-off run r06 on the
+frozen RTL and its layout, except the four-state reset simulation of DR5,
+which ``make test`` runs. The testbench runs and sign-off checks that cover
+DR1 to R3 also passed in the earlier whole sign-off run r05. The shift-mode
+constraints that cover C1 and C2 are first used in r06, so they count as
+covered only once r06 has passed. The testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +133,41 @@ by their plusarg.
        first, each removing an equal entry before it is inserted. The
        specification gives the closed form.
      - ``+test=history``
+   * - C1
+     - In scan shift mode the constraints bounded every port like an
+       asynchronous input, with a maximum delay of one functional period and
+       no hold check, and held ``scan_en`` by case analysis. Three things were
+       then checked nowhere: the hold of each ``scan_in`` bit into the first
+       flop of its chain, the path from each chain's last flop to ``scan_out``
+       against the tester's strobe, and the arrival of ``scan_en`` at the
+       ``SE`` pin of every scan flop and clock gate within one shift cycle. For
+       example, the tester changes ``scan_in[3]`` just after a shift edge, and
+       with about 237 ps of clock insertion the new bit can reach the first
+       flop of chain 3 inside its hold window without showing in any report.
+     - medium
+     - The specification gives the tester's timing of the scan ports at the
+       block's pins. ``scan_in`` and ``scan_en`` change 0.5 to 1.5 ns after the
+       rising shift edge, and ``scan_out`` is strobed 8.0 ns after it with a
+       0.5 ns window, so it must be stable by 7.5 ns. The shift-mode
+       constraints time ``scan_in`` and ``scan_out`` as ports clocked by their
+       chain's clock (chain 0 on ``hclk``, chains 1 to 15 on ``clk``) with
+       their hold checks kept, and time ``scan_en`` to every ``SE`` pin on both
+       clocks. ``test_mode`` and ``rst_n`` stay under case analysis, because
+       the tester holds them still while it shifts.
+     - Shift-mode setup and hold at the slow and fast corners in the closing
+       whole sign-off run (r06)
+   * - C2
+     - Found while C1 was fixed. With ``scan_en`` timed in shift mode, its
+       port drove an inverter chain with no buffer of its own, because the
+       placement stage buffers only ports that are not under case analysis,
+       and ``scan_en`` is held at 0 there. Its input delay on ``hclk`` also met
+       the 943 ps bound between the clocks on its way to the ``clk`` flops.
+     - low
+     - The placement stage lifts the case on ``scan_en`` while it buffers the
+       ports. In shift mode the bound between the clocks starts at the
+       registers only, because the tester launches ``scan_en`` on the edge that
+       both clocks share there.
+     - The ``electrical`` check (port buffers) and shift-mode setup in r06
 
 The remaining runs, ``+test=neighbor`` and ``+test=fifo_full``, cover the
 neighbor cost window and a full FIFO, which the review did not raise as faults.

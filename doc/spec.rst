@@ -695,3 +695,148 @@ uncertainty and a 5% derate on cells and nets. Besides the line-store read, the
 long paths we expect are the matcher's distance stage, the minimum trees, the
 ``LAMBDA`` multiply and the history commit, which fans out to every entry. SLVT
 cells must stay at or below 32% of all cells.
+
+Verification
+============
+
+We check the design at its ports against a bit-exact reference model of this
+specification (``model/pme_model.py``). The case generator
+(``model/gen_cases.py``) writes the testbench's cases into ``tests/cases`` from
+the model, one folder per run with the script of bus transfers and resets, the
+pixels and the expected blocks, modes and FIFO entries. ``make cases-check``
+fails when the committed cases differ from a fresh generation.
+
+The self-checking testbench (``tb/pme_tb.sv``) drives and watches the ports
+only. It has nine runs (workload, slices, core_reset, fabric_reset, neighbor,
+fifo_full, history, registers and random), and each one compares every block
+on the bus, every mode and every FIFO entry with its case, checks the register
+reads of its script and prints the latency figures of the cycle table. The
+sign-off command runs the testbench, measures line and branch coverage over
+all nine runs, draws mutants of the RTL and counts those that some run catches,
+and repeats the runs on the synthesized and the final netlist.
+
+Two more simulations stand beside it. The four-state reset simulation
+(``tests/reset_x_tb.sv``, ``make reset-x``) starts the RTL with every register
+and input unknown, asserts both resets, and from the second clock edge in
+reset on checks that no handshake output is unknown and that no data output is
+unknown while its valid is high. The scan shift check
+(``tests/scan_shift_tb.sv``, ``make scan-shift``) runs on the stitched netlist
+with ``test_mode`` and ``scan_en`` high, shifts a pseudo-random stream into all
+sixteen chains and compares every ``scan_out`` bit with the bit that went in
+one chain length earlier. ``make equiv`` checks a netlist against the RTL in
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - check
+     - result
+     - run
+   * - testbench, nine runs on the RTL
+     - BENCH PASS in each
+     - r05
+   * - line coverage
+     - 99.9% (692 of 693)
+     - r05
+   * - branch coverage
+     - 99.6% (270 of 271)
+     - r05
+   * - mutants, general draw
+     - 28 of 30 caught (93.3%)
+     - r05
+   * - mutants, control draw
+     - 20 of 20 caught
+     - r05
+   * - testbench on the netlists
+     - 18 of 18 items passed
+     - r05
+   * - four-state reset simulation
+     - pass on the RTL
+     - r05
+   * - scan shift
+     - 7,232 bits over 16 chains, pass on the final netlist
+     - r05
+
+The line and the branch that no run reaches are the same case item, the code
+of a new color at ``QSTEP`` = 6 in the cost unit.
+
+Surviving mutants
+-----------------
+
+Two mutants of the general draw survived every run in r05, and the sign-off
+command's own proof left both undecided. Both are answered by proof and not by
+a test, because no activity at the ports can tell either one from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - survivor
+     - change
+     - answer
+   * - 20
+     - Test enable (``SE``) of the palette builder's clock gate 1
+       (``u_coder.u_palette.gate[1]``) stuck at 1
+     - proof, no test
+   * - 26
+     - ``distinct[0]`` of the history (``u_coder.u_history``) stuck at 1
+     - proof, no test
+
+Both proofs hold in functional mode from the first core reset on, with
+``scan_en`` at 0 as the interface description requires. Edges are counted from
+a block's edge 0 as in the cycle table, and a register of edge k loads at edge
+k of a block. Two properties of the RTL carry both proofs. The register
+``stage_q`` in the coding pipeline shifts ``blk_valid`` along, and
+``blk_valid`` and the bits of ``stage_q`` enable the stage clock gates, so a
+register of edge k loads at edge k of a block and at no other edge. A core
+reset clears ``stage_q``, so a block that meets a reset never reaches its later
+edges. The reader's spacing counter, which only a core reset clears, keeps the
+next block's edge 0 at this block's edge 16 or later when no core reset comes
+in between.
+
+Survivor 20 makes clock gate 1 of the palette builder (enable ``stage[1]``)
+pass every ``clk`` edge. Behind it are the registers of edge 2 (``luma_min``,
+``luma_max``, ``first``, ``rank``, ``exact_index``, ``exact_count`` and
+``many``), which in the mutant load at every edge. Their next values depend
+only on the registers of edge 1 (``luma`` and ``same``), which the mutant
+leaves alone and which load only at edge 1 of a block. The edge-2 registers
+are read in two places. ``above`` takes ``luma_min`` and ``luma_max`` through
+the level thresholds at edge 3, and ``pal_count``, ``pal_colors`` and
+``pal_index`` take the other five at edge 5.
+Each read belongs to a block B that passed its edges 1 and 2 with no core
+reset, and at B's edge 2 the design and the mutant load the same values,
+computed from B's ``luma`` and ``same``. If no core reset comes before B's
+edge 5, ``luma`` and ``same`` change next at the following block's edge 1,
+which is B's edge 17 at the earliest. If one does, B has no read at edge 5.
+The mutant's loads at B's edges 3 and 4 therefore give the same values again,
+both reads see what the design sees, and ``above`` and the palette result are
+equal at every edge, as is everything after them. The mutant loads idle
+registers with the values that they already hold. That costs power but shows
+at no port, which is why the specification's rule that a stage register holds
+until the next block cannot be tested from the ports.
+
+Survivor 26 sets ``distinct[0]`` of the history to 1. In the RTL,
+``distinct[j]`` is ``j < pal_count && !repeated[j]``, and ``repeated[0]`` is an
+OR over the colors ahead of color 0, of which there are none. Color 0 is
+therefore distinct by construction, ``distinct[0]`` equals ``pal_count != 0``,
+and the mutant differs from the design only while ``pal_count`` is 0. Only the
+registers ``front``, ``front_count`` and ``hit`` read ``distinct[0]``, and they
+load at edge 10 of a block, after that block's edge 5. ``pal_count`` loads only
+at edge 5 of a block that has passed its edges 2 and 4, and takes its value
+from the registers that the block loaded there, so at every read it holds such
+a value. That value is never 0:
+
+* With ``many`` low (exact mode), ``pal_count`` is ``exact_count``, the
+  builder's count of pixels whose value appears at no lower pixel, which is at
+  most 4 because ``many`` is low. Pixel 0 always counts, because no pixel comes
+  before it (``first_next[0]`` is 1 by construction), so the count is 1 to 4.
+* With ``many`` high (luma mode), ``pal_count`` is ``luma_count``, the number of
+  levels with a nonzero pixel count. A pixel's four level masks are ``~x0``,
+  ``x0 & ~x1``, ``x1 & ~x2`` and ``x2``, where x0 to x2 are its three ``above``
+  bits, and at least one of them is 1 for any values of those bits. The four
+  level counts (5 bits, so no overflow) add up to at least 16, at least one
+  level is filled, and ``luma_count`` is 1 to 4.
+
+``distinct[0]`` is therefore 1 at every edge that reads it, in the design as
+in the mutant.
