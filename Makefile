@@ -343,3 +343,6 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+# Size breakdown by unit, a report for the specification's Planned size
+include tools/size.mk
+
