@@ -51,7 +51,8 @@ help:
 	@echo "make picture-final  $(BUILD_DIR)/6_final.png"
 	@echo "make signoff     every stage to GDS and views, the whole sign-off and the project's checks"
 	@echo "make early       early sign-off on 3_place.def"
-	@echo "make ci-flow     the flow through placement with its checks, as CI runs it"
+	@echo "make ci-flow     the flow through placement with its checks"
+	@echo "make ci          make test and make ci-flow together, for make -j as in .ci/run"
 	@echo "make test        cases, own checks, four-state reset check and the bench sign-off"
 	@echo "make equiv       equivalence of NETLIST (default the placed one) with the RTL, in functional mode"
 
@@ -333,7 +334,13 @@ equiv: $(BUILD_DIR)/3_place.odb
 	$(call run,$(EQUIV_RUN) $(NETLIST),equiv_$(basename $(notdir $(NETLIST))))
 
 # Continuous integration: the flow through placement, its checks, equivalence and the early sign-off
-ci-flow: $(BUILD_DIR)/3_place.odb checks equiv early
+# The early sign-off takes longest, so it is listed first for make -j to start it first.
+ci-flow: $(BUILD_DIR)/3_place.odb early equiv checks
+
+# Tests and flow together, for make -j. The bench run is named ahead of the other tests so that
+# it starts at once beside the flow, since the two take about as long.
+.PHONY: ci
+ci: ci-flow bench test
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -342,7 +349,7 @@ versions:
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-FORCE:
 # Size breakdown by unit, a report for the specification's Planned size
 include tools/size.mk
 
+FORCE:
