@@ -116,6 +116,24 @@ expect fail "report_clock_tree: FAIL: 2 port registers lie more than 47.2 ps fro
     clock_tree $cases/clock_tree_skewed.def
 expect fail "report_clock_tree: ERROR: cannot read" clock_tree $cases/no_such_file.def
 
+# Scan chain order, on two short chains
+chain_order() {
+    python3 scripts/scan_chain_order.py --netlist $cases/$1 --stitched $cases/$2 \
+        --liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --header "test order" --out $out/scan_chains.tsv
+}
+chain_order_table() {
+    chain_order "$@" && diff $out/scan_chains.tsv $cases/scan_chains_order.tsv && echo "order as expected"
+}
+expect pass "order as expected" chain_order_table scan_chains.v scan_chains.tsv
+expect fail "chain 0 position 1: the link from fabric.state\[0\] does not trace" chain_order scan_chains_cut.v scan_chains.tsv
+expect fail "the link from core.state\[0\] branches to core.state\[1\], core.state\[2\]" \
+    chain_order scan_chains_branch.v scan_chains.tsv
+expect fail "position 1: the netlist has core.state\[1\], the stitched order core.state\[2\]" \
+    chain_order scan_chains.v scan_chains_swapped.tsv
+expect fail "ERROR: .*not_a_netlist.v defines no module" chain_order not_a_netlist.v scan_chains.tsv
+expect fail "ERROR: cannot read" chain_order no_such_file.v scan_chains.tsv
+
 if [ $failures -ne 0 ]; then
     echo "selftest_checks: FAIL: $failures of $count cases did not behave as expected"
     exit 1

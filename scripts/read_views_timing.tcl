@@ -1,0 +1,178 @@
+# Port timing of the hardened block inside a parent, from its abstract and one corner's model
+
+set corner $::env(READ_CORNER)
+set views $::env(READ_VIEWS)
+set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+
+proc fail {message} {
+    puts "read_views_timing: FAIL: $message"
+    exit 1
+}
+
+# A report's text, in the caller's scope
+proc report_text {args} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $args} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error $message
+    }
+    return $text
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_lef $views/pme.lef
+foreach lib $::env(READ_LIBS) {
+    read_liberty $lib
+}
+read_liberty $views/pme_$corner.lib
+read_verilog $::env(READ_PARENT)
+link_design pme_parent
+
+# Block pins
+# Every signal pin of the abstract and every pin of the model is wired to the parent's port of
+# the same name.
+set master [[ord::get_db] findMaster pme]
+if {$master eq "NULL"} {
+    fail "$views/pme.lef holds no macro pme"
+}
+set lef_pins {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { lappend lef_pins [$mterm getName] }
+}
+set lib_cell [get_lib_cells -quiet pme_$corner/pme]
+if {![llength $lib_cell]} {
+    fail "$views/pme_$corner.lib holds no cell pme in library pme_$corner"
+}
+set lib_names [lmap pin [get_lib_pins -of_objects $lib_cell] { get_name $pin }]
+set lib_pins {}
+foreach name $lib_names {
+    # A bus is listed beside its bits, which are the pins.
+    if {[lsearch -glob $lib_names "$name\\\[*"] < 0} { lappend lib_pins $name }
+}
+set port_names [lmap port [get_ports *] { get_name $port }]
+set faults {}
+foreach {view names} [list "$views/pme.lef" $lef_pins "$views/pme_$corner.lib" $lib_pins] {
+    foreach name $port_names {
+        if {$name ni $names} { lappend faults "$view has no pin $name" }
+    }
+    foreach name $names {
+        if {$name ni $port_names} { lappend faults "$view has pin $name, which the parent does not wire" }
+    }
+}
+foreach name $port_names {
+    set pin [get_pins -quiet "u_pme/$name"]
+    if {![llength $pin] || [get_name [get_nets -of_objects $pin]] ne $name} {
+        lappend faults "u_pme/$name is not wired to port $name"
+    }
+}
+if {[llength $faults]} {
+    fail "[llength $faults] pin faults: [join [lrange $faults 0 9] {; }]"
+}
+puts "read_views_timing: $corner: [llength $lef_pins] pins agree in the abstract, the model and the parent"
+
+# Budgets
+set clocks {}
+set interfaces {}
+set file [open $::env(READ_BUDGETS)]
+foreach line [split [read $file] "\n"] {
+    switch [lindex $line 0] {
+        clock { lappend clocks [lrange $line 1 end] }
+        port { lappend interfaces [lrange $line 1 end] }
+        "" {}
+        default { fail "cannot read the budget line '$line'" }
+    }
+}
+close $file
+
+# Clocks
+# The parent's clocks are propagated, so that the model's arcs keep the block's insertion delay.
+# Ideal clocks would take it out of every arc, the longest or the shortest tree path as the arc
+# is late or early. The budgets count from the mean clock arrival at the block's registers, and
+# the model gives only the shortest and longest paths of its tree, so the arrival is taken
+# midway between them, with the delay of the clock port's driver.
+set arrival {}
+foreach clock $clocks {
+    lassign $clock name period setup hold driver
+    create_clock -name $name -period $period [get_ports $name]
+    set_propagated_clock [get_clocks $name]
+    set_clock_uncertainty -setup $setup [get_clocks $name]
+    set_clock_uncertainty -hold $hold [get_clocks $name]
+    if {$driver ne "-"} { set_driving_cell -lib_cell $driver -pin Y [get_ports $name] }
+    set latency [report_text report_clock_latency -include_internal_latency -clocks $name -digits 2]
+    if {![regexp {rise -> rise\n.*?internal clock latency\n-+\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n} \
+            $latency -> early late]} {
+        fail "the model gives no clock tree path for $name"
+    }
+    dict set arrival $name [expr {($early + $late) / 2.0}]
+    puts [format "read_views_timing: %s: %s %.0f ps, registers clocked %.1f to %.1f ps after the port, mean taken as %.1f ps" \
+        $corner $name $period $early $late [dict get $arrival $name]]
+}
+
+# Functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Port delays
+# Each interface's budget is its outside delay, moved by the mean arrival so that it counts
+# from the registers' clock and not from the clock pin.
+set results {}
+foreach interface $interfaces {
+    lassign $interface pattern direction low high driver load
+    set ports [get_ports -quiet $pattern -filter "direction == $direction"]
+    set timed {}
+    set related {}
+    foreach port $ports {
+        set name [get_name $port]
+        foreach clock [dict keys $arrival] {
+            set arcs [get_timing_edges -from [get_pins u_pme/$clock] -to [get_pins u_pme/$name]]
+            if {[llength $arcs]} {
+                lappend timed $port
+                dict set related $clock 1
+            }
+        }
+    }
+    set label "$pattern [expr {$direction eq "input" ? "in" : "out"}]"
+    if {![llength $timed]} {
+        fail "$label: no port has a timing arc to a clock in the model"
+    }
+    if {[dict size $related] != 1} {
+        fail "$label: its ports are timed against [join [dict keys $related] { and }]"
+    }
+    set clock [lindex [dict keys $related] 0]
+    set shift [dict get $arrival $clock]
+    if {$direction eq "input"} {
+        set_input_delay -clock $clock -max [expr {$high + $shift}] $timed
+        set_input_delay -clock $clock -min [expr {$low + $shift}] $timed
+        if {$driver ne "-"} { set_driving_cell -lib_cell $driver -pin Y $timed }
+    } else {
+        set_output_delay -clock $clock -max [expr {$high - $shift}] $timed
+        set_output_delay -clock $clock -min [expr {$low - $shift}] $timed
+        set_load $load $timed
+    }
+    lappend results [list $label $clock $direction $high $timed [expr {[llength $ports] - [llength $timed]}]]
+}
+
+# Worst slack per interface
+set negative 0
+foreach result $results {
+    lassign $result label clock direction budget timed untimed
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $side $timed -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
+        -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        fail "$label: no path is timed"
+    }
+    set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+    set note [expr {$untimed ? ", $untimed without an arc" : ""}]
+    puts [format "read_views_timing: %s %s %-10s %-4s budget %5.0f ps  worst slack %7.1f ps  (%d of %d ports%s)" \
+        $corner $check $label $clock $budget $slack [llength $timed] [expr {[llength $timed] + $untimed}] $note]
+    if {$slack < 0} { incr negative }
+}
+if {$negative} {
+    fail "$corner $check: $negative [expr {$negative == 1 ? "interface has" : "interfaces have"}] negative slack"
+}
+puts "read_views_timing: PASS: $corner $check, every interface meets its budget"
