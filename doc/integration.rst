@@ -11,29 +11,39 @@ margins).
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/pme/views/`` from the
-routed database, and ``make gds`` writes the layout as ``build/pme/6_final.gds``.
-None of them is committed, because every one is rebuilt from the repository.
+The views that the parent builds on are committed in ``views/``, each
+starting with a line that names ``make views`` as its generator. ``make views``
+writes them from the routed database into ``build/pme/views/``, ``make
+handoff`` copies them into ``views/``, and the sign-off's ``rebuilt`` check
+holds the committed copies to the layout that it judges. The GDS, the netlist
+and the SPEF are rebuilt from the repository and are not committed.
 
-============================ ==================================================
-view                         use
-============================ ==================================================
-``6_final.gds``              layout, merged with the standard cells and SRAMs
-``pme.lef``                  abstract for the parent floorplan and router
-``pme_slow.lib``             timing at SS, 0.63 V, 100 C
-``pme_fast.lib``             timing at the fast corner, for hold
-``pme.v``                    final netlist, with the scan chains stitched
-``pme_slow.spef``            parasitics (ASAP7 has one RC set, so the fast
-                             corner's file is the same)
-``pme.sdc``                  the functional constraints as the layout used them
-``pme_south_pins.txt``       order and place of the block bus, cost and mode pins
-``pme_east_pins.txt``        order and place of the FIFO pins
-============================ ==================================================
+=============================== ===============================================
+view                            use
+=============================== ===============================================
+``views/pme.lef``               abstract for the parent floorplan and router
+``views/pme_slow.lib``          timing model at SS, 0.63 V, 100 C, for setup
+``views/pme_fast.lib``          timing model at the fast corner, for hold
+``views/pme_func.sdc``          functional constraints as the block was timed
+``views/pme_shift.sdc``         scan shift constraints, with the tester timing
+``views/pme_scan_chains.tsv``   scan chain order for the test program
+``doc/pins/pme_*_pins.txt``     pin order of each die edge (``make pins``)
+``build/pme/6_final.gds``       layout, merged with the standard cells
+``build/pme/views/pme.v``       final netlist, with the scan chains stitched
+``build/pme/views/pme_*.spef``  parasitics of each corner (ASAP7 has one RC
+                                set, so both files hold the same values)
+=============================== ===============================================
 
 The Liberty views are written one corner per session, from constraints
 without a driving cell, because a session with several corners loaded gives
-every view the slow clock-to-output. Figures that pass through the SRAMs rest
-on their typical-only models and are estimates.
+every view the slow clock-to-output. The two SDC files are plain SDC, with
+the port budgets written out as delays on a reference register. Figures that
+pass through the SRAMs rest on their typical-only models and are estimates,
+and the kit's SRAM cells in the GDS are empty. ``make read-views`` reads the
+committed views afresh with the open tools (``views/README.rst`` says what it
+reads and what it does not). Read through the models, the block's inputs show
+up to about 30 ps more slack than the sign-off's flat timing, so the parent
+should keep that much in hand at them.
 
 Clocks and resets
 =================
@@ -73,14 +83,29 @@ before its first flop, so the rate buffer must drive it from a flop.
 Neighbors and pins
 ==================
 
+Each neighbor has the pin order of its edge, with every pin's layer and
+center, generated from the routed layout by ``make pins``.
+
+=================================== ======= ============================== =================================
+neighbor                            edge    interface                      pin order
+=================================== ======= ============================== =================================
+composition pipe                    north   ``pix_*``                      ``doc/pins/pme_north_pins.txt``
+transform and prediction paths      south   ``blk_*``, ``nbr_*``,          ``doc/pins/pme_south_pins.txt``
+                                            ``mode_*``, with ``clk`` and
+                                            ``rst_n``
+rate buffer                         east    ``fifo_*``                     ``doc/pins/pme_east_pins.txt``
+fabric                              west    ``ahb_*``, ``hclk``,           ``doc/pins/pme_west_pins.txt``
+                                            ``hresetn`` and the test
+                                            ports
+=================================== ======= ============================== =================================
+
 The block bus leaves the south edge under the line-store macros that hold
 each pixel, pixel 0 at the west end and pixel 15 at the east end, 30 bits per
 pixel in bit order. The transform and prediction paths should place their
 input registers in the same order to keep the 480 wires short and parallel.
-``nbr_*`` and ``mode_*`` sit on the south edge east of the bus, and the FIFO
-pins on the east edge. ``doc/pins/pme_south_pins.txt`` and
-``doc/pins/pme_east_pins.txt`` give each pin's layer and position, as
-``make pins`` copies them from the views of the routed layout.
+``nbr_*`` and ``mode_*`` sit on the south edge east of the bus, and ``clk``
+and ``rst_n`` in its middle, beside the root of the tree. The pixel pins sit
+on the north edge above the fifth line-store pair.
 
 Power
 =====
@@ -95,8 +120,20 @@ Test
 ====
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional use. In shift mode
-both are 1 and every clock runs at 10 ns. Chain 0 (``scan_in[0]`` to
-``scan_out[0]``) holds the ``hclk`` flops, and chains 1 to 15 hold the ``clk``
-flops. The scan flops have only an inverting output, so a chain inverts once
-per flop. The chain lengths and inversions are in the placement reports
-(``3_2_scan_chains.txt``).
+``test_mode`` is 1, ``rst_n`` is released, and the tester drives ``clk`` and
+``hclk`` together at 10 ns. Chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds
+the ``hclk`` flops, and chains 1 to 15 hold the ``clk`` flops. The scan flops
+have only an inverting output, so a chain inverts once per flop.
+``views/pme_scan_chains.tsv`` lists every chain's flops in order with their
+clock and inversion.
+
+The block is timed in shift mode for the tester timing below, at its pins and
+from the rising shift edge at its clock pins. The chip's test timing must
+deliver these times at the block after its pads and wires.
+
+=============================== ================================================
+port                            timing at the block's pins
+=============================== ================================================
+``scan_in``, ``scan_en``        change from 0.5 ns and are stable by 1.5 ns
+``scan_out``                    strobed at 8.0 ns, stable from 7.5 to 8.5 ns
+=============================== ================================================
