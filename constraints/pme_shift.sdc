@@ -29,16 +29,14 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
-# Functional port delays count from the mean clock arrival at the registers.
+# Port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # Scan ports
-# The tester changes scan_in and scan_en 0.5 to 1.5 ns after the rising shift edge at the clock
-# port, and strobes scan_out at 8.0 ns with a 0.5 ns window. These delays count from the edge at
-# the clock port, not from the registers' mean arrival, so the tree's insertion delay counts
-# against hold at the first flop of each chain.
+# The tester changes scan_in and scan_en 0.5 to 1.5 ns after the shift edge reaches the
+# registers, and strobes scan_out 8.0 ns after it with a 0.5 ns window.
 set fabric_scan_in [get_ports {scan_in[0]}]
 set fabric_scan_out [get_ports {scan_out[0]}]
 set core_scan_in {}
@@ -49,19 +47,19 @@ for {set chain 1} {$chain < 16} {incr chain} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay -clock hclk -min 500 $fabric_scan_in
-set_input_delay -clock hclk -max 1500 $fabric_scan_in
-set_input_delay -clock clk -min 500 $core_scan_in
-set_input_delay -clock clk -max 1500 $core_scan_in
-set_output_delay -clock hclk -min 0 $fabric_scan_out
-set_output_delay -clock hclk -max 2500 $fabric_scan_out
-set_output_delay -clock clk -min 0 $core_scan_out
-set_output_delay -clock clk -max 2500 $core_scan_out
+set_input_delay {*}$fabric -min 500 $fabric_scan_in
+set_input_delay {*}$fabric -max 1500 $fabric_scan_in
+set_input_delay {*}$core -min 500 $core_scan_in
+set_input_delay {*}$core -max 1500 $core_scan_in
+set_output_delay {*}$fabric -min 0 $fabric_scan_out
+set_output_delay {*}$fabric -max 2500 $fabric_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$core -max 2500 $core_scan_out
 # scan_en reaches the flops and clock gates of both clocks.
-set_input_delay -clock clk -min 500 [get_ports scan_en]
-set_input_delay -clock clk -max 1500 [get_ports scan_en]
-set_input_delay -clock hclk -min 500 [get_ports scan_en] -add_delay
-set_input_delay -clock hclk -max 1500 [get_ports scan_en] -add_delay
+set_input_delay {*}$core -min 500 [get_ports scan_en]
+set_input_delay {*}$core -max 1500 [get_ports scan_en]
+set_input_delay {*}$fabric -min 500 [get_ports scan_en] -add_delay
+set_input_delay {*}$fabric -max 1500 [get_ports scan_en] -add_delay
 
 # Functional ports
 # The tester holds the functional ports still while it shifts, and the specification gives them

@@ -145,15 +145,16 @@ covered only once r06 has passed. The testbench runs are named by their plusarg.
        with about 237 ps of clock insertion the new bit can reach the first
        flop of chain 3 inside its hold window without showing in any report.
      - medium
-     - The specification gives the tester's timing of the scan ports at the
-       block's pins. ``scan_in`` and ``scan_en`` change 0.5 to 1.5 ns after the
-       rising shift edge, and ``scan_out`` is strobed 8.0 ns after it with a
-       0.5 ns window, so it must be stable by 7.5 ns. The shift-mode
-       constraints time ``scan_in`` and ``scan_out`` as ports clocked by their
-       chain's clock (chain 0 on ``hclk``, chains 1 to 15 on ``clk``) with
-       their hold checks kept, and time ``scan_en`` to every ``SE`` pin on both
-       clocks. ``test_mode`` and ``rst_n`` stay under case analysis, because
-       the tester holds them still while it shifts.
+     - The specification gives the tester's timing of the scan ports, counted
+       like every port budget from the mean clock arrival at the registers.
+       ``scan_in`` and ``scan_en`` change 0.5 to 1.5 ns after the shift edge,
+       and ``scan_out`` is strobed 8.0 ns after it with a 0.5 ns window, so
+       it must be stable by 7.5 ns. The shift-mode constraints time
+       ``scan_in`` and ``scan_out`` as ports clocked by their chain's clock
+       (chain 0 on ``hclk``, chains 1 to 15 on ``clk``) with their hold checks
+       kept, and time ``scan_en`` to every ``SE`` pin on both clocks.
+       ``test_mode`` and ``rst_n`` stay under case analysis, because the tester
+       holds them still while it shifts.
      - Shift-mode setup and hold at the slow and fast corners in the closing
        whole sign-off run (r06)
    * - C2

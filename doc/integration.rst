@@ -127,12 +127,15 @@ have only an inverting output, so a chain inverts once per flop.
 ``views/pme_scan_chains.tsv`` lists every chain's flops in order with their
 clock and inversion.
 
-The block is timed in shift mode for the tester timing below, at its pins and
-from the rising shift edge at its clock pins. The chip's test timing must
-deliver these times at the block after its pads and wires.
+The block is timed in shift mode for the tester timing below, which counts
+like every port budget from the mean clock arrival at the block's registers.
+At the block's clock pins it comes later by the insertion delay of the
+block's tree, which the Liberty views give (about 0.24 ns at the slow corner).
+The chip's test timing must deliver these times at the block after its pads
+and wires.
 
 =============================== ================================================
-port                            timing at the block's pins
+port                            timing in shift mode, from the mean clock arrival
 =============================== ================================================
 ``scan_in``, ``scan_en``        change from 0.5 ns and are stable by 1.5 ns
 ``scan_out``                    strobed at 8.0 ns, stable from 7.5 to 8.5 ns

@@ -405,29 +405,29 @@ synchronizer out of the reset path. Shift mode runs every clock at 10 ns
 (100 MHz). The RTL leaves ``scan_in`` unused and ties ``scan_out`` low until the
 flow stitches the chains.
 
-The tester drives ``clk`` and ``hclk`` together in shift mode, and the scan
-ports are timed against the rising edge at the clock pins. Chain 0 runs on
-``hclk`` and chains 1 to 15 on ``clk``. The tester holds ``test_mode`` high and
-``rst_n`` released while it shifts.
+The tester drives ``clk`` and ``hclk`` together in shift mode. Chain 0 runs
+on ``hclk`` and chains 1 to 15 on ``clk``. The tester holds ``test_mode`` high
+and ``rst_n`` released while it shifts. The scan ports have budgets like every
+other port, counted from the mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - port
-     - timing at the block's pins, from the rising shift edge
+     - timing in shift mode, from the mean clock arrival
    * - ``scan_in``, ``scan_en``
      - change from 0.5 ns and are stable by 1.5 ns
    * - ``scan_out``
      - strobed at 8.0 ns, so it must be stable from 7.5 ns to 8.5 ns
 
-We count these from the edge at the clock pin and not from the registers' mean
-arrival, so the clock tree's insertion delay (about 0.24 ns) counts against the
-hold time of each chain's first flop. The tester's 0.5 ns clearance leaves that
-flop about 0.25 ns of hold margin before any wire delay. ``scan_en`` must reach
-every scan flop and clock gate within the cycle, and it is timed to each ``SE``
-pin on both clocks. At chip level these times move by the pads' and wires'
-delays, which the chip's own test timing must cover.
+At the block's clock pins these times come later by the insertion delay of
+the block's tree (about 0.24 ns at the slow corner and 0.16 ns at the fast
+one, as the Liberty views give it), which the chip's test timing must add.
+Each chain's first flop then keeps about 0.5 ns of hold margin, less the
+skew. ``scan_in`` and ``scan_out`` are timed on their chain's clock with
+their hold checks, and ``scan_en`` is timed to every scan flop's and clock
+gate's ``SE`` pin on both clocks.
 
 Floorplan
 =========

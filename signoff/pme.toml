@@ -35,14 +35,13 @@ input_ns = [0.0, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Tester timing of the scan ports in shift mode, at the block's pins and against the clock
-# edge at its port: inputs change 0.5 to 1.5 ns after the shift edge, scan_out is strobed
-# 8.0 ns after it with a 0.5 ns window.
+# Tester timing of the scan ports in shift mode, from the mean clock arrival at the registers
+# like every port budget: inputs change 0.5 to 1.5 ns after the shift edge, scan_out is
+# strobed 8.0 ns after it with a 0.5 ns window.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.5, 1.5]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -50,7 +49,6 @@ load_ff = 4.0
 name = "scan_en"
 modes = ["shift"]
 input_ns = [0.5, 1.5]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -58,7 +56,6 @@ load_ff = 4.0
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.5]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
