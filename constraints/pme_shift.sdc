@@ -62,24 +62,48 @@ set_input_delay {*}$fabric -min 500 [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric -max 1500 [get_ports scan_en] -add_delay
 
 # Functional ports
-# The tester holds the functional ports still while it shifts, and the specification gives them
-# no budget in this mode. Each has a delay of 0 on its interface's clock only so that it is seen
-# as clocked, and is bounded like an asynchronous port, to one functional clk period.
-set fabric_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
-set fabric_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set core_in [get_ports {pix_valid pix_data[*] pix_sos nbr_valid nbr_cost[*] fifo_ready}]
-set core_out [get_ports {pix_ready blk_valid blk_first blk_data[*] mode_valid mode_pattern fifo_valid fifo_data[*] fifo_bits[*]}]
-set_input_delay {*}$fabric 0 $fabric_in
-set_input_delay {*}$core 0 $core_in
-set_output_delay {*}$fabric 0 $fabric_out
-set_output_delay {*}$core 0 $core_out
-set_max_delay -ignore_clock_latency 943 -from [concat $fabric_in $core_in]
-# As above, for the outputs.
-set_max_delay -ignore_clock_latency 943 -to [concat $fabric_out $core_out]
-# A port bounded like an asynchronous one has no hold check.
-set_false_path -hold -from [concat $fabric_in $core_in]
-# As above, for the outputs.
-set_false_path -hold -to [concat $fabric_out $core_out]
+# The tester holds the functional ports still while it shifts. They keep their functional budgets,
+# so that every path from and to them is clocked and keeps its hold check.
+
+# Pixel input
+set pixel_in [get_ports {pix_valid pix_data[*] pix_sos}]
+set_input_delay {*}$core -max 425 $pixel_in
+set_input_delay {*}$core -min 0 $pixel_in
+set_output_delay {*}$core -max 425 [get_ports pix_ready]
+set_output_delay {*}$core -min 0 [get_ports pix_ready]
+
+# Block bus
+set block_out [get_ports {blk_valid blk_first blk_data[*]}]
+set_output_delay {*}$core -max 470 $block_out
+set_output_delay {*}$core -min 0 $block_out
+
+# Neighbor cost
+set neighbor_in [get_ports {nbr_valid nbr_cost[*]}]
+set_input_delay {*}$core -max 520 $neighbor_in
+set_input_delay {*}$core -min 0 $neighbor_in
+
+# Mode
+set mode_out [get_ports {mode_valid mode_pattern}]
+set_output_delay {*}$core -max 380 $mode_out
+set_output_delay {*}$core -min 0 $mode_out
+
+# Coded block FIFO
+set_input_delay {*}$core -max 380 [get_ports fifo_ready]
+set_input_delay {*}$core -min 0 [get_ports fifo_ready]
+set fifo_out [get_ports {fifo_valid fifo_data[*] fifo_bits[*]}]
+set_output_delay {*}$core -max 380 $fifo_out
+set_output_delay {*}$core -min 0 $fifo_out
+
+# AHB-Lite
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$fabric -max 1250 $ahb_in
+set_input_delay {*}$fabric -min 0 $ahb_in
+set ahb_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_output_delay {*}$fabric -max 1250 $ahb_out
+set_output_delay {*}$fabric -min 0 $ahb_out
+# hresetn is released on hclk by the fabric and only reaches flops, so it has the AHB-Lite budget.
+set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Crossings between clk and hclk
 # No chain crosses between the clocks, and the functional crossings end in synchronizers or in

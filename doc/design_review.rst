@@ -153,8 +153,10 @@ covered only once r06 has passed. The testbench runs are named by their plusarg.
        ``scan_in`` and ``scan_out`` as ports clocked by their chain's clock
        (chain 0 on ``hclk``, chains 1 to 15 on ``clk``) with their hold checks
        kept, and time ``scan_en`` to every ``SE`` pin on both clocks.
-       ``test_mode`` and ``rst_n`` stay under case analysis, because the tester
-       holds them still while it shifts.
+       The functional ports keep their functional budgets in shift mode, so
+       that no path from them is taken as asynchronous. ``test_mode`` and
+       ``rst_n`` stay under case analysis, because the tester holds them still
+       while it shifts.
      - Shift-mode setup and hold at the slow and fast corners in the closing
        whole sign-off run (r06)
    * - C2

@@ -15,113 +15,220 @@ create_clock -name hclk -period 10000.0000 [get_ports {hclk}]
 set_clock_uncertainty -setup 30.0000 hclk
 set_clock_uncertainty -hold 8.0000 hclk
 set_propagated_clock [get_clocks {hclk}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hready}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsel}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[2]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_ready}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {hresetn}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_sos}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_valid}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[10]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[11]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[2]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[3]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[4]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[5]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[6]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[7]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[8]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[9]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hready}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hready}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsel}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsel}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[2]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[2]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[10]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[11]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[12]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[13]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[14]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[15]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[16]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[17]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[18]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[19]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[20]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[21]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[22]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[23]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[24]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[25]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[26]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[27]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[28]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[29]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[2]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[30]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[31]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[3]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[4]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[5]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[6]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[7]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[8]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[9]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwrite}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_ready}]
+set_input_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_ready}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {hresetn}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {hresetn}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[0]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[10]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[11]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[12]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[13]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[14]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[15]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[16]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[17]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[18]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[19]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[1]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[2]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[3]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[4]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[5]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[6]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[7]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[8]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[9]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_valid}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[0]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[10]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[11]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[12]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[13]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[14]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[15]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[16]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[17]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[18]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[19]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[1]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[20]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[21]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[22]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[23]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[24]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[25]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[26]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[27]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[28]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[29]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[2]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[3]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[4]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[5]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[6]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[7]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[8]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[9]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_sos}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_sos}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_valid}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_valid}]
 set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_en}]
 set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_en}]
 set_input_delay 500.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
@@ -158,726 +265,1446 @@ set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pi
 set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
 set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
 set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hreadyout}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hresp}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[176]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[177]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[178]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[179]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[180]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[181]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[182]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[183]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[184]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[185]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[186]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[187]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[188]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[189]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[190]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[191]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[192]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[193]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[194]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[195]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[196]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[197]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[198]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[199]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[200]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[201]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[202]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[203]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[204]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[205]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[206]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[207]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[208]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[209]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[210]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[211]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[212]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[213]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[214]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[215]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[216]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[217]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[218]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[219]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[220]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[221]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[222]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[223]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[224]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[225]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[226]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[227]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[228]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[229]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[230]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[231]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[232]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[233]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[234]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[235]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[236]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[237]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[238]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[239]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[240]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[241]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[242]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[243]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[244]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[245]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[246]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[247]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[248]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[249]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[250]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[251]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[252]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[253]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[254]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[255]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[256]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[257]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[258]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[259]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[260]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[261]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[262]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[263]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[264]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[265]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[266]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[267]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[268]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[269]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[270]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[271]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[272]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[273]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[274]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[275]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[276]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[277]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[278]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[279]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[280]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[281]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[282]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[283]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[284]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[285]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[286]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[287]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[288]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[289]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[290]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[291]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[292]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[293]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[294]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[295]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[296]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[297]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[298]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[299]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[300]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[301]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[302]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[303]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[304]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[305]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[306]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[307]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[308]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[309]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[310]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[311]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[312]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[313]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[314]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[315]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[316]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[317]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[318]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[319]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[320]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[321]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[322]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[323]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[324]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[325]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[326]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[327]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[328]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[329]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[330]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[331]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[332]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[333]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[334]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[335]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[336]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[337]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[338]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[339]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[340]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[341]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[342]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[343]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[344]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[345]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[346]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[347]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[348]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[349]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[350]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[351]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[352]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[353]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[354]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[355]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[356]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[357]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[358]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[359]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[360]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[361]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[362]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[363]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[364]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[365]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[366]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[367]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[368]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[369]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[370]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[371]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[372]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[373]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[374]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[375]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[376]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[377]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[378]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[379]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[380]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[381]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[382]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[383]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[384]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[385]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[386]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[387]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[388]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[389]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[390]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[391]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[392]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[393]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[394]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[395]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[396]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[397]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[398]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[399]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[400]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[401]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[402]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[403]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[404]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[405]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[406]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[407]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[408]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[409]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[410]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[411]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[412]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[413]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[414]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[415]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[416]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[417]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[418]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[419]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[420]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[421]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[422]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[423]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[424]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[425]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[426]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[427]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[428]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[429]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[430]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[431]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[432]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[433]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[434]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[435]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[436]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[437]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[438]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[439]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[440]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[441]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[442]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[443]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[444]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[445]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[446]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[447]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[448]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[449]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[450]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[451]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[452]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[453]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[454]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[455]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[456]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[457]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[458]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[459]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[460]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[461]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[462]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[463]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[464]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[465]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[466]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[467]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[468]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[469]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[470]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[471]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[472]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[473]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[474]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[475]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[476]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[477]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[478]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[479]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_first}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[176]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[177]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[178]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[179]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[180]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[181]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[182]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[183]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[184]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[185]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[186]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[187]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[188]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[189]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[190]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[191]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_pattern}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_ready}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[0]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[10]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[11]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[12]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[13]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[14]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[15]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[16]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[17]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[18]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[19]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[1]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[20]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[21]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[22]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[23]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[24]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[25]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[26]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[27]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[28]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[29]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[2]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[30]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[31]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[3]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[4]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[5]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[6]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[7]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[8]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[9]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hreadyout}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hreadyout}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hresp}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hresp}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[100]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[101]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[102]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[103]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[104]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[105]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[106]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[107]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[108]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[109]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[10]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[110]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[111]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[112]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[113]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[114]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[115]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[116]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[117]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[118]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[119]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[11]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[120]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[121]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[122]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[123]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[124]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[125]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[126]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[127]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[128]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[129]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[12]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[130]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[131]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[132]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[133]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[134]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[135]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[136]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[137]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[138]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[139]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[13]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[140]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[141]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[142]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[143]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[144]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[145]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[146]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[147]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[148]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[149]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[14]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[150]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[151]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[152]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[153]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[154]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[155]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[156]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[157]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[158]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[159]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[15]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[160]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[161]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[162]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[163]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[164]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[165]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[166]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[167]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[168]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[169]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[16]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[170]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[171]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[172]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[173]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[174]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[175]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[176]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[176]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[177]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[177]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[178]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[178]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[179]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[179]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[17]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[180]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[180]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[181]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[181]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[182]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[182]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[183]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[183]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[184]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[184]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[185]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[185]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[186]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[186]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[187]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[187]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[188]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[188]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[189]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[189]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[18]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[190]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[190]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[191]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[191]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[192]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[192]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[193]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[193]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[194]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[194]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[195]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[195]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[196]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[196]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[197]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[197]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[198]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[198]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[199]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[199]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[19]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[200]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[200]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[201]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[201]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[202]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[202]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[203]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[203]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[204]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[204]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[205]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[205]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[206]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[206]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[207]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[207]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[208]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[208]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[209]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[209]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[20]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[210]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[210]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[211]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[211]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[212]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[212]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[213]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[213]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[214]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[214]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[215]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[215]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[216]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[216]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[217]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[217]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[218]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[218]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[219]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[219]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[21]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[220]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[220]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[221]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[221]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[222]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[222]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[223]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[223]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[224]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[224]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[225]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[225]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[226]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[226]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[227]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[227]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[228]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[228]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[229]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[229]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[22]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[230]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[230]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[231]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[231]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[232]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[232]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[233]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[233]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[234]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[234]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[235]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[235]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[236]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[236]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[237]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[237]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[238]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[238]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[239]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[239]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[23]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[240]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[240]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[241]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[241]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[242]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[242]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[243]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[243]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[244]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[244]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[245]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[245]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[246]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[246]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[247]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[247]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[248]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[248]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[249]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[249]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[24]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[250]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[250]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[251]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[251]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[252]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[252]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[253]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[253]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[254]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[254]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[255]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[255]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[256]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[256]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[257]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[257]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[258]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[258]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[259]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[259]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[25]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[260]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[260]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[261]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[261]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[262]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[262]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[263]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[263]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[264]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[264]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[265]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[265]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[266]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[266]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[267]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[267]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[268]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[268]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[269]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[269]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[26]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[270]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[270]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[271]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[271]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[272]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[272]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[273]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[273]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[274]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[274]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[275]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[275]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[276]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[276]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[277]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[277]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[278]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[278]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[279]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[279]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[27]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[280]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[280]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[281]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[281]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[282]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[282]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[283]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[283]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[284]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[284]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[285]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[285]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[286]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[286]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[287]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[287]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[288]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[288]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[289]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[289]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[28]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[290]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[290]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[291]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[291]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[292]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[292]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[293]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[293]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[294]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[294]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[295]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[295]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[296]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[296]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[297]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[297]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[298]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[298]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[299]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[299]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[29]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[2]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[300]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[300]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[301]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[301]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[302]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[302]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[303]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[303]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[304]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[304]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[305]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[305]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[306]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[306]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[307]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[307]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[308]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[308]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[309]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[309]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[30]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[310]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[310]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[311]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[311]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[312]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[312]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[313]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[313]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[314]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[314]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[315]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[315]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[316]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[316]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[317]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[317]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[318]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[318]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[319]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[319]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[31]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[320]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[320]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[321]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[321]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[322]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[322]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[323]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[323]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[324]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[324]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[325]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[325]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[326]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[326]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[327]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[327]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[328]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[328]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[329]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[329]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[32]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[330]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[330]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[331]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[331]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[332]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[332]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[333]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[333]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[334]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[334]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[335]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[335]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[336]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[336]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[337]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[337]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[338]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[338]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[339]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[339]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[33]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[340]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[340]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[341]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[341]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[342]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[342]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[343]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[343]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[344]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[344]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[345]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[345]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[346]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[346]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[347]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[347]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[348]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[348]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[349]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[349]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[34]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[350]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[350]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[351]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[351]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[352]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[352]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[353]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[353]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[354]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[354]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[355]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[355]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[356]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[356]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[357]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[357]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[358]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[358]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[359]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[359]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[35]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[360]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[360]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[361]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[361]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[362]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[362]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[363]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[363]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[364]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[364]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[365]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[365]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[366]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[366]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[367]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[367]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[368]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[368]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[369]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[369]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[36]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[370]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[370]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[371]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[371]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[372]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[372]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[373]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[373]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[374]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[374]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[375]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[375]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[376]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[376]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[377]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[377]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[378]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[378]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[379]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[379]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[37]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[380]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[380]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[381]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[381]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[382]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[382]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[383]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[383]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[384]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[384]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[385]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[385]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[386]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[386]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[387]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[387]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[388]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[388]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[389]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[389]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[38]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[390]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[390]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[391]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[391]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[392]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[392]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[393]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[393]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[394]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[394]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[395]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[395]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[396]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[396]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[397]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[397]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[398]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[398]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[399]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[399]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[39]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[3]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[400]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[400]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[401]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[401]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[402]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[402]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[403]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[403]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[404]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[404]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[405]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[405]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[406]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[406]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[407]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[407]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[408]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[408]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[409]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[409]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[40]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[410]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[410]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[411]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[411]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[412]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[412]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[413]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[413]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[414]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[414]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[415]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[415]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[416]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[416]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[417]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[417]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[418]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[418]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[419]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[419]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[41]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[420]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[420]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[421]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[421]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[422]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[422]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[423]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[423]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[424]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[424]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[425]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[425]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[426]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[426]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[427]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[427]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[428]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[428]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[429]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[429]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[42]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[430]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[430]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[431]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[431]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[432]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[432]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[433]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[433]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[434]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[434]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[435]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[435]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[436]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[436]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[437]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[437]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[438]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[438]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[439]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[439]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[43]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[440]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[440]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[441]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[441]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[442]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[442]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[443]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[443]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[444]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[444]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[445]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[445]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[446]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[446]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[447]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[447]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[448]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[448]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[449]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[449]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[44]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[450]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[450]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[451]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[451]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[452]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[452]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[453]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[453]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[454]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[454]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[455]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[455]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[456]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[456]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[457]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[457]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[458]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[458]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[459]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[459]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[45]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[460]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[460]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[461]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[461]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[462]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[462]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[463]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[463]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[464]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[464]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[465]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[465]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[466]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[466]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[467]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[467]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[468]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[468]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[469]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[469]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[46]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[470]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[470]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[471]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[471]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[472]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[472]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[473]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[473]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[474]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[474]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[475]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[475]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[476]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[476]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[477]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[477]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[478]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[478]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[479]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[479]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[47]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[48]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[49]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[4]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[50]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[51]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[52]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[53]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[54]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[55]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[56]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[57]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[58]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[59]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[5]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[60]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[61]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[62]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[63]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[64]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[65]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[66]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[67]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[68]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[69]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[6]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[70]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[71]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[72]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[73]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[74]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[75]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[76]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[77]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[78]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[79]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[7]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[80]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[81]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[82]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[83]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[84]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[85]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[86]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[87]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[88]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[89]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[8]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[90]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[91]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[92]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[93]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[94]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[95]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[96]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[97]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[98]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[99]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[9]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_first}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_first}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_valid}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[0]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[1]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[2]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[3]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[4]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[5]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[6]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[7]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[0]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[100]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[101]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[102]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[103]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[104]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[105]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[106]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[107]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[108]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[109]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[10]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[110]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[111]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[112]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[113]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[114]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[115]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[116]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[117]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[118]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[119]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[11]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[120]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[121]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[122]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[123]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[124]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[125]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[126]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[127]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[128]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[129]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[12]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[130]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[131]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[132]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[133]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[134]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[135]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[136]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[137]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[138]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[139]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[13]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[140]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[141]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[142]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[143]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[144]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[145]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[146]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[147]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[148]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[149]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[14]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[150]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[151]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[152]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[153]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[154]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[155]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[156]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[157]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[158]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[159]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[15]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[160]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[161]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[162]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[163]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[164]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[165]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[166]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[167]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[168]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[169]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[16]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[170]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[171]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[172]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[173]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[174]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[175]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[176]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[176]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[177]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[177]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[178]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[178]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[179]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[179]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[17]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[180]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[180]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[181]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[181]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[182]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[182]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[183]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[183]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[184]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[184]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[185]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[185]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[186]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[186]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[187]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[187]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[188]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[188]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[189]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[189]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[18]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[190]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[190]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[191]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[191]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[19]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[1]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[20]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[21]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[22]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[23]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[24]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[25]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[26]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[27]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[28]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[29]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[2]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[30]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[31]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[32]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[33]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[34]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[35]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[36]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[37]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[38]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[39]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[3]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[40]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[41]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[42]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[43]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[44]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[45]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[46]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[47]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[48]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[49]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[4]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[50]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[51]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[52]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[53]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[54]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[55]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[56]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[57]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[58]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[59]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[5]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[60]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[61]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[62]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[63]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[64]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[65]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[66]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[67]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[68]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[69]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[6]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[70]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[71]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[72]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[73]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[74]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[75]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[76]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[77]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[78]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[79]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[7]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[80]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[81]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[82]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[83]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[84]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[85]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[86]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[87]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[88]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[89]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[8]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[90]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[91]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[92]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[93]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[94]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[95]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[96]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[97]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[98]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[99]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[9]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_valid}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_pattern}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_pattern}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_valid}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_ready}]
+set_output_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_ready}]
 set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
 set_output_delay 2500.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
 set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
@@ -7421,835 +8248,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_status_cdc.wins[8]$_SDFFE_PP0P_}]\
            [get_cells {u_status_cdc.wins[9]$_SDFFE_PP0P_}]]\
     -to [get_clocks {hclk}] 943.0000
-set_max_delay -ignore_clock_latency\
-    -from [list [get_ports {ahb_haddr[0]}]\
-           [get_ports {ahb_haddr[10]}]\
-           [get_ports {ahb_haddr[11]}]\
-           [get_ports {ahb_haddr[1]}]\
-           [get_ports {ahb_haddr[2]}]\
-           [get_ports {ahb_haddr[3]}]\
-           [get_ports {ahb_haddr[4]}]\
-           [get_ports {ahb_haddr[5]}]\
-           [get_ports {ahb_haddr[6]}]\
-           [get_ports {ahb_haddr[7]}]\
-           [get_ports {ahb_haddr[8]}]\
-           [get_ports {ahb_haddr[9]}]\
-           [get_ports {ahb_hready}]\
-           [get_ports {ahb_hsel}]\
-           [get_ports {ahb_hsize[0]}]\
-           [get_ports {ahb_hsize[1]}]\
-           [get_ports {ahb_hsize[2]}]\
-           [get_ports {ahb_htrans[0]}]\
-           [get_ports {ahb_htrans[1]}]\
-           [get_ports {ahb_hwdata[0]}]\
-           [get_ports {ahb_hwdata[10]}]\
-           [get_ports {ahb_hwdata[11]}]\
-           [get_ports {ahb_hwdata[12]}]\
-           [get_ports {ahb_hwdata[13]}]\
-           [get_ports {ahb_hwdata[14]}]\
-           [get_ports {ahb_hwdata[15]}]\
-           [get_ports {ahb_hwdata[16]}]\
-           [get_ports {ahb_hwdata[17]}]\
-           [get_ports {ahb_hwdata[18]}]\
-           [get_ports {ahb_hwdata[19]}]\
-           [get_ports {ahb_hwdata[1]}]\
-           [get_ports {ahb_hwdata[20]}]\
-           [get_ports {ahb_hwdata[21]}]\
-           [get_ports {ahb_hwdata[22]}]\
-           [get_ports {ahb_hwdata[23]}]\
-           [get_ports {ahb_hwdata[24]}]\
-           [get_ports {ahb_hwdata[25]}]\
-           [get_ports {ahb_hwdata[26]}]\
-           [get_ports {ahb_hwdata[27]}]\
-           [get_ports {ahb_hwdata[28]}]\
-           [get_ports {ahb_hwdata[29]}]\
-           [get_ports {ahb_hwdata[2]}]\
-           [get_ports {ahb_hwdata[30]}]\
-           [get_ports {ahb_hwdata[31]}]\
-           [get_ports {ahb_hwdata[3]}]\
-           [get_ports {ahb_hwdata[4]}]\
-           [get_ports {ahb_hwdata[5]}]\
-           [get_ports {ahb_hwdata[6]}]\
-           [get_ports {ahb_hwdata[7]}]\
-           [get_ports {ahb_hwdata[8]}]\
-           [get_ports {ahb_hwdata[9]}]\
-           [get_ports {ahb_hwrite}]\
-           [get_ports {fifo_ready}]\
-           [get_ports {hresetn}]\
-           [get_ports {nbr_cost[0]}]\
-           [get_ports {nbr_cost[10]}]\
-           [get_ports {nbr_cost[11]}]\
-           [get_ports {nbr_cost[12]}]\
-           [get_ports {nbr_cost[13]}]\
-           [get_ports {nbr_cost[14]}]\
-           [get_ports {nbr_cost[15]}]\
-           [get_ports {nbr_cost[16]}]\
-           [get_ports {nbr_cost[17]}]\
-           [get_ports {nbr_cost[18]}]\
-           [get_ports {nbr_cost[19]}]\
-           [get_ports {nbr_cost[1]}]\
-           [get_ports {nbr_cost[2]}]\
-           [get_ports {nbr_cost[3]}]\
-           [get_ports {nbr_cost[4]}]\
-           [get_ports {nbr_cost[5]}]\
-           [get_ports {nbr_cost[6]}]\
-           [get_ports {nbr_cost[7]}]\
-           [get_ports {nbr_cost[8]}]\
-           [get_ports {nbr_cost[9]}]\
-           [get_ports {nbr_valid}]\
-           [get_ports {pix_data[0]}]\
-           [get_ports {pix_data[10]}]\
-           [get_ports {pix_data[11]}]\
-           [get_ports {pix_data[12]}]\
-           [get_ports {pix_data[13]}]\
-           [get_ports {pix_data[14]}]\
-           [get_ports {pix_data[15]}]\
-           [get_ports {pix_data[16]}]\
-           [get_ports {pix_data[17]}]\
-           [get_ports {pix_data[18]}]\
-           [get_ports {pix_data[19]}]\
-           [get_ports {pix_data[1]}]\
-           [get_ports {pix_data[20]}]\
-           [get_ports {pix_data[21]}]\
-           [get_ports {pix_data[22]}]\
-           [get_ports {pix_data[23]}]\
-           [get_ports {pix_data[24]}]\
-           [get_ports {pix_data[25]}]\
-           [get_ports {pix_data[26]}]\
-           [get_ports {pix_data[27]}]\
-           [get_ports {pix_data[28]}]\
-           [get_ports {pix_data[29]}]\
-           [get_ports {pix_data[2]}]\
-           [get_ports {pix_data[3]}]\
-           [get_ports {pix_data[4]}]\
-           [get_ports {pix_data[5]}]\
-           [get_ports {pix_data[6]}]\
-           [get_ports {pix_data[7]}]\
-           [get_ports {pix_data[8]}]\
-           [get_ports {pix_data[9]}]\
-           [get_ports {pix_sos}]\
-           [get_ports {pix_valid}]] 943.0000
-set_max_delay -ignore_clock_latency\
-    -to [list [get_ports {ahb_hrdata[0]}]\
-           [get_ports {ahb_hrdata[10]}]\
-           [get_ports {ahb_hrdata[11]}]\
-           [get_ports {ahb_hrdata[12]}]\
-           [get_ports {ahb_hrdata[13]}]\
-           [get_ports {ahb_hrdata[14]}]\
-           [get_ports {ahb_hrdata[15]}]\
-           [get_ports {ahb_hrdata[16]}]\
-           [get_ports {ahb_hrdata[17]}]\
-           [get_ports {ahb_hrdata[18]}]\
-           [get_ports {ahb_hrdata[19]}]\
-           [get_ports {ahb_hrdata[1]}]\
-           [get_ports {ahb_hrdata[20]}]\
-           [get_ports {ahb_hrdata[21]}]\
-           [get_ports {ahb_hrdata[22]}]\
-           [get_ports {ahb_hrdata[23]}]\
-           [get_ports {ahb_hrdata[24]}]\
-           [get_ports {ahb_hrdata[25]}]\
-           [get_ports {ahb_hrdata[26]}]\
-           [get_ports {ahb_hrdata[27]}]\
-           [get_ports {ahb_hrdata[28]}]\
-           [get_ports {ahb_hrdata[29]}]\
-           [get_ports {ahb_hrdata[2]}]\
-           [get_ports {ahb_hrdata[30]}]\
-           [get_ports {ahb_hrdata[31]}]\
-           [get_ports {ahb_hrdata[3]}]\
-           [get_ports {ahb_hrdata[4]}]\
-           [get_ports {ahb_hrdata[5]}]\
-           [get_ports {ahb_hrdata[6]}]\
-           [get_ports {ahb_hrdata[7]}]\
-           [get_ports {ahb_hrdata[8]}]\
-           [get_ports {ahb_hrdata[9]}]\
-           [get_ports {ahb_hreadyout}]\
-           [get_ports {ahb_hresp}]\
-           [get_ports {blk_data[0]}]\
-           [get_ports {blk_data[100]}]\
-           [get_ports {blk_data[101]}]\
-           [get_ports {blk_data[102]}]\
-           [get_ports {blk_data[103]}]\
-           [get_ports {blk_data[104]}]\
-           [get_ports {blk_data[105]}]\
-           [get_ports {blk_data[106]}]\
-           [get_ports {blk_data[107]}]\
-           [get_ports {blk_data[108]}]\
-           [get_ports {blk_data[109]}]\
-           [get_ports {blk_data[10]}]\
-           [get_ports {blk_data[110]}]\
-           [get_ports {blk_data[111]}]\
-           [get_ports {blk_data[112]}]\
-           [get_ports {blk_data[113]}]\
-           [get_ports {blk_data[114]}]\
-           [get_ports {blk_data[115]}]\
-           [get_ports {blk_data[116]}]\
-           [get_ports {blk_data[117]}]\
-           [get_ports {blk_data[118]}]\
-           [get_ports {blk_data[119]}]\
-           [get_ports {blk_data[11]}]\
-           [get_ports {blk_data[120]}]\
-           [get_ports {blk_data[121]}]\
-           [get_ports {blk_data[122]}]\
-           [get_ports {blk_data[123]}]\
-           [get_ports {blk_data[124]}]\
-           [get_ports {blk_data[125]}]\
-           [get_ports {blk_data[126]}]\
-           [get_ports {blk_data[127]}]\
-           [get_ports {blk_data[128]}]\
-           [get_ports {blk_data[129]}]\
-           [get_ports {blk_data[12]}]\
-           [get_ports {blk_data[130]}]\
-           [get_ports {blk_data[131]}]\
-           [get_ports {blk_data[132]}]\
-           [get_ports {blk_data[133]}]\
-           [get_ports {blk_data[134]}]\
-           [get_ports {blk_data[135]}]\
-           [get_ports {blk_data[136]}]\
-           [get_ports {blk_data[137]}]\
-           [get_ports {blk_data[138]}]\
-           [get_ports {blk_data[139]}]\
-           [get_ports {blk_data[13]}]\
-           [get_ports {blk_data[140]}]\
-           [get_ports {blk_data[141]}]\
-           [get_ports {blk_data[142]}]\
-           [get_ports {blk_data[143]}]\
-           [get_ports {blk_data[144]}]\
-           [get_ports {blk_data[145]}]\
-           [get_ports {blk_data[146]}]\
-           [get_ports {blk_data[147]}]\
-           [get_ports {blk_data[148]}]\
-           [get_ports {blk_data[149]}]\
-           [get_ports {blk_data[14]}]\
-           [get_ports {blk_data[150]}]\
-           [get_ports {blk_data[151]}]\
-           [get_ports {blk_data[152]}]\
-           [get_ports {blk_data[153]}]\
-           [get_ports {blk_data[154]}]\
-           [get_ports {blk_data[155]}]\
-           [get_ports {blk_data[156]}]\
-           [get_ports {blk_data[157]}]\
-           [get_ports {blk_data[158]}]\
-           [get_ports {blk_data[159]}]\
-           [get_ports {blk_data[15]}]\
-           [get_ports {blk_data[160]}]\
-           [get_ports {blk_data[161]}]\
-           [get_ports {blk_data[162]}]\
-           [get_ports {blk_data[163]}]\
-           [get_ports {blk_data[164]}]\
-           [get_ports {blk_data[165]}]\
-           [get_ports {blk_data[166]}]\
-           [get_ports {blk_data[167]}]\
-           [get_ports {blk_data[168]}]\
-           [get_ports {blk_data[169]}]\
-           [get_ports {blk_data[16]}]\
-           [get_ports {blk_data[170]}]\
-           [get_ports {blk_data[171]}]\
-           [get_ports {blk_data[172]}]\
-           [get_ports {blk_data[173]}]\
-           [get_ports {blk_data[174]}]\
-           [get_ports {blk_data[175]}]\
-           [get_ports {blk_data[176]}]\
-           [get_ports {blk_data[177]}]\
-           [get_ports {blk_data[178]}]\
-           [get_ports {blk_data[179]}]\
-           [get_ports {blk_data[17]}]\
-           [get_ports {blk_data[180]}]\
-           [get_ports {blk_data[181]}]\
-           [get_ports {blk_data[182]}]\
-           [get_ports {blk_data[183]}]\
-           [get_ports {blk_data[184]}]\
-           [get_ports {blk_data[185]}]\
-           [get_ports {blk_data[186]}]\
-           [get_ports {blk_data[187]}]\
-           [get_ports {blk_data[188]}]\
-           [get_ports {blk_data[189]}]\
-           [get_ports {blk_data[18]}]\
-           [get_ports {blk_data[190]}]\
-           [get_ports {blk_data[191]}]\
-           [get_ports {blk_data[192]}]\
-           [get_ports {blk_data[193]}]\
-           [get_ports {blk_data[194]}]\
-           [get_ports {blk_data[195]}]\
-           [get_ports {blk_data[196]}]\
-           [get_ports {blk_data[197]}]\
-           [get_ports {blk_data[198]}]\
-           [get_ports {blk_data[199]}]\
-           [get_ports {blk_data[19]}]\
-           [get_ports {blk_data[1]}]\
-           [get_ports {blk_data[200]}]\
-           [get_ports {blk_data[201]}]\
-           [get_ports {blk_data[202]}]\
-           [get_ports {blk_data[203]}]\
-           [get_ports {blk_data[204]}]\
-           [get_ports {blk_data[205]}]\
-           [get_ports {blk_data[206]}]\
-           [get_ports {blk_data[207]}]\
-           [get_ports {blk_data[208]}]\
-           [get_ports {blk_data[209]}]\
-           [get_ports {blk_data[20]}]\
-           [get_ports {blk_data[210]}]\
-           [get_ports {blk_data[211]}]\
-           [get_ports {blk_data[212]}]\
-           [get_ports {blk_data[213]}]\
-           [get_ports {blk_data[214]}]\
-           [get_ports {blk_data[215]}]\
-           [get_ports {blk_data[216]}]\
-           [get_ports {blk_data[217]}]\
-           [get_ports {blk_data[218]}]\
-           [get_ports {blk_data[219]}]\
-           [get_ports {blk_data[21]}]\
-           [get_ports {blk_data[220]}]\
-           [get_ports {blk_data[221]}]\
-           [get_ports {blk_data[222]}]\
-           [get_ports {blk_data[223]}]\
-           [get_ports {blk_data[224]}]\
-           [get_ports {blk_data[225]}]\
-           [get_ports {blk_data[226]}]\
-           [get_ports {blk_data[227]}]\
-           [get_ports {blk_data[228]}]\
-           [get_ports {blk_data[229]}]\
-           [get_ports {blk_data[22]}]\
-           [get_ports {blk_data[230]}]\
-           [get_ports {blk_data[231]}]\
-           [get_ports {blk_data[232]}]\
-           [get_ports {blk_data[233]}]\
-           [get_ports {blk_data[234]}]\
-           [get_ports {blk_data[235]}]\
-           [get_ports {blk_data[236]}]\
-           [get_ports {blk_data[237]}]\
-           [get_ports {blk_data[238]}]\
-           [get_ports {blk_data[239]}]\
-           [get_ports {blk_data[23]}]\
-           [get_ports {blk_data[240]}]\
-           [get_ports {blk_data[241]}]\
-           [get_ports {blk_data[242]}]\
-           [get_ports {blk_data[243]}]\
-           [get_ports {blk_data[244]}]\
-           [get_ports {blk_data[245]}]\
-           [get_ports {blk_data[246]}]\
-           [get_ports {blk_data[247]}]\
-           [get_ports {blk_data[248]}]\
-           [get_ports {blk_data[249]}]\
-           [get_ports {blk_data[24]}]\
-           [get_ports {blk_data[250]}]\
-           [get_ports {blk_data[251]}]\
-           [get_ports {blk_data[252]}]\
-           [get_ports {blk_data[253]}]\
-           [get_ports {blk_data[254]}]\
-           [get_ports {blk_data[255]}]\
-           [get_ports {blk_data[256]}]\
-           [get_ports {blk_data[257]}]\
-           [get_ports {blk_data[258]}]\
-           [get_ports {blk_data[259]}]\
-           [get_ports {blk_data[25]}]\
-           [get_ports {blk_data[260]}]\
-           [get_ports {blk_data[261]}]\
-           [get_ports {blk_data[262]}]\
-           [get_ports {blk_data[263]}]\
-           [get_ports {blk_data[264]}]\
-           [get_ports {blk_data[265]}]\
-           [get_ports {blk_data[266]}]\
-           [get_ports {blk_data[267]}]\
-           [get_ports {blk_data[268]}]\
-           [get_ports {blk_data[269]}]\
-           [get_ports {blk_data[26]}]\
-           [get_ports {blk_data[270]}]\
-           [get_ports {blk_data[271]}]\
-           [get_ports {blk_data[272]}]\
-           [get_ports {blk_data[273]}]\
-           [get_ports {blk_data[274]}]\
-           [get_ports {blk_data[275]}]\
-           [get_ports {blk_data[276]}]\
-           [get_ports {blk_data[277]}]\
-           [get_ports {blk_data[278]}]\
-           [get_ports {blk_data[279]}]\
-           [get_ports {blk_data[27]}]\
-           [get_ports {blk_data[280]}]\
-           [get_ports {blk_data[281]}]\
-           [get_ports {blk_data[282]}]\
-           [get_ports {blk_data[283]}]\
-           [get_ports {blk_data[284]}]\
-           [get_ports {blk_data[285]}]\
-           [get_ports {blk_data[286]}]\
-           [get_ports {blk_data[287]}]\
-           [get_ports {blk_data[288]}]\
-           [get_ports {blk_data[289]}]\
-           [get_ports {blk_data[28]}]\
-           [get_ports {blk_data[290]}]\
-           [get_ports {blk_data[291]}]\
-           [get_ports {blk_data[292]}]\
-           [get_ports {blk_data[293]}]\
-           [get_ports {blk_data[294]}]\
-           [get_ports {blk_data[295]}]\
-           [get_ports {blk_data[296]}]\
-           [get_ports {blk_data[297]}]\
-           [get_ports {blk_data[298]}]\
-           [get_ports {blk_data[299]}]\
-           [get_ports {blk_data[29]}]\
-           [get_ports {blk_data[2]}]\
-           [get_ports {blk_data[300]}]\
-           [get_ports {blk_data[301]}]\
-           [get_ports {blk_data[302]}]\
-           [get_ports {blk_data[303]}]\
-           [get_ports {blk_data[304]}]\
-           [get_ports {blk_data[305]}]\
-           [get_ports {blk_data[306]}]\
-           [get_ports {blk_data[307]}]\
-           [get_ports {blk_data[308]}]\
-           [get_ports {blk_data[309]}]\
-           [get_ports {blk_data[30]}]\
-           [get_ports {blk_data[310]}]\
-           [get_ports {blk_data[311]}]\
-           [get_ports {blk_data[312]}]\
-           [get_ports {blk_data[313]}]\
-           [get_ports {blk_data[314]}]\
-           [get_ports {blk_data[315]}]\
-           [get_ports {blk_data[316]}]\
-           [get_ports {blk_data[317]}]\
-           [get_ports {blk_data[318]}]\
-           [get_ports {blk_data[319]}]\
-           [get_ports {blk_data[31]}]\
-           [get_ports {blk_data[320]}]\
-           [get_ports {blk_data[321]}]\
-           [get_ports {blk_data[322]}]\
-           [get_ports {blk_data[323]}]\
-           [get_ports {blk_data[324]}]\
-           [get_ports {blk_data[325]}]\
-           [get_ports {blk_data[326]}]\
-           [get_ports {blk_data[327]}]\
-           [get_ports {blk_data[328]}]\
-           [get_ports {blk_data[329]}]\
-           [get_ports {blk_data[32]}]\
-           [get_ports {blk_data[330]}]\
-           [get_ports {blk_data[331]}]\
-           [get_ports {blk_data[332]}]\
-           [get_ports {blk_data[333]}]\
-           [get_ports {blk_data[334]}]\
-           [get_ports {blk_data[335]}]\
-           [get_ports {blk_data[336]}]\
-           [get_ports {blk_data[337]}]\
-           [get_ports {blk_data[338]}]\
-           [get_ports {blk_data[339]}]\
-           [get_ports {blk_data[33]}]\
-           [get_ports {blk_data[340]}]\
-           [get_ports {blk_data[341]}]\
-           [get_ports {blk_data[342]}]\
-           [get_ports {blk_data[343]}]\
-           [get_ports {blk_data[344]}]\
-           [get_ports {blk_data[345]}]\
-           [get_ports {blk_data[346]}]\
-           [get_ports {blk_data[347]}]\
-           [get_ports {blk_data[348]}]\
-           [get_ports {blk_data[349]}]\
-           [get_ports {blk_data[34]}]\
-           [get_ports {blk_data[350]}]\
-           [get_ports {blk_data[351]}]\
-           [get_ports {blk_data[352]}]\
-           [get_ports {blk_data[353]}]\
-           [get_ports {blk_data[354]}]\
-           [get_ports {blk_data[355]}]\
-           [get_ports {blk_data[356]}]\
-           [get_ports {blk_data[357]}]\
-           [get_ports {blk_data[358]}]\
-           [get_ports {blk_data[359]}]\
-           [get_ports {blk_data[35]}]\
-           [get_ports {blk_data[360]}]\
-           [get_ports {blk_data[361]}]\
-           [get_ports {blk_data[362]}]\
-           [get_ports {blk_data[363]}]\
-           [get_ports {blk_data[364]}]\
-           [get_ports {blk_data[365]}]\
-           [get_ports {blk_data[366]}]\
-           [get_ports {blk_data[367]}]\
-           [get_ports {blk_data[368]}]\
-           [get_ports {blk_data[369]}]\
-           [get_ports {blk_data[36]}]\
-           [get_ports {blk_data[370]}]\
-           [get_ports {blk_data[371]}]\
-           [get_ports {blk_data[372]}]\
-           [get_ports {blk_data[373]}]\
-           [get_ports {blk_data[374]}]\
-           [get_ports {blk_data[375]}]\
-           [get_ports {blk_data[376]}]\
-           [get_ports {blk_data[377]}]\
-           [get_ports {blk_data[378]}]\
-           [get_ports {blk_data[379]}]\
-           [get_ports {blk_data[37]}]\
-           [get_ports {blk_data[380]}]\
-           [get_ports {blk_data[381]}]\
-           [get_ports {blk_data[382]}]\
-           [get_ports {blk_data[383]}]\
-           [get_ports {blk_data[384]}]\
-           [get_ports {blk_data[385]}]\
-           [get_ports {blk_data[386]}]\
-           [get_ports {blk_data[387]}]\
-           [get_ports {blk_data[388]}]\
-           [get_ports {blk_data[389]}]\
-           [get_ports {blk_data[38]}]\
-           [get_ports {blk_data[390]}]\
-           [get_ports {blk_data[391]}]\
-           [get_ports {blk_data[392]}]\
-           [get_ports {blk_data[393]}]\
-           [get_ports {blk_data[394]}]\
-           [get_ports {blk_data[395]}]\
-           [get_ports {blk_data[396]}]\
-           [get_ports {blk_data[397]}]\
-           [get_ports {blk_data[398]}]\
-           [get_ports {blk_data[399]}]\
-           [get_ports {blk_data[39]}]\
-           [get_ports {blk_data[3]}]\
-           [get_ports {blk_data[400]}]\
-           [get_ports {blk_data[401]}]\
-           [get_ports {blk_data[402]}]\
-           [get_ports {blk_data[403]}]\
-           [get_ports {blk_data[404]}]\
-           [get_ports {blk_data[405]}]\
-           [get_ports {blk_data[406]}]\
-           [get_ports {blk_data[407]}]\
-           [get_ports {blk_data[408]}]\
-           [get_ports {blk_data[409]}]\
-           [get_ports {blk_data[40]}]\
-           [get_ports {blk_data[410]}]\
-           [get_ports {blk_data[411]}]\
-           [get_ports {blk_data[412]}]\
-           [get_ports {blk_data[413]}]\
-           [get_ports {blk_data[414]}]\
-           [get_ports {blk_data[415]}]\
-           [get_ports {blk_data[416]}]\
-           [get_ports {blk_data[417]}]\
-           [get_ports {blk_data[418]}]\
-           [get_ports {blk_data[419]}]\
-           [get_ports {blk_data[41]}]\
-           [get_ports {blk_data[420]}]\
-           [get_ports {blk_data[421]}]\
-           [get_ports {blk_data[422]}]\
-           [get_ports {blk_data[423]}]\
-           [get_ports {blk_data[424]}]\
-           [get_ports {blk_data[425]}]\
-           [get_ports {blk_data[426]}]\
-           [get_ports {blk_data[427]}]\
-           [get_ports {blk_data[428]}]\
-           [get_ports {blk_data[429]}]\
-           [get_ports {blk_data[42]}]\
-           [get_ports {blk_data[430]}]\
-           [get_ports {blk_data[431]}]\
-           [get_ports {blk_data[432]}]\
-           [get_ports {blk_data[433]}]\
-           [get_ports {blk_data[434]}]\
-           [get_ports {blk_data[435]}]\
-           [get_ports {blk_data[436]}]\
-           [get_ports {blk_data[437]}]\
-           [get_ports {blk_data[438]}]\
-           [get_ports {blk_data[439]}]\
-           [get_ports {blk_data[43]}]\
-           [get_ports {blk_data[440]}]\
-           [get_ports {blk_data[441]}]\
-           [get_ports {blk_data[442]}]\
-           [get_ports {blk_data[443]}]\
-           [get_ports {blk_data[444]}]\
-           [get_ports {blk_data[445]}]\
-           [get_ports {blk_data[446]}]\
-           [get_ports {blk_data[447]}]\
-           [get_ports {blk_data[448]}]\
-           [get_ports {blk_data[449]}]\
-           [get_ports {blk_data[44]}]\
-           [get_ports {blk_data[450]}]\
-           [get_ports {blk_data[451]}]\
-           [get_ports {blk_data[452]}]\
-           [get_ports {blk_data[453]}]\
-           [get_ports {blk_data[454]}]\
-           [get_ports {blk_data[455]}]\
-           [get_ports {blk_data[456]}]\
-           [get_ports {blk_data[457]}]\
-           [get_ports {blk_data[458]}]\
-           [get_ports {blk_data[459]}]\
-           [get_ports {blk_data[45]}]\
-           [get_ports {blk_data[460]}]\
-           [get_ports {blk_data[461]}]\
-           [get_ports {blk_data[462]}]\
-           [get_ports {blk_data[463]}]\
-           [get_ports {blk_data[464]}]\
-           [get_ports {blk_data[465]}]\
-           [get_ports {blk_data[466]}]\
-           [get_ports {blk_data[467]}]\
-           [get_ports {blk_data[468]}]\
-           [get_ports {blk_data[469]}]\
-           [get_ports {blk_data[46]}]\
-           [get_ports {blk_data[470]}]\
-           [get_ports {blk_data[471]}]\
-           [get_ports {blk_data[472]}]\
-           [get_ports {blk_data[473]}]\
-           [get_ports {blk_data[474]}]\
-           [get_ports {blk_data[475]}]\
-           [get_ports {blk_data[476]}]\
-           [get_ports {blk_data[477]}]\
-           [get_ports {blk_data[478]}]\
-           [get_ports {blk_data[479]}]\
-           [get_ports {blk_data[47]}]\
-           [get_ports {blk_data[48]}]\
-           [get_ports {blk_data[49]}]\
-           [get_ports {blk_data[4]}]\
-           [get_ports {blk_data[50]}]\
-           [get_ports {blk_data[51]}]\
-           [get_ports {blk_data[52]}]\
-           [get_ports {blk_data[53]}]\
-           [get_ports {blk_data[54]}]\
-           [get_ports {blk_data[55]}]\
-           [get_ports {blk_data[56]}]\
-           [get_ports {blk_data[57]}]\
-           [get_ports {blk_data[58]}]\
-           [get_ports {blk_data[59]}]\
-           [get_ports {blk_data[5]}]\
-           [get_ports {blk_data[60]}]\
-           [get_ports {blk_data[61]}]\
-           [get_ports {blk_data[62]}]\
-           [get_ports {blk_data[63]}]\
-           [get_ports {blk_data[64]}]\
-           [get_ports {blk_data[65]}]\
-           [get_ports {blk_data[66]}]\
-           [get_ports {blk_data[67]}]\
-           [get_ports {blk_data[68]}]\
-           [get_ports {blk_data[69]}]\
-           [get_ports {blk_data[6]}]\
-           [get_ports {blk_data[70]}]\
-           [get_ports {blk_data[71]}]\
-           [get_ports {blk_data[72]}]\
-           [get_ports {blk_data[73]}]\
-           [get_ports {blk_data[74]}]\
-           [get_ports {blk_data[75]}]\
-           [get_ports {blk_data[76]}]\
-           [get_ports {blk_data[77]}]\
-           [get_ports {blk_data[78]}]\
-           [get_ports {blk_data[79]}]\
-           [get_ports {blk_data[7]}]\
-           [get_ports {blk_data[80]}]\
-           [get_ports {blk_data[81]}]\
-           [get_ports {blk_data[82]}]\
-           [get_ports {blk_data[83]}]\
-           [get_ports {blk_data[84]}]\
-           [get_ports {blk_data[85]}]\
-           [get_ports {blk_data[86]}]\
-           [get_ports {blk_data[87]}]\
-           [get_ports {blk_data[88]}]\
-           [get_ports {blk_data[89]}]\
-           [get_ports {blk_data[8]}]\
-           [get_ports {blk_data[90]}]\
-           [get_ports {blk_data[91]}]\
-           [get_ports {blk_data[92]}]\
-           [get_ports {blk_data[93]}]\
-           [get_ports {blk_data[94]}]\
-           [get_ports {blk_data[95]}]\
-           [get_ports {blk_data[96]}]\
-           [get_ports {blk_data[97]}]\
-           [get_ports {blk_data[98]}]\
-           [get_ports {blk_data[99]}]\
-           [get_ports {blk_data[9]}]\
-           [get_ports {blk_first}]\
-           [get_ports {blk_valid}]\
-           [get_ports {fifo_bits[0]}]\
-           [get_ports {fifo_bits[1]}]\
-           [get_ports {fifo_bits[2]}]\
-           [get_ports {fifo_bits[3]}]\
-           [get_ports {fifo_bits[4]}]\
-           [get_ports {fifo_bits[5]}]\
-           [get_ports {fifo_bits[6]}]\
-           [get_ports {fifo_bits[7]}]\
-           [get_ports {fifo_data[0]}]\
-           [get_ports {fifo_data[100]}]\
-           [get_ports {fifo_data[101]}]\
-           [get_ports {fifo_data[102]}]\
-           [get_ports {fifo_data[103]}]\
-           [get_ports {fifo_data[104]}]\
-           [get_ports {fifo_data[105]}]\
-           [get_ports {fifo_data[106]}]\
-           [get_ports {fifo_data[107]}]\
-           [get_ports {fifo_data[108]}]\
-           [get_ports {fifo_data[109]}]\
-           [get_ports {fifo_data[10]}]\
-           [get_ports {fifo_data[110]}]\
-           [get_ports {fifo_data[111]}]\
-           [get_ports {fifo_data[112]}]\
-           [get_ports {fifo_data[113]}]\
-           [get_ports {fifo_data[114]}]\
-           [get_ports {fifo_data[115]}]\
-           [get_ports {fifo_data[116]}]\
-           [get_ports {fifo_data[117]}]\
-           [get_ports {fifo_data[118]}]\
-           [get_ports {fifo_data[119]}]\
-           [get_ports {fifo_data[11]}]\
-           [get_ports {fifo_data[120]}]\
-           [get_ports {fifo_data[121]}]\
-           [get_ports {fifo_data[122]}]\
-           [get_ports {fifo_data[123]}]\
-           [get_ports {fifo_data[124]}]\
-           [get_ports {fifo_data[125]}]\
-           [get_ports {fifo_data[126]}]\
-           [get_ports {fifo_data[127]}]\
-           [get_ports {fifo_data[128]}]\
-           [get_ports {fifo_data[129]}]\
-           [get_ports {fifo_data[12]}]\
-           [get_ports {fifo_data[130]}]\
-           [get_ports {fifo_data[131]}]\
-           [get_ports {fifo_data[132]}]\
-           [get_ports {fifo_data[133]}]\
-           [get_ports {fifo_data[134]}]\
-           [get_ports {fifo_data[135]}]\
-           [get_ports {fifo_data[136]}]\
-           [get_ports {fifo_data[137]}]\
-           [get_ports {fifo_data[138]}]\
-           [get_ports {fifo_data[139]}]\
-           [get_ports {fifo_data[13]}]\
-           [get_ports {fifo_data[140]}]\
-           [get_ports {fifo_data[141]}]\
-           [get_ports {fifo_data[142]}]\
-           [get_ports {fifo_data[143]}]\
-           [get_ports {fifo_data[144]}]\
-           [get_ports {fifo_data[145]}]\
-           [get_ports {fifo_data[146]}]\
-           [get_ports {fifo_data[147]}]\
-           [get_ports {fifo_data[148]}]\
-           [get_ports {fifo_data[149]}]\
-           [get_ports {fifo_data[14]}]\
-           [get_ports {fifo_data[150]}]\
-           [get_ports {fifo_data[151]}]\
-           [get_ports {fifo_data[152]}]\
-           [get_ports {fifo_data[153]}]\
-           [get_ports {fifo_data[154]}]\
-           [get_ports {fifo_data[155]}]\
-           [get_ports {fifo_data[156]}]\
-           [get_ports {fifo_data[157]}]\
-           [get_ports {fifo_data[158]}]\
-           [get_ports {fifo_data[159]}]\
-           [get_ports {fifo_data[15]}]\
-           [get_ports {fifo_data[160]}]\
-           [get_ports {fifo_data[161]}]\
-           [get_ports {fifo_data[162]}]\
-           [get_ports {fifo_data[163]}]\
-           [get_ports {fifo_data[164]}]\
-           [get_ports {fifo_data[165]}]\
-           [get_ports {fifo_data[166]}]\
-           [get_ports {fifo_data[167]}]\
-           [get_ports {fifo_data[168]}]\
-           [get_ports {fifo_data[169]}]\
-           [get_ports {fifo_data[16]}]\
-           [get_ports {fifo_data[170]}]\
-           [get_ports {fifo_data[171]}]\
-           [get_ports {fifo_data[172]}]\
-           [get_ports {fifo_data[173]}]\
-           [get_ports {fifo_data[174]}]\
-           [get_ports {fifo_data[175]}]\
-           [get_ports {fifo_data[176]}]\
-           [get_ports {fifo_data[177]}]\
-           [get_ports {fifo_data[178]}]\
-           [get_ports {fifo_data[179]}]\
-           [get_ports {fifo_data[17]}]\
-           [get_ports {fifo_data[180]}]\
-           [get_ports {fifo_data[181]}]\
-           [get_ports {fifo_data[182]}]\
-           [get_ports {fifo_data[183]}]\
-           [get_ports {fifo_data[184]}]\
-           [get_ports {fifo_data[185]}]\
-           [get_ports {fifo_data[186]}]\
-           [get_ports {fifo_data[187]}]\
-           [get_ports {fifo_data[188]}]\
-           [get_ports {fifo_data[189]}]\
-           [get_ports {fifo_data[18]}]\
-           [get_ports {fifo_data[190]}]\
-           [get_ports {fifo_data[191]}]\
-           [get_ports {fifo_data[19]}]\
-           [get_ports {fifo_data[1]}]\
-           [get_ports {fifo_data[20]}]\
-           [get_ports {fifo_data[21]}]\
-           [get_ports {fifo_data[22]}]\
-           [get_ports {fifo_data[23]}]\
-           [get_ports {fifo_data[24]}]\
-           [get_ports {fifo_data[25]}]\
-           [get_ports {fifo_data[26]}]\
-           [get_ports {fifo_data[27]}]\
-           [get_ports {fifo_data[28]}]\
-           [get_ports {fifo_data[29]}]\
-           [get_ports {fifo_data[2]}]\
-           [get_ports {fifo_data[30]}]\
-           [get_ports {fifo_data[31]}]\
-           [get_ports {fifo_data[32]}]\
-           [get_ports {fifo_data[33]}]\
-           [get_ports {fifo_data[34]}]\
-           [get_ports {fifo_data[35]}]\
-           [get_ports {fifo_data[36]}]\
-           [get_ports {fifo_data[37]}]\
-           [get_ports {fifo_data[38]}]\
-           [get_ports {fifo_data[39]}]\
-           [get_ports {fifo_data[3]}]\
-           [get_ports {fifo_data[40]}]\
-           [get_ports {fifo_data[41]}]\
-           [get_ports {fifo_data[42]}]\
-           [get_ports {fifo_data[43]}]\
-           [get_ports {fifo_data[44]}]\
-           [get_ports {fifo_data[45]}]\
-           [get_ports {fifo_data[46]}]\
-           [get_ports {fifo_data[47]}]\
-           [get_ports {fifo_data[48]}]\
-           [get_ports {fifo_data[49]}]\
-           [get_ports {fifo_data[4]}]\
-           [get_ports {fifo_data[50]}]\
-           [get_ports {fifo_data[51]}]\
-           [get_ports {fifo_data[52]}]\
-           [get_ports {fifo_data[53]}]\
-           [get_ports {fifo_data[54]}]\
-           [get_ports {fifo_data[55]}]\
-           [get_ports {fifo_data[56]}]\
-           [get_ports {fifo_data[57]}]\
-           [get_ports {fifo_data[58]}]\
-           [get_ports {fifo_data[59]}]\
-           [get_ports {fifo_data[5]}]\
-           [get_ports {fifo_data[60]}]\
-           [get_ports {fifo_data[61]}]\
-           [get_ports {fifo_data[62]}]\
-           [get_ports {fifo_data[63]}]\
-           [get_ports {fifo_data[64]}]\
-           [get_ports {fifo_data[65]}]\
-           [get_ports {fifo_data[66]}]\
-           [get_ports {fifo_data[67]}]\
-           [get_ports {fifo_data[68]}]\
-           [get_ports {fifo_data[69]}]\
-           [get_ports {fifo_data[6]}]\
-           [get_ports {fifo_data[70]}]\
-           [get_ports {fifo_data[71]}]\
-           [get_ports {fifo_data[72]}]\
-           [get_ports {fifo_data[73]}]\
-           [get_ports {fifo_data[74]}]\
-           [get_ports {fifo_data[75]}]\
-           [get_ports {fifo_data[76]}]\
-           [get_ports {fifo_data[77]}]\
-           [get_ports {fifo_data[78]}]\
-           [get_ports {fifo_data[79]}]\
-           [get_ports {fifo_data[7]}]\
-           [get_ports {fifo_data[80]}]\
-           [get_ports {fifo_data[81]}]\
-           [get_ports {fifo_data[82]}]\
-           [get_ports {fifo_data[83]}]\
-           [get_ports {fifo_data[84]}]\
-           [get_ports {fifo_data[85]}]\
-           [get_ports {fifo_data[86]}]\
-           [get_ports {fifo_data[87]}]\
-           [get_ports {fifo_data[88]}]\
-           [get_ports {fifo_data[89]}]\
-           [get_ports {fifo_data[8]}]\
-           [get_ports {fifo_data[90]}]\
-           [get_ports {fifo_data[91]}]\
-           [get_ports {fifo_data[92]}]\
-           [get_ports {fifo_data[93]}]\
-           [get_ports {fifo_data[94]}]\
-           [get_ports {fifo_data[95]}]\
-           [get_ports {fifo_data[96]}]\
-           [get_ports {fifo_data[97]}]\
-           [get_ports {fifo_data[98]}]\
-           [get_ports {fifo_data[99]}]\
-           [get_ports {fifo_data[9]}]\
-           [get_ports {fifo_valid}]\
-           [get_ports {mode_pattern}]\
-           [get_ports {mode_valid}]\
-           [get_ports {pix_ready}]] 943.0000
 set_false_path -hold\
     -from [list [get_cells {u_ahb_slave.data_addr[0]$_DFFE_PP_}]\
            [get_cells {u_ahb_slave.data_addr[1]$_DFFE_PP_}]\
@@ -14761,835 +14759,6 @@ set_false_path -hold\
            [get_cells {u_status_cdc.wins[8]$_SDFFE_PP0P_}]\
            [get_cells {u_status_cdc.wins[9]$_SDFFE_PP0P_}]]\
     -to [get_clocks {hclk}]
-set_false_path -hold\
-    -from [list [get_ports {ahb_haddr[0]}]\
-           [get_ports {ahb_haddr[10]}]\
-           [get_ports {ahb_haddr[11]}]\
-           [get_ports {ahb_haddr[1]}]\
-           [get_ports {ahb_haddr[2]}]\
-           [get_ports {ahb_haddr[3]}]\
-           [get_ports {ahb_haddr[4]}]\
-           [get_ports {ahb_haddr[5]}]\
-           [get_ports {ahb_haddr[6]}]\
-           [get_ports {ahb_haddr[7]}]\
-           [get_ports {ahb_haddr[8]}]\
-           [get_ports {ahb_haddr[9]}]\
-           [get_ports {ahb_hready}]\
-           [get_ports {ahb_hsel}]\
-           [get_ports {ahb_hsize[0]}]\
-           [get_ports {ahb_hsize[1]}]\
-           [get_ports {ahb_hsize[2]}]\
-           [get_ports {ahb_htrans[0]}]\
-           [get_ports {ahb_htrans[1]}]\
-           [get_ports {ahb_hwdata[0]}]\
-           [get_ports {ahb_hwdata[10]}]\
-           [get_ports {ahb_hwdata[11]}]\
-           [get_ports {ahb_hwdata[12]}]\
-           [get_ports {ahb_hwdata[13]}]\
-           [get_ports {ahb_hwdata[14]}]\
-           [get_ports {ahb_hwdata[15]}]\
-           [get_ports {ahb_hwdata[16]}]\
-           [get_ports {ahb_hwdata[17]}]\
-           [get_ports {ahb_hwdata[18]}]\
-           [get_ports {ahb_hwdata[19]}]\
-           [get_ports {ahb_hwdata[1]}]\
-           [get_ports {ahb_hwdata[20]}]\
-           [get_ports {ahb_hwdata[21]}]\
-           [get_ports {ahb_hwdata[22]}]\
-           [get_ports {ahb_hwdata[23]}]\
-           [get_ports {ahb_hwdata[24]}]\
-           [get_ports {ahb_hwdata[25]}]\
-           [get_ports {ahb_hwdata[26]}]\
-           [get_ports {ahb_hwdata[27]}]\
-           [get_ports {ahb_hwdata[28]}]\
-           [get_ports {ahb_hwdata[29]}]\
-           [get_ports {ahb_hwdata[2]}]\
-           [get_ports {ahb_hwdata[30]}]\
-           [get_ports {ahb_hwdata[31]}]\
-           [get_ports {ahb_hwdata[3]}]\
-           [get_ports {ahb_hwdata[4]}]\
-           [get_ports {ahb_hwdata[5]}]\
-           [get_ports {ahb_hwdata[6]}]\
-           [get_ports {ahb_hwdata[7]}]\
-           [get_ports {ahb_hwdata[8]}]\
-           [get_ports {ahb_hwdata[9]}]\
-           [get_ports {ahb_hwrite}]\
-           [get_ports {fifo_ready}]\
-           [get_ports {hresetn}]\
-           [get_ports {nbr_cost[0]}]\
-           [get_ports {nbr_cost[10]}]\
-           [get_ports {nbr_cost[11]}]\
-           [get_ports {nbr_cost[12]}]\
-           [get_ports {nbr_cost[13]}]\
-           [get_ports {nbr_cost[14]}]\
-           [get_ports {nbr_cost[15]}]\
-           [get_ports {nbr_cost[16]}]\
-           [get_ports {nbr_cost[17]}]\
-           [get_ports {nbr_cost[18]}]\
-           [get_ports {nbr_cost[19]}]\
-           [get_ports {nbr_cost[1]}]\
-           [get_ports {nbr_cost[2]}]\
-           [get_ports {nbr_cost[3]}]\
-           [get_ports {nbr_cost[4]}]\
-           [get_ports {nbr_cost[5]}]\
-           [get_ports {nbr_cost[6]}]\
-           [get_ports {nbr_cost[7]}]\
-           [get_ports {nbr_cost[8]}]\
-           [get_ports {nbr_cost[9]}]\
-           [get_ports {nbr_valid}]\
-           [get_ports {pix_data[0]}]\
-           [get_ports {pix_data[10]}]\
-           [get_ports {pix_data[11]}]\
-           [get_ports {pix_data[12]}]\
-           [get_ports {pix_data[13]}]\
-           [get_ports {pix_data[14]}]\
-           [get_ports {pix_data[15]}]\
-           [get_ports {pix_data[16]}]\
-           [get_ports {pix_data[17]}]\
-           [get_ports {pix_data[18]}]\
-           [get_ports {pix_data[19]}]\
-           [get_ports {pix_data[1]}]\
-           [get_ports {pix_data[20]}]\
-           [get_ports {pix_data[21]}]\
-           [get_ports {pix_data[22]}]\
-           [get_ports {pix_data[23]}]\
-           [get_ports {pix_data[24]}]\
-           [get_ports {pix_data[25]}]\
-           [get_ports {pix_data[26]}]\
-           [get_ports {pix_data[27]}]\
-           [get_ports {pix_data[28]}]\
-           [get_ports {pix_data[29]}]\
-           [get_ports {pix_data[2]}]\
-           [get_ports {pix_data[3]}]\
-           [get_ports {pix_data[4]}]\
-           [get_ports {pix_data[5]}]\
-           [get_ports {pix_data[6]}]\
-           [get_ports {pix_data[7]}]\
-           [get_ports {pix_data[8]}]\
-           [get_ports {pix_data[9]}]\
-           [get_ports {pix_sos}]\
-           [get_ports {pix_valid}]]
-set_false_path -hold\
-    -to [list [get_ports {ahb_hrdata[0]}]\
-           [get_ports {ahb_hrdata[10]}]\
-           [get_ports {ahb_hrdata[11]}]\
-           [get_ports {ahb_hrdata[12]}]\
-           [get_ports {ahb_hrdata[13]}]\
-           [get_ports {ahb_hrdata[14]}]\
-           [get_ports {ahb_hrdata[15]}]\
-           [get_ports {ahb_hrdata[16]}]\
-           [get_ports {ahb_hrdata[17]}]\
-           [get_ports {ahb_hrdata[18]}]\
-           [get_ports {ahb_hrdata[19]}]\
-           [get_ports {ahb_hrdata[1]}]\
-           [get_ports {ahb_hrdata[20]}]\
-           [get_ports {ahb_hrdata[21]}]\
-           [get_ports {ahb_hrdata[22]}]\
-           [get_ports {ahb_hrdata[23]}]\
-           [get_ports {ahb_hrdata[24]}]\
-           [get_ports {ahb_hrdata[25]}]\
-           [get_ports {ahb_hrdata[26]}]\
-           [get_ports {ahb_hrdata[27]}]\
-           [get_ports {ahb_hrdata[28]}]\
-           [get_ports {ahb_hrdata[29]}]\
-           [get_ports {ahb_hrdata[2]}]\
-           [get_ports {ahb_hrdata[30]}]\
-           [get_ports {ahb_hrdata[31]}]\
-           [get_ports {ahb_hrdata[3]}]\
-           [get_ports {ahb_hrdata[4]}]\
-           [get_ports {ahb_hrdata[5]}]\
-           [get_ports {ahb_hrdata[6]}]\
-           [get_ports {ahb_hrdata[7]}]\
-           [get_ports {ahb_hrdata[8]}]\
-           [get_ports {ahb_hrdata[9]}]\
-           [get_ports {ahb_hreadyout}]\
-           [get_ports {ahb_hresp}]\
-           [get_ports {blk_data[0]}]\
-           [get_ports {blk_data[100]}]\
-           [get_ports {blk_data[101]}]\
-           [get_ports {blk_data[102]}]\
-           [get_ports {blk_data[103]}]\
-           [get_ports {blk_data[104]}]\
-           [get_ports {blk_data[105]}]\
-           [get_ports {blk_data[106]}]\
-           [get_ports {blk_data[107]}]\
-           [get_ports {blk_data[108]}]\
-           [get_ports {blk_data[109]}]\
-           [get_ports {blk_data[10]}]\
-           [get_ports {blk_data[110]}]\
-           [get_ports {blk_data[111]}]\
-           [get_ports {blk_data[112]}]\
-           [get_ports {blk_data[113]}]\
-           [get_ports {blk_data[114]}]\
-           [get_ports {blk_data[115]}]\
-           [get_ports {blk_data[116]}]\
-           [get_ports {blk_data[117]}]\
-           [get_ports {blk_data[118]}]\
-           [get_ports {blk_data[119]}]\
-           [get_ports {blk_data[11]}]\
-           [get_ports {blk_data[120]}]\
-           [get_ports {blk_data[121]}]\
-           [get_ports {blk_data[122]}]\
-           [get_ports {blk_data[123]}]\
-           [get_ports {blk_data[124]}]\
-           [get_ports {blk_data[125]}]\
-           [get_ports {blk_data[126]}]\
-           [get_ports {blk_data[127]}]\
-           [get_ports {blk_data[128]}]\
-           [get_ports {blk_data[129]}]\
-           [get_ports {blk_data[12]}]\
-           [get_ports {blk_data[130]}]\
-           [get_ports {blk_data[131]}]\
-           [get_ports {blk_data[132]}]\
-           [get_ports {blk_data[133]}]\
-           [get_ports {blk_data[134]}]\
-           [get_ports {blk_data[135]}]\
-           [get_ports {blk_data[136]}]\
-           [get_ports {blk_data[137]}]\
-           [get_ports {blk_data[138]}]\
-           [get_ports {blk_data[139]}]\
-           [get_ports {blk_data[13]}]\
-           [get_ports {blk_data[140]}]\
-           [get_ports {blk_data[141]}]\
-           [get_ports {blk_data[142]}]\
-           [get_ports {blk_data[143]}]\
-           [get_ports {blk_data[144]}]\
-           [get_ports {blk_data[145]}]\
-           [get_ports {blk_data[146]}]\
-           [get_ports {blk_data[147]}]\
-           [get_ports {blk_data[148]}]\
-           [get_ports {blk_data[149]}]\
-           [get_ports {blk_data[14]}]\
-           [get_ports {blk_data[150]}]\
-           [get_ports {blk_data[151]}]\
-           [get_ports {blk_data[152]}]\
-           [get_ports {blk_data[153]}]\
-           [get_ports {blk_data[154]}]\
-           [get_ports {blk_data[155]}]\
-           [get_ports {blk_data[156]}]\
-           [get_ports {blk_data[157]}]\
-           [get_ports {blk_data[158]}]\
-           [get_ports {blk_data[159]}]\
-           [get_ports {blk_data[15]}]\
-           [get_ports {blk_data[160]}]\
-           [get_ports {blk_data[161]}]\
-           [get_ports {blk_data[162]}]\
-           [get_ports {blk_data[163]}]\
-           [get_ports {blk_data[164]}]\
-           [get_ports {blk_data[165]}]\
-           [get_ports {blk_data[166]}]\
-           [get_ports {blk_data[167]}]\
-           [get_ports {blk_data[168]}]\
-           [get_ports {blk_data[169]}]\
-           [get_ports {blk_data[16]}]\
-           [get_ports {blk_data[170]}]\
-           [get_ports {blk_data[171]}]\
-           [get_ports {blk_data[172]}]\
-           [get_ports {blk_data[173]}]\
-           [get_ports {blk_data[174]}]\
-           [get_ports {blk_data[175]}]\
-           [get_ports {blk_data[176]}]\
-           [get_ports {blk_data[177]}]\
-           [get_ports {blk_data[178]}]\
-           [get_ports {blk_data[179]}]\
-           [get_ports {blk_data[17]}]\
-           [get_ports {blk_data[180]}]\
-           [get_ports {blk_data[181]}]\
-           [get_ports {blk_data[182]}]\
-           [get_ports {blk_data[183]}]\
-           [get_ports {blk_data[184]}]\
-           [get_ports {blk_data[185]}]\
-           [get_ports {blk_data[186]}]\
-           [get_ports {blk_data[187]}]\
-           [get_ports {blk_data[188]}]\
-           [get_ports {blk_data[189]}]\
-           [get_ports {blk_data[18]}]\
-           [get_ports {blk_data[190]}]\
-           [get_ports {blk_data[191]}]\
-           [get_ports {blk_data[192]}]\
-           [get_ports {blk_data[193]}]\
-           [get_ports {blk_data[194]}]\
-           [get_ports {blk_data[195]}]\
-           [get_ports {blk_data[196]}]\
-           [get_ports {blk_data[197]}]\
-           [get_ports {blk_data[198]}]\
-           [get_ports {blk_data[199]}]\
-           [get_ports {blk_data[19]}]\
-           [get_ports {blk_data[1]}]\
-           [get_ports {blk_data[200]}]\
-           [get_ports {blk_data[201]}]\
-           [get_ports {blk_data[202]}]\
-           [get_ports {blk_data[203]}]\
-           [get_ports {blk_data[204]}]\
-           [get_ports {blk_data[205]}]\
-           [get_ports {blk_data[206]}]\
-           [get_ports {blk_data[207]}]\
-           [get_ports {blk_data[208]}]\
-           [get_ports {blk_data[209]}]\
-           [get_ports {blk_data[20]}]\
-           [get_ports {blk_data[210]}]\
-           [get_ports {blk_data[211]}]\
-           [get_ports {blk_data[212]}]\
-           [get_ports {blk_data[213]}]\
-           [get_ports {blk_data[214]}]\
-           [get_ports {blk_data[215]}]\
-           [get_ports {blk_data[216]}]\
-           [get_ports {blk_data[217]}]\
-           [get_ports {blk_data[218]}]\
-           [get_ports {blk_data[219]}]\
-           [get_ports {blk_data[21]}]\
-           [get_ports {blk_data[220]}]\
-           [get_ports {blk_data[221]}]\
-           [get_ports {blk_data[222]}]\
-           [get_ports {blk_data[223]}]\
-           [get_ports {blk_data[224]}]\
-           [get_ports {blk_data[225]}]\
-           [get_ports {blk_data[226]}]\
-           [get_ports {blk_data[227]}]\
-           [get_ports {blk_data[228]}]\
-           [get_ports {blk_data[229]}]\
-           [get_ports {blk_data[22]}]\
-           [get_ports {blk_data[230]}]\
-           [get_ports {blk_data[231]}]\
-           [get_ports {blk_data[232]}]\
-           [get_ports {blk_data[233]}]\
-           [get_ports {blk_data[234]}]\
-           [get_ports {blk_data[235]}]\
-           [get_ports {blk_data[236]}]\
-           [get_ports {blk_data[237]}]\
-           [get_ports {blk_data[238]}]\
-           [get_ports {blk_data[239]}]\
-           [get_ports {blk_data[23]}]\
-           [get_ports {blk_data[240]}]\
-           [get_ports {blk_data[241]}]\
-           [get_ports {blk_data[242]}]\
-           [get_ports {blk_data[243]}]\
-           [get_ports {blk_data[244]}]\
-           [get_ports {blk_data[245]}]\
-           [get_ports {blk_data[246]}]\
-           [get_ports {blk_data[247]}]\
-           [get_ports {blk_data[248]}]\
-           [get_ports {blk_data[249]}]\
-           [get_ports {blk_data[24]}]\
-           [get_ports {blk_data[250]}]\
-           [get_ports {blk_data[251]}]\
-           [get_ports {blk_data[252]}]\
-           [get_ports {blk_data[253]}]\
-           [get_ports {blk_data[254]}]\
-           [get_ports {blk_data[255]}]\
-           [get_ports {blk_data[256]}]\
-           [get_ports {blk_data[257]}]\
-           [get_ports {blk_data[258]}]\
-           [get_ports {blk_data[259]}]\
-           [get_ports {blk_data[25]}]\
-           [get_ports {blk_data[260]}]\
-           [get_ports {blk_data[261]}]\
-           [get_ports {blk_data[262]}]\
-           [get_ports {blk_data[263]}]\
-           [get_ports {blk_data[264]}]\
-           [get_ports {blk_data[265]}]\
-           [get_ports {blk_data[266]}]\
-           [get_ports {blk_data[267]}]\
-           [get_ports {blk_data[268]}]\
-           [get_ports {blk_data[269]}]\
-           [get_ports {blk_data[26]}]\
-           [get_ports {blk_data[270]}]\
-           [get_ports {blk_data[271]}]\
-           [get_ports {blk_data[272]}]\
-           [get_ports {blk_data[273]}]\
-           [get_ports {blk_data[274]}]\
-           [get_ports {blk_data[275]}]\
-           [get_ports {blk_data[276]}]\
-           [get_ports {blk_data[277]}]\
-           [get_ports {blk_data[278]}]\
-           [get_ports {blk_data[279]}]\
-           [get_ports {blk_data[27]}]\
-           [get_ports {blk_data[280]}]\
-           [get_ports {blk_data[281]}]\
-           [get_ports {blk_data[282]}]\
-           [get_ports {blk_data[283]}]\
-           [get_ports {blk_data[284]}]\
-           [get_ports {blk_data[285]}]\
-           [get_ports {blk_data[286]}]\
-           [get_ports {blk_data[287]}]\
-           [get_ports {blk_data[288]}]\
-           [get_ports {blk_data[289]}]\
-           [get_ports {blk_data[28]}]\
-           [get_ports {blk_data[290]}]\
-           [get_ports {blk_data[291]}]\
-           [get_ports {blk_data[292]}]\
-           [get_ports {blk_data[293]}]\
-           [get_ports {blk_data[294]}]\
-           [get_ports {blk_data[295]}]\
-           [get_ports {blk_data[296]}]\
-           [get_ports {blk_data[297]}]\
-           [get_ports {blk_data[298]}]\
-           [get_ports {blk_data[299]}]\
-           [get_ports {blk_data[29]}]\
-           [get_ports {blk_data[2]}]\
-           [get_ports {blk_data[300]}]\
-           [get_ports {blk_data[301]}]\
-           [get_ports {blk_data[302]}]\
-           [get_ports {blk_data[303]}]\
-           [get_ports {blk_data[304]}]\
-           [get_ports {blk_data[305]}]\
-           [get_ports {blk_data[306]}]\
-           [get_ports {blk_data[307]}]\
-           [get_ports {blk_data[308]}]\
-           [get_ports {blk_data[309]}]\
-           [get_ports {blk_data[30]}]\
-           [get_ports {blk_data[310]}]\
-           [get_ports {blk_data[311]}]\
-           [get_ports {blk_data[312]}]\
-           [get_ports {blk_data[313]}]\
-           [get_ports {blk_data[314]}]\
-           [get_ports {blk_data[315]}]\
-           [get_ports {blk_data[316]}]\
-           [get_ports {blk_data[317]}]\
-           [get_ports {blk_data[318]}]\
-           [get_ports {blk_data[319]}]\
-           [get_ports {blk_data[31]}]\
-           [get_ports {blk_data[320]}]\
-           [get_ports {blk_data[321]}]\
-           [get_ports {blk_data[322]}]\
-           [get_ports {blk_data[323]}]\
-           [get_ports {blk_data[324]}]\
-           [get_ports {blk_data[325]}]\
-           [get_ports {blk_data[326]}]\
-           [get_ports {blk_data[327]}]\
-           [get_ports {blk_data[328]}]\
-           [get_ports {blk_data[329]}]\
-           [get_ports {blk_data[32]}]\
-           [get_ports {blk_data[330]}]\
-           [get_ports {blk_data[331]}]\
-           [get_ports {blk_data[332]}]\
-           [get_ports {blk_data[333]}]\
-           [get_ports {blk_data[334]}]\
-           [get_ports {blk_data[335]}]\
-           [get_ports {blk_data[336]}]\
-           [get_ports {blk_data[337]}]\
-           [get_ports {blk_data[338]}]\
-           [get_ports {blk_data[339]}]\
-           [get_ports {blk_data[33]}]\
-           [get_ports {blk_data[340]}]\
-           [get_ports {blk_data[341]}]\
-           [get_ports {blk_data[342]}]\
-           [get_ports {blk_data[343]}]\
-           [get_ports {blk_data[344]}]\
-           [get_ports {blk_data[345]}]\
-           [get_ports {blk_data[346]}]\
-           [get_ports {blk_data[347]}]\
-           [get_ports {blk_data[348]}]\
-           [get_ports {blk_data[349]}]\
-           [get_ports {blk_data[34]}]\
-           [get_ports {blk_data[350]}]\
-           [get_ports {blk_data[351]}]\
-           [get_ports {blk_data[352]}]\
-           [get_ports {blk_data[353]}]\
-           [get_ports {blk_data[354]}]\
-           [get_ports {blk_data[355]}]\
-           [get_ports {blk_data[356]}]\
-           [get_ports {blk_data[357]}]\
-           [get_ports {blk_data[358]}]\
-           [get_ports {blk_data[359]}]\
-           [get_ports {blk_data[35]}]\
-           [get_ports {blk_data[360]}]\
-           [get_ports {blk_data[361]}]\
-           [get_ports {blk_data[362]}]\
-           [get_ports {blk_data[363]}]\
-           [get_ports {blk_data[364]}]\
-           [get_ports {blk_data[365]}]\
-           [get_ports {blk_data[366]}]\
-           [get_ports {blk_data[367]}]\
-           [get_ports {blk_data[368]}]\
-           [get_ports {blk_data[369]}]\
-           [get_ports {blk_data[36]}]\
-           [get_ports {blk_data[370]}]\
-           [get_ports {blk_data[371]}]\
-           [get_ports {blk_data[372]}]\
-           [get_ports {blk_data[373]}]\
-           [get_ports {blk_data[374]}]\
-           [get_ports {blk_data[375]}]\
-           [get_ports {blk_data[376]}]\
-           [get_ports {blk_data[377]}]\
-           [get_ports {blk_data[378]}]\
-           [get_ports {blk_data[379]}]\
-           [get_ports {blk_data[37]}]\
-           [get_ports {blk_data[380]}]\
-           [get_ports {blk_data[381]}]\
-           [get_ports {blk_data[382]}]\
-           [get_ports {blk_data[383]}]\
-           [get_ports {blk_data[384]}]\
-           [get_ports {blk_data[385]}]\
-           [get_ports {blk_data[386]}]\
-           [get_ports {blk_data[387]}]\
-           [get_ports {blk_data[388]}]\
-           [get_ports {blk_data[389]}]\
-           [get_ports {blk_data[38]}]\
-           [get_ports {blk_data[390]}]\
-           [get_ports {blk_data[391]}]\
-           [get_ports {blk_data[392]}]\
-           [get_ports {blk_data[393]}]\
-           [get_ports {blk_data[394]}]\
-           [get_ports {blk_data[395]}]\
-           [get_ports {blk_data[396]}]\
-           [get_ports {blk_data[397]}]\
-           [get_ports {blk_data[398]}]\
-           [get_ports {blk_data[399]}]\
-           [get_ports {blk_data[39]}]\
-           [get_ports {blk_data[3]}]\
-           [get_ports {blk_data[400]}]\
-           [get_ports {blk_data[401]}]\
-           [get_ports {blk_data[402]}]\
-           [get_ports {blk_data[403]}]\
-           [get_ports {blk_data[404]}]\
-           [get_ports {blk_data[405]}]\
-           [get_ports {blk_data[406]}]\
-           [get_ports {blk_data[407]}]\
-           [get_ports {blk_data[408]}]\
-           [get_ports {blk_data[409]}]\
-           [get_ports {blk_data[40]}]\
-           [get_ports {blk_data[410]}]\
-           [get_ports {blk_data[411]}]\
-           [get_ports {blk_data[412]}]\
-           [get_ports {blk_data[413]}]\
-           [get_ports {blk_data[414]}]\
-           [get_ports {blk_data[415]}]\
-           [get_ports {blk_data[416]}]\
-           [get_ports {blk_data[417]}]\
-           [get_ports {blk_data[418]}]\
-           [get_ports {blk_data[419]}]\
-           [get_ports {blk_data[41]}]\
-           [get_ports {blk_data[420]}]\
-           [get_ports {blk_data[421]}]\
-           [get_ports {blk_data[422]}]\
-           [get_ports {blk_data[423]}]\
-           [get_ports {blk_data[424]}]\
-           [get_ports {blk_data[425]}]\
-           [get_ports {blk_data[426]}]\
-           [get_ports {blk_data[427]}]\
-           [get_ports {blk_data[428]}]\
-           [get_ports {blk_data[429]}]\
-           [get_ports {blk_data[42]}]\
-           [get_ports {blk_data[430]}]\
-           [get_ports {blk_data[431]}]\
-           [get_ports {blk_data[432]}]\
-           [get_ports {blk_data[433]}]\
-           [get_ports {blk_data[434]}]\
-           [get_ports {blk_data[435]}]\
-           [get_ports {blk_data[436]}]\
-           [get_ports {blk_data[437]}]\
-           [get_ports {blk_data[438]}]\
-           [get_ports {blk_data[439]}]\
-           [get_ports {blk_data[43]}]\
-           [get_ports {blk_data[440]}]\
-           [get_ports {blk_data[441]}]\
-           [get_ports {blk_data[442]}]\
-           [get_ports {blk_data[443]}]\
-           [get_ports {blk_data[444]}]\
-           [get_ports {blk_data[445]}]\
-           [get_ports {blk_data[446]}]\
-           [get_ports {blk_data[447]}]\
-           [get_ports {blk_data[448]}]\
-           [get_ports {blk_data[449]}]\
-           [get_ports {blk_data[44]}]\
-           [get_ports {blk_data[450]}]\
-           [get_ports {blk_data[451]}]\
-           [get_ports {blk_data[452]}]\
-           [get_ports {blk_data[453]}]\
-           [get_ports {blk_data[454]}]\
-           [get_ports {blk_data[455]}]\
-           [get_ports {blk_data[456]}]\
-           [get_ports {blk_data[457]}]\
-           [get_ports {blk_data[458]}]\
-           [get_ports {blk_data[459]}]\
-           [get_ports {blk_data[45]}]\
-           [get_ports {blk_data[460]}]\
-           [get_ports {blk_data[461]}]\
-           [get_ports {blk_data[462]}]\
-           [get_ports {blk_data[463]}]\
-           [get_ports {blk_data[464]}]\
-           [get_ports {blk_data[465]}]\
-           [get_ports {blk_data[466]}]\
-           [get_ports {blk_data[467]}]\
-           [get_ports {blk_data[468]}]\
-           [get_ports {blk_data[469]}]\
-           [get_ports {blk_data[46]}]\
-           [get_ports {blk_data[470]}]\
-           [get_ports {blk_data[471]}]\
-           [get_ports {blk_data[472]}]\
-           [get_ports {blk_data[473]}]\
-           [get_ports {blk_data[474]}]\
-           [get_ports {blk_data[475]}]\
-           [get_ports {blk_data[476]}]\
-           [get_ports {blk_data[477]}]\
-           [get_ports {blk_data[478]}]\
-           [get_ports {blk_data[479]}]\
-           [get_ports {blk_data[47]}]\
-           [get_ports {blk_data[48]}]\
-           [get_ports {blk_data[49]}]\
-           [get_ports {blk_data[4]}]\
-           [get_ports {blk_data[50]}]\
-           [get_ports {blk_data[51]}]\
-           [get_ports {blk_data[52]}]\
-           [get_ports {blk_data[53]}]\
-           [get_ports {blk_data[54]}]\
-           [get_ports {blk_data[55]}]\
-           [get_ports {blk_data[56]}]\
-           [get_ports {blk_data[57]}]\
-           [get_ports {blk_data[58]}]\
-           [get_ports {blk_data[59]}]\
-           [get_ports {blk_data[5]}]\
-           [get_ports {blk_data[60]}]\
-           [get_ports {blk_data[61]}]\
-           [get_ports {blk_data[62]}]\
-           [get_ports {blk_data[63]}]\
-           [get_ports {blk_data[64]}]\
-           [get_ports {blk_data[65]}]\
-           [get_ports {blk_data[66]}]\
-           [get_ports {blk_data[67]}]\
-           [get_ports {blk_data[68]}]\
-           [get_ports {blk_data[69]}]\
-           [get_ports {blk_data[6]}]\
-           [get_ports {blk_data[70]}]\
-           [get_ports {blk_data[71]}]\
-           [get_ports {blk_data[72]}]\
-           [get_ports {blk_data[73]}]\
-           [get_ports {blk_data[74]}]\
-           [get_ports {blk_data[75]}]\
-           [get_ports {blk_data[76]}]\
-           [get_ports {blk_data[77]}]\
-           [get_ports {blk_data[78]}]\
-           [get_ports {blk_data[79]}]\
-           [get_ports {blk_data[7]}]\
-           [get_ports {blk_data[80]}]\
-           [get_ports {blk_data[81]}]\
-           [get_ports {blk_data[82]}]\
-           [get_ports {blk_data[83]}]\
-           [get_ports {blk_data[84]}]\
-           [get_ports {blk_data[85]}]\
-           [get_ports {blk_data[86]}]\
-           [get_ports {blk_data[87]}]\
-           [get_ports {blk_data[88]}]\
-           [get_ports {blk_data[89]}]\
-           [get_ports {blk_data[8]}]\
-           [get_ports {blk_data[90]}]\
-           [get_ports {blk_data[91]}]\
-           [get_ports {blk_data[92]}]\
-           [get_ports {blk_data[93]}]\
-           [get_ports {blk_data[94]}]\
-           [get_ports {blk_data[95]}]\
-           [get_ports {blk_data[96]}]\
-           [get_ports {blk_data[97]}]\
-           [get_ports {blk_data[98]}]\
-           [get_ports {blk_data[99]}]\
-           [get_ports {blk_data[9]}]\
-           [get_ports {blk_first}]\
-           [get_ports {blk_valid}]\
-           [get_ports {fifo_bits[0]}]\
-           [get_ports {fifo_bits[1]}]\
-           [get_ports {fifo_bits[2]}]\
-           [get_ports {fifo_bits[3]}]\
-           [get_ports {fifo_bits[4]}]\
-           [get_ports {fifo_bits[5]}]\
-           [get_ports {fifo_bits[6]}]\
-           [get_ports {fifo_bits[7]}]\
-           [get_ports {fifo_data[0]}]\
-           [get_ports {fifo_data[100]}]\
-           [get_ports {fifo_data[101]}]\
-           [get_ports {fifo_data[102]}]\
-           [get_ports {fifo_data[103]}]\
-           [get_ports {fifo_data[104]}]\
-           [get_ports {fifo_data[105]}]\
-           [get_ports {fifo_data[106]}]\
-           [get_ports {fifo_data[107]}]\
-           [get_ports {fifo_data[108]}]\
-           [get_ports {fifo_data[109]}]\
-           [get_ports {fifo_data[10]}]\
-           [get_ports {fifo_data[110]}]\
-           [get_ports {fifo_data[111]}]\
-           [get_ports {fifo_data[112]}]\
-           [get_ports {fifo_data[113]}]\
-           [get_ports {fifo_data[114]}]\
-           [get_ports {fifo_data[115]}]\
-           [get_ports {fifo_data[116]}]\
-           [get_ports {fifo_data[117]}]\
-           [get_ports {fifo_data[118]}]\
-           [get_ports {fifo_data[119]}]\
-           [get_ports {fifo_data[11]}]\
-           [get_ports {fifo_data[120]}]\
-           [get_ports {fifo_data[121]}]\
-           [get_ports {fifo_data[122]}]\
-           [get_ports {fifo_data[123]}]\
-           [get_ports {fifo_data[124]}]\
-           [get_ports {fifo_data[125]}]\
-           [get_ports {fifo_data[126]}]\
-           [get_ports {fifo_data[127]}]\
-           [get_ports {fifo_data[128]}]\
-           [get_ports {fifo_data[129]}]\
-           [get_ports {fifo_data[12]}]\
-           [get_ports {fifo_data[130]}]\
-           [get_ports {fifo_data[131]}]\
-           [get_ports {fifo_data[132]}]\
-           [get_ports {fifo_data[133]}]\
-           [get_ports {fifo_data[134]}]\
-           [get_ports {fifo_data[135]}]\
-           [get_ports {fifo_data[136]}]\
-           [get_ports {fifo_data[137]}]\
-           [get_ports {fifo_data[138]}]\
-           [get_ports {fifo_data[139]}]\
-           [get_ports {fifo_data[13]}]\
-           [get_ports {fifo_data[140]}]\
-           [get_ports {fifo_data[141]}]\
-           [get_ports {fifo_data[142]}]\
-           [get_ports {fifo_data[143]}]\
-           [get_ports {fifo_data[144]}]\
-           [get_ports {fifo_data[145]}]\
-           [get_ports {fifo_data[146]}]\
-           [get_ports {fifo_data[147]}]\
-           [get_ports {fifo_data[148]}]\
-           [get_ports {fifo_data[149]}]\
-           [get_ports {fifo_data[14]}]\
-           [get_ports {fifo_data[150]}]\
-           [get_ports {fifo_data[151]}]\
-           [get_ports {fifo_data[152]}]\
-           [get_ports {fifo_data[153]}]\
-           [get_ports {fifo_data[154]}]\
-           [get_ports {fifo_data[155]}]\
-           [get_ports {fifo_data[156]}]\
-           [get_ports {fifo_data[157]}]\
-           [get_ports {fifo_data[158]}]\
-           [get_ports {fifo_data[159]}]\
-           [get_ports {fifo_data[15]}]\
-           [get_ports {fifo_data[160]}]\
-           [get_ports {fifo_data[161]}]\
-           [get_ports {fifo_data[162]}]\
-           [get_ports {fifo_data[163]}]\
-           [get_ports {fifo_data[164]}]\
-           [get_ports {fifo_data[165]}]\
-           [get_ports {fifo_data[166]}]\
-           [get_ports {fifo_data[167]}]\
-           [get_ports {fifo_data[168]}]\
-           [get_ports {fifo_data[169]}]\
-           [get_ports {fifo_data[16]}]\
-           [get_ports {fifo_data[170]}]\
-           [get_ports {fifo_data[171]}]\
-           [get_ports {fifo_data[172]}]\
-           [get_ports {fifo_data[173]}]\
-           [get_ports {fifo_data[174]}]\
-           [get_ports {fifo_data[175]}]\
-           [get_ports {fifo_data[176]}]\
-           [get_ports {fifo_data[177]}]\
-           [get_ports {fifo_data[178]}]\
-           [get_ports {fifo_data[179]}]\
-           [get_ports {fifo_data[17]}]\
-           [get_ports {fifo_data[180]}]\
-           [get_ports {fifo_data[181]}]\
-           [get_ports {fifo_data[182]}]\
-           [get_ports {fifo_data[183]}]\
-           [get_ports {fifo_data[184]}]\
-           [get_ports {fifo_data[185]}]\
-           [get_ports {fifo_data[186]}]\
-           [get_ports {fifo_data[187]}]\
-           [get_ports {fifo_data[188]}]\
-           [get_ports {fifo_data[189]}]\
-           [get_ports {fifo_data[18]}]\
-           [get_ports {fifo_data[190]}]\
-           [get_ports {fifo_data[191]}]\
-           [get_ports {fifo_data[19]}]\
-           [get_ports {fifo_data[1]}]\
-           [get_ports {fifo_data[20]}]\
-           [get_ports {fifo_data[21]}]\
-           [get_ports {fifo_data[22]}]\
-           [get_ports {fifo_data[23]}]\
-           [get_ports {fifo_data[24]}]\
-           [get_ports {fifo_data[25]}]\
-           [get_ports {fifo_data[26]}]\
-           [get_ports {fifo_data[27]}]\
-           [get_ports {fifo_data[28]}]\
-           [get_ports {fifo_data[29]}]\
-           [get_ports {fifo_data[2]}]\
-           [get_ports {fifo_data[30]}]\
-           [get_ports {fifo_data[31]}]\
-           [get_ports {fifo_data[32]}]\
-           [get_ports {fifo_data[33]}]\
-           [get_ports {fifo_data[34]}]\
-           [get_ports {fifo_data[35]}]\
-           [get_ports {fifo_data[36]}]\
-           [get_ports {fifo_data[37]}]\
-           [get_ports {fifo_data[38]}]\
-           [get_ports {fifo_data[39]}]\
-           [get_ports {fifo_data[3]}]\
-           [get_ports {fifo_data[40]}]\
-           [get_ports {fifo_data[41]}]\
-           [get_ports {fifo_data[42]}]\
-           [get_ports {fifo_data[43]}]\
-           [get_ports {fifo_data[44]}]\
-           [get_ports {fifo_data[45]}]\
-           [get_ports {fifo_data[46]}]\
-           [get_ports {fifo_data[47]}]\
-           [get_ports {fifo_data[48]}]\
-           [get_ports {fifo_data[49]}]\
-           [get_ports {fifo_data[4]}]\
-           [get_ports {fifo_data[50]}]\
-           [get_ports {fifo_data[51]}]\
-           [get_ports {fifo_data[52]}]\
-           [get_ports {fifo_data[53]}]\
-           [get_ports {fifo_data[54]}]\
-           [get_ports {fifo_data[55]}]\
-           [get_ports {fifo_data[56]}]\
-           [get_ports {fifo_data[57]}]\
-           [get_ports {fifo_data[58]}]\
-           [get_ports {fifo_data[59]}]\
-           [get_ports {fifo_data[5]}]\
-           [get_ports {fifo_data[60]}]\
-           [get_ports {fifo_data[61]}]\
-           [get_ports {fifo_data[62]}]\
-           [get_ports {fifo_data[63]}]\
-           [get_ports {fifo_data[64]}]\
-           [get_ports {fifo_data[65]}]\
-           [get_ports {fifo_data[66]}]\
-           [get_ports {fifo_data[67]}]\
-           [get_ports {fifo_data[68]}]\
-           [get_ports {fifo_data[69]}]\
-           [get_ports {fifo_data[6]}]\
-           [get_ports {fifo_data[70]}]\
-           [get_ports {fifo_data[71]}]\
-           [get_ports {fifo_data[72]}]\
-           [get_ports {fifo_data[73]}]\
-           [get_ports {fifo_data[74]}]\
-           [get_ports {fifo_data[75]}]\
-           [get_ports {fifo_data[76]}]\
-           [get_ports {fifo_data[77]}]\
-           [get_ports {fifo_data[78]}]\
-           [get_ports {fifo_data[79]}]\
-           [get_ports {fifo_data[7]}]\
-           [get_ports {fifo_data[80]}]\
-           [get_ports {fifo_data[81]}]\
-           [get_ports {fifo_data[82]}]\
-           [get_ports {fifo_data[83]}]\
-           [get_ports {fifo_data[84]}]\
-           [get_ports {fifo_data[85]}]\
-           [get_ports {fifo_data[86]}]\
-           [get_ports {fifo_data[87]}]\
-           [get_ports {fifo_data[88]}]\
-           [get_ports {fifo_data[89]}]\
-           [get_ports {fifo_data[8]}]\
-           [get_ports {fifo_data[90]}]\
-           [get_ports {fifo_data[91]}]\
-           [get_ports {fifo_data[92]}]\
-           [get_ports {fifo_data[93]}]\
-           [get_ports {fifo_data[94]}]\
-           [get_ports {fifo_data[95]}]\
-           [get_ports {fifo_data[96]}]\
-           [get_ports {fifo_data[97]}]\
-           [get_ports {fifo_data[98]}]\
-           [get_ports {fifo_data[99]}]\
-           [get_ports {fifo_data[9]}]\
-           [get_ports {fifo_valid}]\
-           [get_ports {mode_pattern}]\
-           [get_ports {mode_valid}]\
-           [get_ports {pix_ready}]]
 ###############################################################################
 # Environment
 ###############################################################################
