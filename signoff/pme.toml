@@ -30,8 +30,55 @@ model = ["sim/fakeram7_64x256.v"]
 # has their budget.
 [[timing.port]]
 name = "hresetn"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# The tester holds the functional ports still while it shifts, and they keep their functional
+# budgets in shift mode, so that every path from and to them stays clocked.
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "blk_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "nbr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.520]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "mode_*"
+modes = ["shift"]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fifo_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
