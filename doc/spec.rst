@@ -1062,28 +1062,28 @@ functional mode.
      - run
    * - testbench, nine runs on the RTL
      - BENCH PASS in each
-     - r05
+     - r06
    * - line coverage
      - 99.9% (692 of 693)
-     - r05
+     - r06
    * - branch coverage
      - 99.6% (270 of 271)
-     - r05
+     - r06
    * - mutants, general draw
      - 28 of 30 caught (93.3%)
-     - r05
+     - r06
    * - mutants, control draw
      - 20 of 20 caught
-     - r05
+     - r06
    * - testbench on the netlists
      - 18 of 18 items passed
-     - r05
+     - r06
    * - four-state reset simulation
      - pass on the RTL
-     - r05
+     - r06
    * - scan shift
      - 7,232 bits over 16 chains, pass on the final netlist
-     - r05
+     - r06
 
 The line and the branch that no run reaches are the same case item, the code
 of a new color at ``QSTEP`` = 6 in the cost unit.
@@ -1091,7 +1091,7 @@ of a new color at ``QSTEP`` = 6 in the cost unit.
 Surviving mutants
 -----------------
 
-Two mutants of the general draw survived every run in r05, and the sign-off
+Two mutants of the general draw survived every run in r05 and r06, and the sign-off
 command's own proof left both undecided. Both are answered by proof and not by
 a test, because no activity at the ports can tell either one from the design.
 
