@@ -249,9 +249,12 @@ four threads). A clean clone of 963fa2b with that change applied passed in
 on the machine (load average 11.7 at the start), against about 23 minutes for
 the sequential CI. The bench with coverage and mutants took 505 s and the
 early sign-off, the longest path of the flow side, ended at 635 s. A failure
-on either side was seen to end CI with exit 2 in two trial clones. No clean
-clone of the release commit went through CI, because the machine's cores
-were taken by the sign-off runs.
+on either side was seen to end CI with exit 2 in two trial clones. A clean
+clone of f1cc426, the commit after this run, then passed the same CI in 804 s
+(13.4 minutes) with an empty HOME, while the release run of r07 used four
+cores beside it (load average 7.1 at the start, 6.9 at the end). Its bench
+with coverage and mutants took 587 s and its early sign-off 509 s after
+placement.
 
 Not checked
 -----------
