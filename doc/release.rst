@@ -6,7 +6,9 @@ Release 1.0 is the ``pme`` block at commit a4c72e1, the pattern-mode path of
 one display-stream encoder lane, signed off on ASAP7 at 1.06 GHz. A clean
 checkout was rebuilt by ``make signoff``, and on that build the whole
 sign-off gave SIGNOFF PASS with the project's own checks passing (run r06).
-The run's figures are recorded in ``runs/signoff.csv`` (commit ff32790).
+The run's figures are recorded in ``runs/signoff.csv`` (commit ff32790), and
+the release run with ``--release`` then gave SIGNOFF PASS on the same build
+(run r07).
 
 Contents
 ========
@@ -44,7 +46,7 @@ whole sign-off, the project's own checks on the final layout and the reading
 of the committed views. The flow runs on 4 threads and gives the same layout
 on every build, which the sign-off's ``rebuilt`` check confirms against the
 committed views. On this machine the flow took 12 minutes and the sign-off
-about 80 minutes on 4 cores.
+about 80 minutes on 4 cores, as did the release run.
 
 Figures
 =======
@@ -61,5 +63,4 @@ Open and not checked
 The README lists what is open. The kit's SRAMs have typical-only timing views
 and no layout, so DRC and LVS see them as their LEF pins, and every figure of
 timing, power and IR drop that passes through them is an estimate. The
-release run (``--release``) on the r06 build was started on ff32790, and its
-verdict is recorded in the runs table once it ends.
+release run found nothing open.
