@@ -174,3 +174,107 @@ covered only once r06 has passed. The testbench runs are named by their plusarg.
 
 The remaining runs, ``+test=neighbor`` and ``+test=fifo_full``, cover the
 neighbor cost window and a full FIFO, which the review did not raise as faults.
+
+Release 1.1
+===========
+
+Release 1.1 shares the matcher and the cost unit's distortion over the edges
+that the earlier line-store read gives, and gates the SRAM clocks. Its plan was
+reviewed the same way before its RTL was written, against the requirements and
+the changed specification only. A1 to A3 were found in the first plan for the
+release, and B1 to B6 in the review of the changed specification. The
+covering runs are named in the release 1.1 run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - A1
+     - The testbench holds ``mode_valid`` at exactly edge 13 and read to bus
+       may be 3, so only two edges are gained. A matcher at one color a cycle
+       puts color 3's minimum at edge 9 and ``mode_valid`` at 14, and every
+       block fails with "expected 13 cycles after blk_valid, got 14". A
+       second pass of the palette costs about four edges more.
+     - high
+     - Every shared stage fits edges -1 to 12. The matcher takes two colors a
+       cycle (one edge) and the cost unit measures the distortion once after
+       the reuse decision (one edge). The palette keeps its five edges. The
+       cycle table gives the cost of each in edges.
+     - ``bus_to_commit_cycles`` of 13 on every block in every testbench run,
+       and the placed cell count against the estimate
+   * - A2
+     - A history that took its compares from the matcher misses a new color
+       whose reconstruction equals valid entry E at a distance above
+       ``THRESH``. The update inserts E at the front and keeps the old E, the
+       16th entry is lost and the next block codes wrong indices. Two new
+       colors with one reconstruction are inserted twice.
+     - medium
+     - The history keeps its own exact compares of the candidates and the
+       reconstructions against the entries.
+     - ``+test=history`` and a bench case of its own for both situations
+   * - A3
+     - The row width of 437.8 um counted seven 2 um gaps and left out the one
+       before the FIFO pair. At 5,700 um2 of cells the derived core is
+       439.1 um wide, short of the 439.9 um row, so the FIFO pair abuts the
+       last line-store pair and the macro placement is illegal.
+     - medium
+     - The row is 439.9 um. The floorplan takes the larger of the derived
+       core width and the row width read from the macro views, and the
+       floorplan check holds the core to the row.
+     - The floorplan check at the release 1.1 outline, and its case with a
+       core narrower than the row
+   * - B1
+     - The specification gave release 1.0's frozen outline (476.28 x 95.04 um)
+       next to a release 1.1 synthesis of about 7,600 um2. In that outline
+       the starting utilization is 48.6%, below 52%.
+     - medium
+     - Release 1.1 derives its outline from its own synthesis at its RTL
+       freeze, and that outline replaces the frozen one in the specification.
+     - The floorplan report and the die area at the release 1.1 freeze
+   * - B2
+     - A sign-off bar of 68,000 placed cells left 94 cells of margin on an
+       estimate built from rounded unit figures, and the estimate left out the
+       480 new nets from the palette input register to the bus register slices.
+     - medium
+     - The estimate counts up to about 1,000 repair buffers for those nets
+       (about 68,900 placed cells) and is given as an estimate. The sign-off
+       holds the release to at most 70,000 placed cells.
+     - The ``goals`` check on ``placed_cells`` in the release 1.1 runs
+   * - B3
+     - The first floorplan estimate said the core was 28 um wider than the
+       row, a figure from before the 2 um gaps. It is 18.4 um.
+     - low
+     - Corrected.
+     - None needed (text)
+   * - B4
+     - The matcher's register count used 48-bit tree nodes, which does not
+       reproduce release 1.0's 1,332 registers. The nodes hold 47 bits.
+     - low
+     - 760 registers in release 1.1, 5,716 in all.
+     - The register count of the release 1.1 synthesis
+   * - B5
+     - The rule that every stage register loads once per block no longer
+       holds: the matcher's distance registers load at edges 4 and 5, so a
+       cost stage reading them at edge 8 would see color 2's distance in
+       place of color 0's. The palette's edge and the survivors' proofs still
+       used release 1.0's edges.
+     - low
+     - The specification gives each register's load edges and says that the
+       distances leave the matcher only in the best registers. The palette
+       edge is corrected, and the proofs are redone on the release 1.1 RTL.
+     - The testbench runs, and the mutant results of the release 1.1 runs
+   * - B6
+     - Read literally, the room rule kept a losing block in flight forever,
+       because it never gets a FIFO entry. With the neighbor winning every
+       block the reader would stop after 128 blocks. The rule was also unclear
+       on whether the block being issued counts.
+     - low
+     - A block is in flight to its edge 13, and a winning one to edge 14. At
+       an issue the level plus the earlier blocks in flight must be at most
+       127. The interface description gives the same rule at the ports.
+     - ``+test=fifo_full`` and the FIFO check of every testbench run

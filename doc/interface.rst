@@ -491,8 +491,11 @@ When requests meet
      - Both take effect and the level is unchanged. The pushed entry leaves
        after every entry pushed before it.
    * - Full FIFO
-     - The reader issues a block only while the level plus the blocks in
-       flight is below 128. Full pairs wait, the writer stops and
+     - At every ``blk_valid`` edge the level plus the earlier blocks still in
+       flight is at most 127, so the level never passes 128. A block is in
+       flight from its ``blk_valid`` edge to its ``mode_valid`` edge, and a
+       block that pattern mode wins one edge longer, until its entry is
+       counted in the level. Full pairs wait, the writer stops and
        ``pix_ready`` falls. Nothing is lost, and traffic resumes as ``fifo_ready`` pops
        entries.
    * - Apply while a slice is in flight

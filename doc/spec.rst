@@ -65,13 +65,23 @@ the pipeline. A pair is free again once its last block has been read. After a
 core reset the first slice goes into buffer 0, and from then on the buffers
 alternate 0, 1, 0, 1 across slice boundaries.
 
-The reader issues a block when all of the following hold:
+The reader decides at edge -4 of a block whether to issue it. It issues the
+block at that edge when all of the following hold:
 
 * a pair is full,
-* at least 16 cycles have passed since the previous ``blk_valid`` edge,
-* the FIFO has room: FIFO level plus blocks in flight is below 128, where a
-  block is in flight from its edge 0 until its FIFO entry, pushed at edge 13,
-  is counted in the level one edge later.
+* at least 16 cycles have passed since the previous issue, which is the same
+  as 16 cycles between ``blk_valid`` edges because every block goes from its
+  issue to its edge 0 in exactly four cycles,
+* the FIFO has room: the FIFO level plus the earlier blocks still in flight
+  is at most 127. A block is in flight from its issue at edge -4 to its edge
+  13, when ``mode_valid`` rises, and a block that pattern mode wins stays in
+  flight one edge more, until its FIFO entry (pushed at edge 13) is counted
+  in the level at edge 14. A block that loses leaves no entry and is out of
+  flight after edge 13.
+
+Because the next block can be issued at this block's edge 12, at most one
+earlier block is in flight at an issue. Counting it keeps the rule exact, so
+the level never passes 128 and can reach it.
 
 A pair takes 2W cycles to write and 16 x W/8 = 2W cycles to drain, so with
 pixels every cycle and the rate buffer always ready the two sides keep pace and
@@ -82,11 +92,20 @@ case.
 Cycle table
 -----------
 
-Edge 0 is the ``clk`` edge that raises ``blk_valid``. Since blocks are at least
-16 cycles apart and a block is finished at edge 13, only one block is ever in
-the coding pipeline. Every stage register loads once per block and holds its
-value until the next one, so a later stage may read an earlier stage's
-register directly.
+Edge 0 is the ``clk`` edge that raises ``blk_valid``. The line-store read
+comes three cycles earlier and loads the palette input register alone at edge
+-2. The bus register loads from the palette input register at edge 0, so
+``blk_data`` changes only at edge 0 and holds between blocks. The coding
+pipeline therefore has edges -1 to 12 for the palette, the match, the cost and
+the compare. Blocks are at least 16 cycles apart and a block is finished at
+edge 13, while the next block's first coding edge is its edge -1 (this block's
+edge 15), so only one block is ever in the coding pipeline. A stage register
+loads at the edges that the table gives for it and holds its value until the
+same edges of the next block, and a later stage reads it only in between. Most
+load once per block. The matcher's distance registers load twice (edges 4 and
+5) and its stored tree level twice (edges 5 and 6), so nothing outside the
+matcher reads them, and the distances that the cost unit needs travel in the
+best registers.
 
 .. list-table::
    :header-rows: 1
@@ -95,42 +114,66 @@ register directly.
    * - edge
      - unit
      - work
-   * - -1
+   * - -4
      - reader
-     - The eight macros of the pair being drained sample one row address.
+     - Issue decided (pair full, spacing, FIFO room). The read address and
+       enables of the eight macros of the pair being drained are registered.
+   * - -3
+     - line store
+     - The eight macros sample one row address.
+   * - -2
+     - line store
+     - 218 ps access and buffer select, captured in the palette input
+       register. The block's settings load with it.
+   * - -1 to 3
+     - palette builder
+     - Colors, color count and pixel indices, registered at edge 3.
    * - 0
      - line store
-     - 218 ps access, buffer select, capture in the bus register (at the
-       ``blk_data`` pins) and in the palette input register. ``blk_valid`` rises.
-       The pair's settings load with the palette input register.
-   * - 1 to 5
-     - palette builder
-     - Colors, color count and pixel indices, registered at edge 5.
+     - The bus register (at the ``blk_data`` pins) loads from the palette
+       input register. ``blk_valid`` rises.
    * - 1 to 6
      - decision
      - Window in which ``nbr_valid`` is sampled (first one captured).
+   * - 4
+     - matcher
+     - Distances of colors 0 and 1 to every entry registered.
+   * - 5
+     - matcher
+     - Distances of colors 2 and 3 registered in the same registers. Colors
+       0 and 1 go through the first two tree levels.
    * - 6
-     - matcher
-     - 4 x ``HISTORY_DEPTH`` distances registered.
-   * - 7 to 8
-     - matcher
-     - Radix-4 minimum trees, carrying the best entry's color and index.
-   * - 6 to 8
+     - matcher, cost
+     - Best entry of colors 0 and 1 registered. Colors 2 and 3 go through the
+       first two tree levels. Quantized candidate of every color.
+   * - 7
+     - matcher, history
+     - Best entry of colors 2 and 3 registered. Old entries equal to each
+       candidate.
+   * - 8
      - cost unit
-     - Quantized candidate, its reconstruction and distortion for every
-       color (these do not depend on the history).
-   * - 9 to 11
+     - Reuse or new per color, its reconstruction and its code field.
+   * - 9
      - cost unit
-     - Reuse or new per color, distortion over 16 pixels, packing, cost.
+     - Distortion of each pixel against the reconstruction of its color, and
+       the field offsets.
+   * - 10
+     - cost, history
+     - Distortion over 16 pixels (carry-save). Distinct reconstructions and
+       the entries they remove.
+   * - 11
+     - cost, history
+     - Packing, ``LAMBDA`` times distortion. Removed entries ahead of each
+       entry.
    * - 12
-     - decision
-     - Our cost against the neighbor cost.
+     - decision, history
+     - Our cost against the neighbor cost. One-hot select per history slot.
    * - 13
      - decision, history, FIFO
      - ``mode_valid`` rises. On a pattern win the history is updated and the
        coded block is pushed into the FIFO.
 
-Read to bus is therefore 1 cycle (edge -1 to edge 0) against a limit of 3, and
+Read to bus is therefore 3 cycles (edge -3 to edge 0), which is the limit, and
 bus to commit is 13 cycles (edge 0 to edge 13) against a limit of 14. The
 testbench measures both on every block. Our model of the line-store macro
 records the read edge, and an RTL assertion ties the history commit to the
@@ -138,13 +181,118 @@ records the read edge, and an RTL assertion ties the history commit to the
 them as ``FIGURE read_to_bus_cycles``, ``FIGURE bus_to_commit_cycles`` and, in
 the workload run, ``FIGURE cycles_per_block``.
 
-If trial placement shows that the palette path needs one more stage, the
-palette input register can be loaded from the line store two cycles ahead of
-the bus read. The reading buffer is idle 15 cycles of 16, so this buys two
-cycles without changing the bus latency. The next block's match is at edge
-22 of the current block (edge 6 of the next), well after the commit at 13.
-All four colors are matched in parallel because a matcher shared over four
-cycles would use up the two spare cycles of the loop.
+The next block's palette starts at its edge -1, which is this block's edge 15,
+and its match is at this block's edge 20, well after the commit at 13. The
+history is cleared at edge 1 of a ``blk_first`` block, after the previous
+block's commit (edge -3) and before the block's own match (edge 4).
+
+Shared stages
+-------------
+
+Only one block is in the coding pipeline at a time, and each unit works a few
+of its 16 cycles and then holds. Release 1.1 uses that to share the two
+largest datapaths over time. Moving the read two cycles ahead gives the coding
+pipeline two more edges than release 1.0 had (edges -1 and 0, with the palette
+moved up by two), and the ``mode_valid`` edge is fixed at 13 by the port
+timing, so the shared work must fit in exactly those two edges.
+
+*Matcher, one edge.* The distance stage handles two colors a cycle against all
+entries, colors 0 and 1 at edge 4 and colors 2 and 3 at edge 5, into one set of
+2 x ``HISTORY_DEPTH`` distance registers. Two minimum trees follow it. Each
+tree reduces its color's distances in two edges as before (a radix-4 and a
+radix-2 level into a stored level, then the rest), carrying the best entry's
+index and color, and each color's result is carried forward in its own best
+registers: colors 0 and 1 at edge 6, colors 2 and 3 at edge 7. Colors that are
+not used (j >= n) are matched too, and their results are never read. One
+color a cycle would end at edge 9 and push the compare past edge 12, so two is
+the most sharing that fits.
+
+*Cost unit, one edge.* Release 1.0 measured the distortion of every pixel twice,
+against the quantized candidate (edge 7) and against the best entry (edge 9),
+and picked one per pixel at edge 10. Reuse and new can't both be needed for a
+color, so release 1.1 decides first (edge 8), registers the reconstruction of
+each color, and measures the distortion once, against the reconstruction of
+the pixel's color (edge 9). The reconstruction register is the one the history
+reads, so it is not new. The decision now waits for colors 2 and 3 (edge 7),
+and the distortion is one edge after it.
+
+*What is not shared.* The palette keeps its five edges and its pairwise
+compares, only two cycles earlier. Spreading its compares and sums over more
+edges would need a second pass over the pixels (about four edges), which does
+not fit. The history keeps its own exact compares of the candidates and the
+reconstructions against the entries. It can't use the matcher's distances,
+because a new color's reconstruction can equal a valid entry at a distance
+above ``THRESH``, and two new colors can share one reconstruction. Both must
+remove or insert the entry exactly once.
+
+The stage registers of each unit are gated as before. The distance registers
+load at edges 4 and 5, the stored tree level at edges 5 and 6, and each pair of
+best registers once. Register counts and the size estimate follow, taken from
+release 1.0's size breakdown (units kept apart, depth 16) and the register
+widths of the new stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 14 20
+
+   * - unit
+     - registers, 1.0
+     - registers, 1.1
+     - cells, 1.0
+     - cells, 1.1 (estimate)
+     - change
+   * - matcher
+     - 1,332
+     - 760
+     - 19,502
+     - 10,800
+     - 32 distance units instead of 64, two trees instead of four
+   * - cost
+     - 1,103
+     - 895
+     - 15,674
+     - 12,000
+     - 16 pixel distances instead of 32, no per-pixel select
+   * - block former
+     - 109
+     - 111
+     - 381
+     - 390
+     - two more read stages
+   * - coder stage sequence
+     - 12
+     - 17
+     - 59
+     - 80
+     - five palette stages from the read
+   * - palette, history, line store and the rest
+     - 3,933
+     - 3,933
+     - 37,047
+     - 37,047
+     - unchanged
+   * - sum of units kept apart
+     - 6,489
+     - 5,716
+     - 72,663
+     - 60,317
+     -
+
+The matcher's registers are 384 distance bits (2 x 16 x 12), two stored tree
+levels of two nodes each (192), and four best registers (188). A node and a
+best register hold 47 bits: a 12-bit distance, a found bit, a 4-bit index and
+the 30-bit color. The cost unit drops one of its two 192-bit distortion registers and the
+16 per-pixel reuse flags. The flat synthesis of release 1.0 was 6.4% below the
+sum of the units kept apart, which puts the flat netlist at about 56,400 cells
+and 7,600 um2. The layout of release 1.0 added 20.3% to the synthesized cells,
+which would make about 67,900 placed cells. That leaves out the 480 new nets
+from the palette input register to the bus register slices, which run up to
+about 210 um along the row and may need up to about 1,000 repair buffers, so
+the estimate is about 68,900 placed cells. The layout work of release 1.1
+(fewer repair buffers in global placement, scan chains ordered by clock
+arrival) aims below that. The figure is an estimate and not a bar. The
+sign-off holds release 1.1 to at most 70,000 placed cells, against the
+requirements' estimate of 48,000.
 
 Coding algorithm
 ================
@@ -178,7 +326,7 @@ The division can use a reciprocal, because floor(s / c) equals
 to 16.
 
 The builder's result (n from 1 to 4, four colors with unused ones 0, and 16
-indices of 2 bits) is registered at edge 5.
+indices of 2 bits) is registered at edge 3.
 
 Matcher
 -------
@@ -346,6 +494,21 @@ The ``clk`` root is in the middle of the south edge. The SRAM clock pins hang on
 the register tree, and the port registers along the south edge are balanced to
 within 5% of the period (47 ps).
 
+Every SRAM macro has its own clock gate in its wrapper, enabled by the macro's
+chip enable. The gate samples the same ``ce`` that the macro samples at that
+edge (a flip-flop in the line store, logic of flip-flops in the FIFO), so it
+passes exactly the edges at which the macro reads or writes, and the macro sees
+no other edge. A macro with ``ce`` low does
+nothing at an edge, so the gate changes no function. It saves power, because
+the macros' Liberty charges 1.345 pJ for each clock transition whether or not
+the macro is selected, and a line-store macro is selected on about one edge in
+sixteen (one write every eight cycles while its line fills, one read per block
+of its buffer). The FIFO macros are selected once per push and once per read
+into the output buffer. In the layout the gate stands where the macro's own
+clock buffer stood in release 1.0, at the foot of its channel, on the register
+tree. Like every other clock gate it has ``scan_en`` on its test enable, so
+shift mode clocks the macros too.
+
 Configuration delivery
 ----------------------
 
@@ -485,9 +648,11 @@ per macro), which makes 40.44 um. Eight pairs take 323.5 um. The FIFO pair is
 2 x 33.25 um plus a 30 um channel, because each FIFO macro uses 409 of its pins
 (200 read, 200 write, 6 address and 3 control), which makes 96.5 um. The row is
 420.0 um. Neighboring pairs stand 2 um apart, because abutted pairs put
-their M4 obstructions closer than the spacing rule allows, and the row keeps a
-2 um halo at both ends. With the channels sized from the used pins (6.97 um and
-30.08 um) the row needs 437.8 um, so the core must be at least 438 um wide. The channel widths are estimates, which the first global route
+their M4 obstructions closer than the spacing rule allows, and the last
+line-store pair and the FIFO pair stand 2 um apart for the same reason. That is
+eight gaps, and the row keeps a 2 um halo at both ends. With the channels sized
+from the used pins (6.97 um and 30.08 um) the row needs 439.9 um, so the core
+must be at least 440 um wide. The channel widths are estimates, which the first global route
 sets from its congestion.
 
 Core and die
@@ -508,20 +673,32 @@ adds a margin of four rows (1.08 um) on every side for the edge pins:
 
 At the first estimate of about 7,500 um2 of cells, A_core is
 21,848 / 0.52 = 42,015 um2, W_core is 458.3 um and H_core is 91.7 um, and the
-die is 460.5 x 93.8 um. The core is 28 um wider than the north row needs. The
+die is 460.5 x 93.8 um. The core is 18.4 um wider than the north row needs. The
 south band under the line store is 91.7 - 42.0 - 1 = 48.7 um high, and
 43.9 um under the FIFO.
 
-The row sets a lower bound on the cell area. A 438 um core at 5:1 is
-437.8 x 87.6 = 38,339 um2, and at 52% that holds 19,936 um2, of which
-19,936 - 14,348 = 5,588 um2 must be standard cells. The synthesis at
-``HISTORY_DEPTH`` = 16 gives 9,190.6 um2, well above it.
+The row sets a lower bound on the cell area. A 439.9 um core at 5:1 is
+439.9 x 88.0 = 38,703 um2, and at 52% that holds 20,125 um2, of which
+20,125 - 14,348 = 5,777 um2 must be standard cells. Below that the derived
+core would be narrower than the row and the FIFO pair would not fit. The
+floorplan therefore takes the larger of the derived core width and the row
+width, which it reads from the macro views and its own channel and gap
+settings, and keeps the height at a fifth of the width:
+
+  W_core = max(sqrt(5 x A_core), W_row),  H_core = W_core / 5
+
+When the row sets the width, the starting utilization is lower than 52%, and
+the floorplan report gives it as measured. The synthesis at ``HISTORY_DEPTH`` =
+16 gave 9,190.6 um2 in release 1.0 and is estimated at about 7,600 um2 in
+release 1.1 (see *Shared stages*), so the derived width (about 459 um) still
+sets the core. The floorplan check holds the core to at least the row's width.
 
 Die and core outline at RTL freeze
 ----------------------------------
 
-The RTL is frozen at commit 596558f with ``HISTORY_DEPTH`` = 16. Its
-synthesis (run r04) gives 68,017 standard cells of 9,190.6 um2, so:
+This is release 1.0's outline, and release 1.1 derives its own from its
+synthesis at its RTL freeze. The release 1.0 RTL is frozen at commit 596558f
+with ``HISTORY_DEPTH`` = 16. Its synthesis (run r04) gives 68,017 standard cells of 9,190.6 um2, so:
 
   A_core = (9,190.6 + 14,348.0) / 0.52 = 45,266.6 um2
 
@@ -537,7 +714,7 @@ die             478.44 x 97.20       46,504.4
 =============== ==================== ================
 
 The core is 5.01:1 at 52.0% starting utilization. The north row with its
-2 um gaps between pairs takes 437.8 um, which leaves 38.5 um of the core's
+2 um gaps between pairs and before the FIFO pair takes 439.9 um, which leaves 36.4 um of the core's
 width between the line store and the FIFO pair.
 
 Planned size
@@ -939,7 +1116,7 @@ Line-store read timing
 ----------------------
 
 The tightest path across the floorplan is the capture of line-store data in the
-palette input register at edge 0. Out of the 943 ps period:
+palette input register at edge -2. Out of the 943 ps period:
 
 .. list-table::
    :header-rows: 1
@@ -964,10 +1141,12 @@ palette input register at edge 0. Out of the 943 ps period:
 About 650 ps is left for the buffer select and the wire. The palette input
 register is in the middle of the south band, and the farthest pair (at the
 west end) is about 210 um away along the row and 25 to 70 um across it, so the
-wire is up to about 300 um with repeaters. The bus register has no such path,
-because each of its slices sits under its own pair. All of this is an
-estimate. If the first placement shows that the path does not fit, the palette
-input register is loaded two cycles early, as described under the cycle table.
+wire is up to about 300 um with repeaters. All of this is an estimate.
+
+The bus register loads from the palette input register at edge 0. Each slice of
+the bus register sits under its own pair at the south edge, so this path is a
+flip-flop to flip-flop wire of up to about 220 um, with a whole cycle and no
+macro access in it.
 
 Port budgets
 ------------
