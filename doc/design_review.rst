@@ -278,3 +278,75 @@ covering runs are named in the release 1.1 run records.
        an issue the level plus the earlier blocks in flight must be at most
        127. The interface description gives the same rule at the ports.
      - ``+test=fifo_full`` and the FIFO check of every testbench run
+
+The SRAM clock gates and the fixes for B1 to B6 were then reviewed again, the
+same way, which found G1 to G7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - G1
+     - A gate in front of each macro's clock delays the macro clock by the
+       gate's own delay, which the read at edge -3 into the palette input
+       register, the FIFO read and the hold at every SRAM input must absorb.
+       The read budget had no clock term.
+     - medium
+     - The gate takes the place of release 1.0's per-macro clock buffer at
+       the foot of the channel, with its clock input on the register tree,
+       so the macro clock arrives one cell after the registers' as before.
+       The clock-tree stage reports each macro's arrival, and the hold buffers
+       at SRAM inputs are counted against release 1.0's.
+     - Setup at SS and hold at FF in the release 1.1 sign-off, and the
+       layout additions table of its run record
+   * - G2
+     - A mutant that holds an SRAM gate open behaves like release 1.0 and
+       passes every port test.
+     - low
+     - The simulation models of both macros stop the simulation when their
+       clock rises while ``ce`` is low outside shift mode.
+     - The mutant results of the release 1.1 runs
+   * - G3
+     - The matcher's stored tree level was given as 192 bits. Its four
+       nodes hold 47 bits each, 188 in all.
+     - low
+     - Corrected. The register total of 760 already used 188.
+     - None needed (text)
+   * - G4
+     - The interface's full-FIFO rule counted blocks in flight at the
+       ``blk_valid`` edge, where no earlier block is ever in flight, so the
+       rule said less than the design does.
+     - low
+     - The interface gives the invariants at the ports (level at most 127 at
+       every ``blk_valid`` edge, never above 128) and says that the decision
+       is taken four edges earlier with the previous block counted.
+     - ``+test=fifo_full``
+   * - G5
+     - The specification gave release 1.0's 81,806 cells as the planned size
+       next to release 1.1's estimate and its 70,000-cell bar.
+     - medium
+     - The release 1.0 figures are marked as release 1.0's, and the planned
+       size of release 1.1 replaces them at its RTL freeze. The bar stays at
+       70,000 and the estimate stays an estimate.
+     - The ``goals`` check on ``placed_cells``
+   * - G6
+     - The survivors' proofs used release 1.0's edges and a stage sequence
+       that starts at ``blk_valid``, while the palette now starts two edges
+       earlier from the read.
+     - low
+     - The proofs are restated on the release 1.1 sequence, and the mutants
+       are drawn again on the release 1.1 RTL.
+     - The mutant results of the release 1.1 runs
+   * - G7
+     - The room rule was called exact, but a losing block counts as in
+       flight until edge 13 although its result is known at edge 12, so with
+       the level at 127 the next block waits one cycle more than it must.
+     - low
+     - The specification calls the rule one edge conservative after a loss.
+       No block is lost and throughput at a full FIFO is unchanged otherwise.
+     - ``+test=fifo_full``

@@ -491,11 +491,11 @@ When requests meet
      - Both take effect and the level is unchanged. The pushed entry leaves
        after every entry pushed before it.
    * - Full FIFO
-     - At every ``blk_valid`` edge the level plus the earlier blocks still in
-       flight is at most 127, so the level never passes 128. A block is in
-       flight from its ``blk_valid`` edge to its ``mode_valid`` edge, and a
-       block that pattern mode wins one edge longer, until its entry is
-       counted in the level. Full pairs wait, the writer stops and
+     - The level is at most 127 at every ``blk_valid`` edge and never passes
+       128. The block former decides four edges before ``blk_valid``, and
+       counts the previous block as in flight until its ``mode_valid`` edge,
+       or one edge longer when pattern mode wins it and its entry is on its
+       way into the level. Full pairs wait, the writer stops and
        ``pix_ready`` falls. Nothing is lost, and traffic resumes as ``fifo_ready`` pops
        entries.
    * - Apply while a slice is in flight

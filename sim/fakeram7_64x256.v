@@ -21,6 +21,14 @@ module fakeram7_64x256 (
 
     reg [255:0] mem [0:63];
 
+    // Outside shift mode the macro's clock gate passes only edges with ce_in
+    // high, so any other edge means the gate is open.
+    always @(posedge clk) begin
+        if (ce_in === 1'b0 && !pme_sim_pkg::shift_mode) begin
+            $fatal(1, "%m: clock edge with ce_in low outside shift mode");
+        end
+    end
+
     always @(posedge clk) begin
         if (ce_in) begin
             rd_out <= mem[addr_in];

@@ -195,6 +195,10 @@ module pme_scan_shift_tb;
 
     // Run
     initial begin
+        pme_sim_pkg::shift_mode = 1'b1;
+    end
+
+    initial begin
         int seed;
         int total_checked;
         int total_mismatches;
