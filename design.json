@@ -69,7 +69,8 @@
       "+test=fifo_full",
       "+test=history",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=recon_equal"
     ]
   },
   "spec": "doc/spec.rst",

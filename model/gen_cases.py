@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import itertools
 import os
 import random
 import shutil
@@ -1049,8 +1050,155 @@ def run_random():
     return run
 
 
+def doubled_histories(history, recon, target, depth):
+    """Histories with the target twice: its old entry kept beside the new one, or inserted twice at the front."""
+    front = []
+    for value in recon:
+        if value not in front:
+            front.append(value)
+    kept = [value for value in history if value not in front]
+    wrong = []
+    if target in history:
+        wrong.append((front + [value for value in history if value not in front or value == target])[:depth])
+    second = recon.index(target, recon.index(target) + 1)
+    twice = []
+    for position, value in enumerate(recon):
+        if value not in twice or position == second:
+            twice.append(value)
+    wrong.append((twice + kept)[:depth])
+    return wrong
+
+
+def shared_blocks(rng, config, depth):
+    """Blocks of one slice, every one a pattern win, in which two or three colors share one reconstruction.
+
+    After blocks of far new colors fill the history, each such block is followed by one that reuses the four last
+    valid entries, so that a history holding the shared value twice shows in that block's indices. The shared
+    value is a valid entry, at every entry but the last (new and reused colors in both orders, and two or three
+    new colors), or a value that the history does not hold (two or three new colors). A kept duplicate of the
+    last entry is cut at once and changes nothing, which is why that entry is left out."""
+    step, limit = config.qstep, config.threshold
+    size = 1 << step
+    spread = 2 * limit + 6 * size
+    history = []
+    blocks = []
+
+    def far(taken):
+        while True:
+            value = rng.randrange(1 << 30)
+            if all(pm.sad(value, other) > spread for other in taken):
+                return value
+
+    def in_cell(target, taken):
+        low = [c & ~(size - 1) for c in pm.components(target)]
+        for _ in range(5000):
+            value = pm.pack(*(b + rng.randrange(size) for b in low))
+            if value in taken or pm.quantise(value, step)[1] != target:
+                continue
+            if pm.best_match(value, history)[1] > limit and pm.sad(value, target) > limit:
+                return value
+        raise AssertionError(f"no new color quantises onto {target:08x} at step {step}")
+
+    def near(target, entry, taken):
+        for _ in range(5000):
+            value = color(*(c + rng.randint(-limit, limit) for c in pm.components(target)))
+            if value not in taken and pm.sad(value, target) <= limit and pm.best_match(value, history)[0] == entry:
+                return value
+        raise AssertionError(f"no color reuses entry {entry} at threshold {limit}")
+
+    def probe(entries, number):
+        tail = entries[-4:]
+        rng.shuffle(tail)
+        return pm.Block(first_seen_order(rng, tail), False, config.lambda_, limit, step, 0, number)
+
+    # sharing blocks: roles, slots, and the entry or None
+    schedule = []
+    for roles in (("new", "reuse"), ("reuse", "new"), ("new", "new")):
+        pairs = list(itertools.combinations(range(4), 2))
+        entries = list(range(depth - 1))
+        rng.shuffle(entries)
+        schedule += [(roles, pairs[k % len(pairs)], entry) for k, entry in enumerate(entries)]
+    for slots in itertools.combinations(range(4), 3):
+        schedule.append((("new",) * 3, slots, rng.randrange(depth - 1)))
+    for count in (2, 3):
+        for slots in itertools.combinations(range(4), count):
+            schedule.append((("new",) * count, slots, None))
+    rng.shuffle(schedule)
+
+    # fill the history
+    while len(history) < depth:
+        colors = []
+        for _ in range(4):
+            colors.append(far(history + colors))
+        block = pm.Block(first_seen_order(rng, colors), not blocks, config.lambda_, limit, step, 0, len(blocks))
+        history = pm.move_to_front(history, pm.code_block(block, history, depth).recon, depth)
+        blocks.append(block.pixels)
+
+    for roles, slots, entry in schedule:
+        n = rng.randint(slots[-1] + 1, 4)
+        colors = [None] * n
+        if entry is None:
+            target = pm.quantise(far(history), step)[1]
+        else:
+            target = history[entry]
+        for slot, role in zip(slots, roles):
+            taken = [c for c in colors if c is not None]
+            colors[slot] = in_cell(target, taken) if role == "new" else near(target, entry, taken)
+
+        # Other slots near the end of the history reuse entries ahead of the target only, because a far new
+        # color would cut the last entries, and with them the entries that a kept duplicate moves.
+        ahead = entry is not None and entry >= depth - 5
+        for j in range(n):
+            if colors[j] is not None:
+                continue
+            taken = [c for c in colors if c is not None]
+            spare = [h for h in (history[:entry] if ahead else history) if h != target and h not in taken]
+            if spare and (ahead or rng.random() < 0.6):
+                colors[j] = rng.choice(spare)
+            else:
+                colors[j] = far(history + taken)
+
+        block = pm.Block(first_seen_order(rng, colors), False, config.lambda_, limit, step, 0, len(blocks))
+        coded = pm.code_block(block, history, depth)
+        assert coded.colors == colors
+        for slot, role in zip(slots, roles):
+            assert coded.recon[slot] == target and coded.reuse[slot] == (role == "reuse")
+        after = pm.move_to_front(history, coded.recon, depth)
+        check = probe(after, len(blocks) + 1)
+        expected = pm.code_block(check, after, depth)
+        for wrong in doubled_histories(history, coded.recon, target, depth):
+            shown = pm.code_block(check, wrong, depth)
+            assert (shown.length, shown.data) != (expected.length, expected.data)
+        history = pm.move_to_front(after, expected.recon, depth)
+        blocks += [block.pixels, check.pixels]
+
+    while len(blocks) % 8:
+        check = probe(history, len(blocks))
+        history = pm.move_to_front(history, pm.code_block(check, history, depth).recon, depth)
+        blocks.append(check.pixels)
+    return blocks, history
+
+
+def run_recon_equal():
+    """Colors of one block that share a reconstruction, with a history entry or with each other."""
+    run = Run("recon_equal", 10)
+    run.policy = always_win
+    run.start()
+    run.cmd("segment", 0)
+    for step, limit in ((3, 8), (5, 40), (2, 2)):
+        settings = pm.Config.of_size(64, 2, lambda_=9, threshold=limit, qstep=step)
+        blocks, history = shared_blocks(run.rng, settings, run.depth)
+        sized = pm.Config.of_size(64, 2 * len(blocks) // 8, lambda_=9, threshold=limit, qstep=step)
+        run.apply(sized)
+        run.send_slice(sized, raster(blocks, 64))
+        assert run.core.history == history
+        run.finish_slice_checks()
+    run.end()
+    return run
+
+
 RUNS = [run_workload, run_slices, run_core_reset, run_fabric_reset, run_neighbor, run_fifo_full,
-        run_history, run_registers, run_random]
+        run_history, run_registers, run_random, run_recon_equal]
 
 
 def generate(folder):
