@@ -191,3 +191,8 @@ built = "build/pme/views/pme_shift.sdc"
 [[rebuilt]]
 committed = "views/pme_scan_chains.tsv"
 built = "build/pme/views/pme_scan_chains.tsv"
+
+# release 1.1: coding datapath shared over the block interval, at depth 16
+[[goal]]
+figure = "placed_cells"
+max = 70000
