@@ -28,6 +28,15 @@ RESET_X_FILES = $(SIM_MACRO_MODELS) $(SIM_ICG_MODEL) $(SIM_RTL_FILES) tests/rese
 SCAN_SHIFT_TOP   = pme_scan_shift_tb
 SCAN_SHIFT_FILES = $(SIM_MACRO_MODELS) $(SIM_CELL_MODELS) tests/scan_shift_tb.sv
 
+# Workload activity of a netlist for the power report, which the runner adds to the list. The run
+# takes 11 to 14 minutes on one thread. Synthesized nets and cells have names that start with an
+# underscore, which the trace leaves out without --trace-underscore.
+SIM_VERILATE         = poppy verilate --binary --threads 1 -j 4 --timing --timescale 1ns/1ps \
+                       -Wno-fatal -Wno-lint -Wno-style --x-initial unique --trace-saif --trace-underscore
+POWER_ACTIVITY_TOP   = pme_power_activity_tb
+POWER_ACTIVITY_FILES = $(SIM_MACRO_MODELS) $(SIM_CELL_MODELS) tb/pme_tb.sv tests/power_activity_tb.sv
+POWER_SIM_TIMEOUT    = 3600
+
 # The runners read the settings above through this rule
 sim-print-%:
 	@echo '$($*)'
