@@ -29,7 +29,8 @@ export KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY VIEW_DIR VIEW_SDC
 
 .PHONY: all help platform synth floorplan pdn scan gplace place cts route final eco gds views pins picture picture-final \
         signoff early ci-flow versions clean-flow FORCE \
-        test bench cases-check checks check-floorplan check-withdrawn check-vt check-selftest reset-x scan-shift equiv
+        test bench cases-check checks check-floorplan check-withdrawn check-vt check-selftest reset-x scan-shift equiv \
+        power-groups
 
 all: place
 
@@ -57,6 +58,7 @@ help:
 	@echo "make ci          make test and make ci-flow together, for make -j as in .ci/run"
 	@echo "make test        cases, own checks, four-state reset check and the bench sign-off"
 	@echo "make equiv       equivalence of NETLIST (default the placed one) with the RTL, in functional mode"
+	@echo "make power-groups  workload power by group of the routed layout: $(REPORT_DIR)/power_groups.txt"
 
 # Stage stamps
 # A stamp holds the checksums of a stage's input files and the values of its settings. It is
@@ -385,6 +387,47 @@ versions:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Workload power by group, a report. The bench's workload run on the final netlist gives the
+# activity, and the final layout is timed at the typical corner on its own extraction.
+# POWER_SOURCE_DIR may name another build's folder, which is only read, and every output goes to
+# this build's folder.
+POWER_SOURCE_DIR ?= $(BUILD_DIR)
+POWER_DIR         = $(BUILD_DIR)/power
+POWER_SAIF        = $(POWER_DIR)/workload.saif
+POWER_SAIF_SCOPE  = $(POWER_ACTIVITY_TOP)/bench/dut
+TYPICAL_LIBS      = $(subst _SS_,_TT_,$(SLOW_LIBS))
+# Below this share of pins with their own activity the figures would rest on defaults.
+POWER_MIN_ANNOTATED_PCT = 95
+
+POWER_ACTIVITY_INPUTS = $(POWER_SOURCE_DIR)/6_final.v tools/run_power_activity.sh tools/sim.mk \
+                        $(SIM_MACRO_MODELS) tb/$(DESIGN)_tb.sv tests/power_activity_tb.sv design.json \
+                        $(wildcard tests/cases/workload/*)
+POWER_GROUP_INPUTS    = $(POWER_SAIF) $(addprefix $(POWER_SOURCE_DIR)/6_final.,odb spef) \
+                        scripts/report_power_groups.tcl scripts/power_groups.py tools/tools.mk $(FUNC_SDC) \
+                        $(TYPICAL_LIBS) signoff/$(DESIGN).limits.toml
+
+power-groups: $(REPORT_DIR)/power_groups.txt
+
+$(STAMP_DIR)/power_activity.md5: $(POWER_SOURCE_DIR)/6_final.v FORCE
+	$(call stamp,$(POWER_ACTIVITY_INPUTS),POWER_SOURCE_DIR)
+
+$(POWER_SAIF): $(STAMP_DIR)/power_activity.md5
+	$(call run,tools/run_power_activity.sh $(POWER_SOURCE_DIR)/6_final.v $@,power_activity)
+
+$(STAMP_DIR)/power_groups.md5: $(POWER_SAIF) $(addprefix $(POWER_SOURCE_DIR)/6_final.,odb spef) $(PLATFORM_STAMP) FORCE
+	$(call stamp,$(POWER_GROUP_INPUTS),POWER_SOURCE_DIR POWER_SAIF_SCOPE POWER_MIN_ANNOTATED_PCT THREADS)
+
+$(REPORT_DIR)/power_groups.txt: $(STAMP_DIR)/power_groups.md5
+	@mkdir -p $(POWER_DIR) $(LOG_DIR)
+	TYPICAL_LIBS="$(TYPICAL_LIBS)" POWER_DB=$(POWER_SOURCE_DIR)/6_final.odb POWER_SPEF=$(POWER_SOURCE_DIR)/6_final.spef \
+	    POWER_SAIF=$(POWER_SAIF) POWER_SAIF_SCOPE=$(POWER_SAIF_SCOPE) POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) \
+	    POWER_TABLE=$(POWER_DIR)/power_groups.tsv $(PNR_RUN) scripts/report_power_groups.tcl \
+	    > $(LOG_DIR)/power_groups.log 2>&1 || { grep -v STA-1212 $(LOG_DIR)/power_groups.log | tail -20; exit 1; }
+	grep '^activity:' $(LOG_DIR)/power_groups.log
+	python3 scripts/power_groups.py --table $(POWER_DIR)/power_groups.tsv --limits signoff/$(DESIGN).limits.toml \
+	    --layout $(POWER_SOURCE_DIR)/6_final.odb --parasitics $(POWER_SOURCE_DIR)/6_final.spef \
+	    --activity "$(POWER_SAIF), the bench's workload run on $(POWER_SOURCE_DIR)/6_final.v" --out $@
 
 # Size breakdown by unit, a report for the specification's Planned size
 include tools/size.mk

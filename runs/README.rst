@@ -18,10 +18,12 @@ r04   50e1cdb  GDS, whole sign-off    +20.1        0        +8.3      0         
 r05   50e1cdb  sign-off, recorded     +20.1        0        +8.3      0          0     10,833         ``r05-signoff-pass.rst``
 r06   a4c72e1  clean build, sign-off  +14.0        0        +8.6      0          0     10,785         ``r06-closing-signoff.rst``
 r07   ff32790  release run            +14.0        0        +8.6      0          0     10,785         ``r07-release.rst``
+r08   a4c72e1  power by group, r06    n/a          n/a      n/a       n/a        n/a   10,785         ``r08-baseline-power.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
 clocks. The r04 to r06 figures are from the sign-off runs' extraction, and
 r05, r06 and r07 gave SIGNOFF PASS. r06 is the closing run: a clean checkout
 built by ``make signoff`` and signed off with the figures recorded. r07 is the
-release run (``--release``) on the same build.
+release run (``--release``) on the same build. r08 reports the workload power
+of that build by group and runs no sign-off.

@@ -134,6 +134,30 @@ expect fail "position 1: the netlist has core.state\[1\], the stitched order cor
 expect fail "ERROR: .*not_a_netlist.v defines no module" chain_order not_a_netlist.v scan_chains.tsv
 expect fail "ERROR: cannot read" chain_order no_such_file.v scan_chains.tsv
 
+# Workload power by group, on a clock buffer, a clock gate, two flops, two gates and a macro
+python3 $cases/power_cases.py $out/power || { echo "selftest_checks: ERROR: power cases"; exit 2; }
+power_groups() {
+    TYPICAL_LIBS="$lib_dir/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz $lib_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+        $lib_dir/fakeram_256x64.lib" FUNC_SDC=$cases/power_groups.sdc POWER_DB=$cases/power_groups.def \
+        POWER_SPEF=$out/power/layout.spef POWER_SAIF=$1 POWER_SAIF_SCOPE=${2:-bench/dut} POWER_MIN_ANNOTATED_PCT=95 \
+        POWER_TABLE=$out/power/table.tsv TECH_LEF=$tech_lef CELL_LEFS="$cell_lefs" MACRO_LEFS="$macro_lefs" \
+        openroad -no_splash -exit -threads 1 scripts/report_power_groups.tcl
+}
+power_report() {
+    python3 scripts/power_groups.py --table $1 --limits ${2:-signoff/pme.limits.toml} --layout $cases/power_groups.def \
+        --parasitics $out/power/layout.spef --activity $out/power/activity.saif --out $out/power/report.txt
+}
+expect pass "report_power_groups: wrote" power_groups $out/power/activity.saif
+cp $out/power/table.tsv $out/power/good.tsv
+grep -v $'^group\t\tMacro' $out/power/good.tsv > $out/power/no_macro_group.tsv
+expect pass "Total with the estimate: 4.21 mW" power_report $out/power/good.tsv
+expect fail "ERROR: .*no row for the group Macro" power_report $out/power/no_macro_group.tsv
+expect fail "ERROR: .*gives no \[power\] macro_mw" power_report $out/power/good.tsv signoff/pme.toml
+expect fail "ERROR: cannot read" power_report $out/power/no_such_table.tsv
+expect fail "ERROR: only 23.81% of the connected pins have activity" power_groups $out/power/ports_only.saif
+expect fail "ERROR: only 0.00% of the connected pins have activity" power_groups $out/power/activity.saif other/dut
+expect fail "report_power_groups: ERROR: cannot read" power_groups $out/power/no_such_file.saif
+
 if [ $failures -ne 0 ]; then
     echo "selftest_checks: FAIL: $failures of $count cases did not behave as expected"
     exit 1
