@@ -6,7 +6,7 @@ a4c72e1, the layout of r06 and r07) was reported by group with::
 
     make power-groups POWER_SOURCE_DIR=/var/cache/pme-release-build/pme
 
-from the work tree of e7037d6 with the report's scripts added. The release
+with the report's scripts as committed in 1562614. The release
 build was only read, and every output went to this build's own folder
 (``build/pme/power``, ``build/pme/reports/power_groups.txt``).
 
@@ -98,16 +98,24 @@ models, and this report takes the simulator's SAIF with the kit's models.
 What the recovery can move
 --------------------------
 
-The recovery shares the matcher (two palette colors a cycle instead of
-four, with fewer distance registers) and the cost unit's distortion, and
-cuts layout repair and scan hold buffers. The stage registers keep their
-clock gates.
+The datapath sharing (two palette colors a cycle in the matcher, one
+distortion per pixel in the cost unit) and the cuts of layout repair and scan
+hold buffers reach only the cells. The macros' Liberty power is 88% of the
+report, and almost all of it is the clock pins of the 18 SRAMs, which are
+clocked on every edge whether they are selected or not. A line-store macro is
+selected on about one edge in sixteen and a FIFO macro less often, so a clock
+gate in front of each macro, enabled by its chip enable, reaches most of the
+53.8 mW. The specification's 22.8 mW estimate is a fixed figure of the limits
+and no change of the design moves it.
 
 =============== ========= ==================================================
 group           mW        moved by the recovery
 =============== ========= ==================================================
-macros          76.60     no, the same 18 SRAMs are clocked every cycle
-clock tree      2.38      little, the tree to the gates and the SRAMs stays
+macros          76.60     the Liberty part (53.8 mW) by SRAM clock gates,
+                          about 48 mW at the workload's selection rate; the
+                          22.8 mW estimate not at all
+clock tree      2.38      little, the tree to the gates stays; the SRAM
+                          clock buffers become the SRAM clock gates
 registers       1.64      the matcher's share of 0.17 mW, in part
 combinational   3.21      repair 1.29 and hold buffers 0.14, at most
 leakage         2.53      cells' 0.21 mW in proportion to cells removed
@@ -117,14 +125,14 @@ The registers' power is mostly the clock pins of registers that are clocked
 every cycle. The 177 registers of the pixel input take 0.25 mW, while the
 matcher's 1,332 take 0.17 mW and the cost unit's 1,103 take 0.12 mW, because
 their gates open once a block. Fewer distance registers therefore save
-little. A shared datapath does the same distance and distortion sums for
-each block over more cycles, so we expect its switching to stay about the
+little. A datapath shared over more cycles does the same distance and
+distortion sums for each block, so we expect its switching to stay about the
 same and only the leakage of the removed cells to go (0.09 mW for all 59,797
 synthesized gates). The repair buffers and rebuilt gates (1.29 mW) and the
 hold buffers (0.14 mW for all 2,247, of which 1,313 sit on scan links) are
 what the cuts of layout repair and scan hold buffers can reach. The port
-buffers stay. Altogether the recovery can reach at most about 1.6 mW of the
-83.8 mW, and the macros' 76.6 mW is not touched.
+buffers stay. Without the SRAM clock gates the recovery would reach at most
+about 1.6 mW of the 83.8 mW.
 
 Planned size
 ------------
