@@ -571,7 +571,12 @@ Test
 Full scan uses SDFH flip-flops, swapped in after the floorplan. Sixteen chains
 are stitched by location after the first global placement: one for the ``hclk``
 domain and fifteen balanced chains for ``clk``. No chain crosses a clock domain
-or ends on the first stage of a synchronizer. The clock gates are
+or ends on the first stage of a synchronizer. Once the clock tree is built, each
+chain is ordered again leaf by leaf of the tree. It keeps its flip-flops and its
+first and last flip-flop. Most links then join two flip-flops on one clock
+leaf, whose clocks share their whole path, so that hold repair seldom pads
+them. Links between leaves go from the later clock to the earlier one where the
+wire allows. The clock gates are
 ``ICGx1_ASAP7_75t_R`` cells in the ``pme_clock_gate`` wrapper, with ``scan_en`` on
 their test enable. The registers that load once per block (palette, matcher,
 cost stages and history) are gated. ``test_mode`` takes the ``rst_n``
@@ -659,12 +664,12 @@ per macro), which makes 40.44 um. Eight pairs take 323.5 um. The FIFO pair is
 2 x 33.25 um plus a 30 um channel, because each FIFO macro uses 409 of its pins
 (200 read, 200 write, 6 address and 3 control), which makes 96.5 um. The row is
 420.0 um. Neighboring pairs stand 2 um apart, because abutted pairs put
-their M4 obstructions closer than the spacing rule allows, and the last
-line-store pair and the FIFO pair stand 2 um apart for the same reason. That is
-eight gaps, and the row keeps a 2 um halo at both ends. With the channels sized
-from the used pins (6.97 um and 30.08 um) the row needs 439.9 um, so the core
-must be at least 440 um wide. The channel widths are estimates, which the first global route
-sets from its congestion.
+their M4 obstructions closer than the spacing rule allows. The FIFO pair stands
+2 um from the last line-store pair, and the row keeps a 2 um halo at both ends.
+With the channels sized from the used pins (6.97 um and 30.08 um) the row needs
+439.8 um, so the core must be at least that wide. The floorplan computes the row
+from the macro views as it places them on the site grid. The channel widths are
+estimates, which the first global route sets from its congestion.
 
 Core and die
 ------------
@@ -677,6 +682,10 @@ utilization of 52% and an outline of 5:1:
 
   W_core = sqrt(5 x A_core),  H_core = W_core / 5
 
+The core is never narrower than the north row. Where W_core falls short of the
+row, the core takes the row's width on whole sites and H_core stays a fifth of
+it, so the outline keeps 5:1 and the starting utilization falls below 52%.
+
 The core is snapped to whole rows (0.27 um) and sites (0.054 um), and the die
 adds a margin of four rows (1.08 um) on every side for the edge pins:
 
@@ -684,25 +693,23 @@ adds a margin of four rows (1.08 um) on every side for the edge pins:
 
 At the first estimate of about 7,500 um2 of cells, A_core is
 21,848 / 0.52 = 42,015 um2, W_core is 458.3 um and H_core is 91.7 um, and the
-die is 460.5 x 93.8 um. The core is 18.4 um wider than the north row needs. The
+die is 460.5 x 93.8 um. The core is 18.5 um wider than the north row needs. The
 south band under the line store is 91.7 - 42.0 - 1 = 48.7 um high, and
 43.9 um under the FIFO.
 
-The row sets a lower bound on the cell area. A 439.9 um core at 5:1 is
-439.9 x 88.0 = 38,703 um2, and at 52% that holds 20,125 um2, of which
-20,125 - 14,348 = 5,777 um2 must be standard cells. Below that the derived
-core would be narrower than the row and the FIFO pair would not fit. The
-floorplan therefore takes the larger of the derived core width and the row
-width, which it reads from the macro views and its own channel and gap
-settings, and keeps the height at a fifth of the width:
+Below a certain cell area the row sets the width. A 439.8 um core at 5:1 is
+439.8 x 88.0 = 38,702 um2, and at 52% that holds 20,125 um2, of which
+20,125 - 14,348 = 5,777 um2 are standard cells. With fewer, the derived core
+would be narrower than the row and the FIFO pair would not fit, so the
+floorplan takes the larger of the two widths:
 
   W_core = max(sqrt(5 x A_core), W_row),  H_core = W_core / 5
 
-When the row sets the width, the starting utilization is lower than 52%, and
-the floorplan report gives it as measured. The synthesis at ``HISTORY_DEPTH`` =
-16 gave 9,190.6 um2 in release 1.0 and is estimated at about 7,600 um2 in
-release 1.1 (see *Shared stages*), so the derived width (about 459 um) still
-sets the core. The floorplan check holds the core to at least the row's width.
+When the row sets the width, the floorplan report gives the starting
+utilization as measured. The synthesis at ``HISTORY_DEPTH`` = 16 gave
+9,190.6 um2 in release 1.0 and is estimated at about 7,600 um2 in release 1.1
+(see *Shared stages*), so the derived width (about 459 um) still sets the
+core. The floorplan check holds the core to at least the row's width.
 
 Die and core outline at RTL freeze
 ----------------------------------
@@ -724,9 +731,9 @@ core            476.28 x 95.04       45,265.7
 die             478.44 x 97.20       46,504.4
 =============== ==================== ================
 
-The core is 5.01:1 at 52.0% starting utilization. The north row with its
-2 um gaps between pairs and before the FIFO pair takes 439.9 um, which leaves 36.4 um of the core's
-width between the line store and the FIFO pair.
+The core is 5.01:1 at 52.0% starting utilization. The north row takes
+439.8 um with its gaps and halos. As placed, the line store starts at the core's
+west edge and the FIFO pair ends at its east edge, 42.5 um apart.
 
 Planned size
 ------------

@@ -33,54 +33,6 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# Core from the synthesized area
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set ratio $::env(ASPECT_RATIO)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_target / $ratio) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_target / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set margin $::env(DIE_MARGIN)
-
-note "Core"
-note [format "  standard cells     %10.1f um2" $cell_area]
-note [format "  macros             %10.1f um2" $macro_area]
-note [format "  at %d%% utilization %10.1f um2" $::env(CORE_UTILIZATION) $core_target]
-note [format "  height at %s:1      sqrt(%.1f / %s) = %.2f um, %d rows of %.3f um = %.3f um" \
-    $ratio $core_target $ratio [expr {sqrt($core_target / $ratio)}] $rows $row_height $core_height]
-note [format "  width              %.1f / %.3f = %.2f um, %d sites of %.3f um = %.3f um" \
-    $core_target $core_height [expr {$core_target / $core_height}] $sites $site_width $core_width]
-note [format "  core %.3f x %.3f um (%.2f:1, %.1f%%), die %.3f x %.3f um with %.2f um margins" \
-    $core_width $core_height [expr {$core_width / $core_height}] \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-    [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}] $margin]
-
-initialize_floorplan -site $::env(SITE) \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $::env(TRACKS_TCL)
-
-set core [$block getCoreArea]
-set core_left [um [$core xMin]]
-set core_right [um [$core xMax]]
-set core_bottom [um [$core yMin]]
-set core_top [um [$core yMax]]
-set die [$block getDieArea]
-set die_right [um [$die xMax]]
-set die_top [um [$die yMax]]
-
 # Macros by name
 # Line-store macros are u_ram_l<line>_b<bank>_p<buffer>; pair <line><bank> holds both buffers.
 set line_pairs {}
@@ -147,20 +99,94 @@ set line_width [um [$line_master getWidth]]
 set line_height [um [$line_master getHeight]]
 set fifo_width [um [$fifo_master getWidth]]
 set fifo_height [um [$fifo_master getHeight]]
-set pair_width [expr {2 * $line_width + $line_channel}]
-set fifo_row [expr {2 * $fifo_width + $fifo_channel}]
 set halo $::env(MACRO_HALO)
-set row_width [expr {8 * $pair_width + 7 * $halo + $fifo_row + 2 * $halo}]
-set spare [expr {$core_width - $row_width}]
+set margin $::env(DIE_MARGIN)
 
-note "Macro row against the core"
-note [format "  8 pairs x (2 x %.2f + %.2f) + 7 x %.1f between pairs + (2 x %.2f + %.2f) + 2 x %.1f halo = %.2f um" \
-    $line_width $line_channel $halo $fifo_width $fifo_channel $halo $row_width]
-note [format "  core width %.2f um, %.2f um to spare" $core_width $spare]
-if {$spare < 0} {
-    close $log
-    error "the macro row is [format %.2f [expr {-$spare}]] um wider than the core"
+proc on_site {x} {
+    global site_width
+    expr {round($x / $site_width) * $site_width}
 }
+
+# Row width as the macros will be placed below, site by site: the pairs from the core's west
+# edge, a halo between neighbors, a halo before the FIFO pair and one at each end.
+set x $margin
+foreach pair [dict keys $line_pairs] {
+    set east [on_site [expr {$x + $line_width + $line_channel}]]
+    set x [expr {$east + $line_width + $halo}]
+}
+set line_span [expr {$x - $halo - $margin}]
+set fifo_span [expr {-[on_site [expr {[on_site [expr {-$fifo_width}]] - $fifo_channel - $fifo_width}]]}]
+set row_width [expr {$line_span + $fifo_span + 3 * $halo}]
+
+note "Macro row"
+note [format "  8 pairs of 2 x %.2f um around a %.2f um channel, 7 x %.1f between pairs: %.2f um on sites" \
+    $line_width $line_channel $halo $line_span]
+note [format "  FIFO pair of 2 x %.2f um around a %.2f um channel: %.2f um on sites" \
+    $fifo_width $fifo_channel $fifo_span]
+note [format "  %.2f + %.1f gap + %.2f + 2 x %.1f halo = %.2f um" \
+    $line_span $halo $fifo_span $halo $row_width]
+
+# Core from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set ratio $::env(ASPECT_RATIO)
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {round(sqrt($core_target / $ratio) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_target / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+
+note "Core"
+note [format "  standard cells     %10.1f um2" $cell_area]
+note [format "  macros             %10.1f um2" $macro_area]
+note [format "  at %d%% utilization %10.1f um2" $::env(CORE_UTILIZATION) $core_target]
+note [format "  height at %s:1      sqrt(%.1f / %s) = %.2f um, %d rows of %.3f um = %.3f um" \
+    $ratio $core_target $ratio [expr {sqrt($core_target / $ratio)}] $rows $row_height $core_height]
+note [format "  width              %.1f / %.3f = %.2f um, %d sites of %.3f um = %.3f um" \
+    $core_target $core_height [expr {$core_target / $core_height}] $sites $site_width $core_width]
+
+# The core is never narrower than the macro row. Where the row sets the width, the height
+# still follows 5:1, so the starting utilization falls below the target.
+if {$row_width > $core_width} {
+    set sites [expr {int(ceil($row_width / $site_width - 1e-6))}]
+    set core_width [expr {$sites * $site_width}]
+    set rows [expr {round($core_width / $ratio / $row_height)}]
+    set core_height [expr {$rows * $row_height}]
+    note [format "  the macro row sets the width: %.2f um, %d sites = %.3f um" $row_width $sites $core_width]
+    note [format "  height at %s:1      %.3f / %s = %.2f um, %d rows of %.3f um = %.3f um" \
+        $ratio $core_width $ratio [expr {$core_width / $ratio}] $rows $row_height $core_height]
+} else {
+    note [format "  the derived width sets the core, %.2f um wider than the macro row" \
+        [expr {$core_width - $row_width}]]
+}
+note [format "  core %.3f x %.3f um (%.2f:1, %.1f%%), die %.3f x %.3f um with %.2f um margins" \
+    $core_width $core_height [expr {$core_width / $core_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}] $margin]
+
+initialize_floorplan -site $::env(SITE) \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(TRACKS_TCL)
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set die [$block getDieArea]
+set die_right [um [$die xMax]]
+set die_top [um [$die yMax]]
 
 # The macros' pins are on M4, so their bottoms go on the M4 track grid and every pin lies on a track.
 set m4_grid [$block findTrackGrid [$tech findLayer M4]]
@@ -169,10 +195,6 @@ set m4_pitch [expr {[um [lindex [$m4_grid getGridY] 1]] - $m4_start}]
 proc flush_north {height} {
     global core_top m4_pitch
     expr {floor(($core_top - $height) / $m4_pitch) * $m4_pitch}
-}
-proc on_site {x} {
-    global site_width
-    expr {round($x / $site_width) * $site_width}
 }
 
 # Pairs run west to east in bus order, line 0 banks 0 to 3 then line 1 banks 0 to 3. In each,
@@ -203,8 +225,14 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 check_macros
-note [format "  line store %.2f to %.2f um, FIFO %.2f to %.2f um, gap %.2f um" \
-    $core_left $line_end $fifo_west $core_right [expr {$fifo_west - $line_end}]]
+set placed_row [expr {$line_end - $core_left + $core_right - $fifo_west + 3 * $halo}]
+note "Macros as placed"
+note [format "  line store %.2f to %.2f um, FIFO %.2f to %.2f um, gap %.2f um, row %.2f um" \
+    $core_left $line_end $fifo_west $core_right [expr {$fifo_west - $line_end}] $placed_row]
+if {$fifo_west - $line_end < $halo || $core_right - $core_left < $placed_row - 0.001} {
+    close $log
+    error "the core ([format %.2f [expr {$core_right - $core_left}]] um) is narrower than the placed macro row"
+}
 
 # Pins
 # Each group is spread evenly over its stretch of an edge and pushed onto a free track there.

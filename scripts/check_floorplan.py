@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import statistics
@@ -169,9 +170,6 @@ def main(check):
         macro = library.macros[master]
         start_area += macro.width * macro.height
     start_utilization = 100.0 * start_area / core_area
-    if abs(start_utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        check.violation(f"starting utilization is {start_utilization:.1f}%, the target is "
-                        f"{UTILIZATION_PCT:g}% +/- {UTILIZATION_TOLERANCE_PCT:g}")
     placed_area = 0.0
     for component in design.components.values():
         if component.master not in library.macros:
@@ -253,6 +251,46 @@ def main(check):
         east_gap = (core[2] - macro_box(fifo[1], library, units)[2]) / units
         if east_gap > halo:
             check.violation(f"the FIFO pair ends {east_gap:.2f} um short of the core's east edge")
+
+    # North row, read from the placed macros: the pairs and the FIFO pair as placed, a halo between
+    # neighbors and one at each end
+    boxes = {name: macro_box(component, library, units) for name, component in blocks.items()}
+    for name, box in sorted(boxes.items()):
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            check.violation(f"macro {name} lies outside the core")
+    names = sorted(boxes)
+    for index, name in enumerate(names):
+        for other in names[index + 1:]:
+            one, two = boxes[name], boxes[other]
+            if one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]:
+                check.violation(f"macros {name} and {other} overlap")
+    groups = [(f"line-store pair {pair}", spans[pair][0][0], spans[pair][1][2]) for pair in order]
+    if len(fifo) == 2:
+        fifo_west, fifo_east = macro_box(fifo[0], library, units)[0], macro_box(fifo[1], library, units)[2]
+        groups.append(("the FIFO pair", fifo_west, fifo_east))
+    for (name, _, east), (next_name, west, _) in zip(groups, groups[1:]):
+        if west - east < round(halo * units):
+            check.violation(f"{next_name} stands {(west - east) / units:.3f} um east of {name}, "
+                            f"less than the {halo:g} um halo")
+    row_width = (sum(east - west for _, west, east in groups) + round(halo * units) * (len(groups) + 1)) / units
+    if core_width < row_width - 0.5 / units:
+        check.violation(f"core is {core_width:.3f} um wide, narrower than the north row's {row_width:.3f} um "
+                        f"read from the placed macros")
+
+    # Outline rule: the width derived from the synthesized area at the target utilization, or the
+    # row's width where that is larger, with the height at the aspect ratio either way
+    derived_width = math.sqrt(ASPECT_RATIO * start_area / (UTILIZATION_PCT / 100.0))
+    row_sets_width = row_width > derived_width
+    if row_sets_width:
+        if core_width > row_width * (1 + ASPECT_TOLERANCE):
+            check.violation(f"core is {core_width:.3f} um wide, more than {100 * ASPECT_TOLERANCE:g}% over the "
+                            f"north row's {row_width:.3f} um that sets it")
+        if start_utilization > UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT:
+            check.violation(f"starting utilization is {start_utilization:.1f}%, over the target of "
+                            f"{UTILIZATION_PCT:g}% +/- {UTILIZATION_TOLERANCE_PCT:g}")
+    elif abs(start_utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+        check.violation(f"starting utilization is {start_utilization:.1f}%, the target is "
+                        f"{UTILIZATION_PCT:g}% +/- {UTILIZATION_TOLERANCE_PCT:g}")
 
     # Keep-outs
     keepouts = []
@@ -377,7 +415,9 @@ def main(check):
 
     check.finish(
         f"starting utilization {start_utilization:.1f}% (placed {placed_utilization:.1f}%), "
-        f"core {core_width:.2f} x {core_height:.2f} um = {ratio:.3f}:1, "
+        f"core {core_width:.2f} x {core_height:.2f} um = {ratio:.3f}:1, width set by "
+        f"{'the north row' if row_sets_width else 'the area'} (row {row_width:.2f} um, "
+        f"from the area {derived_width:.2f} um), "
         f"{counts[LINE_MACRO]}+{counts[FIFO_MACRO]} macros N/FN flush north in bus order, "
         f"halo {halo:g} um clear, {len(design.pins)} pins on their sides, "
         f"{len(chains)} chains ({len(chains.get(0, []))} hclk, clk {min(core_lengths, default=0)}"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the floorplan check's test layouts: one that meets every target, and one case for each fault.
+"""Writes the floorplan check's test layouts: one that meets every target, one whose width the north
+row sets, and one case for each fault.
 
 Generated into OUT/<case>/ (layout.def, synth.v, chains.tsv, config.mk), never committed.
 The layout has the block's outline, macros and port groups, a few flops in sixteen chains and one
@@ -18,13 +19,22 @@ SITE = (54, 270)
 ROWS = 378
 SITES = 9431
 MARGIN = 1080
-CORE = (MARGIN, MARGIN, MARGIN + SITES * SITE[0], MARGIN + ROWS * SITE[1])
-DIE = (0, 0, CORE[2] + MARGIN, CORE[3] + MARGIN)
 LINE = (16720, 42000)
 FIFO = (33250, 46800)
 LINE_CHANNEL = 7020
 FIFO_CHANNEL = 30024
+HALO = 2000
 FILL_CELL = "DECAPx10_ASAP7_75t_R"
+# North row with its gaps and end halos, and its width on whole sites
+ROW = 8 * (2 * LINE[0] + LINE_CHANNEL) + 7 * HALO + 2 * FIFO[0] + FIFO_CHANNEL + 3 * HALO
+ROW_SITES = -(-ROW // SITE[0])
+# Standard cells of the outlines that the row sets, too few for the area to set the width
+ROW_CELL_AREA = 5000.0
+
+
+def core_and_die(sites, rows):
+    core = (MARGIN, MARGIN, MARGIN + sites * SITE[0], MARGIN + rows * SITE[1])
+    return core, (0, 0, core[2] + MARGIN, core[3] + MARGIN)
 
 SETTINGS = {
     "CORE_UTILIZATION": "52",
@@ -38,14 +48,15 @@ SETTINGS = {
 }
 
 
-def base_layout(fill_count):
+def base_layout(sites, rows, fill_count):
+    core, die = core_and_die(sites, rows)
     layout = {"components": [], "pins": {}, "nets": {}, "chains": {}, "settings": dict(SETTINGS),
-              "rows": ROWS, "fill": fill_count, "end": True}
+              "sites": sites, "rows": rows, "fill": fill_count, "end": True}
     components = layout["components"]
 
     # Macros
-    top = CORE[3] - 36
-    x = CORE[0]
+    top = core[3] - 36
+    x = core[0]
     spans = {}
     for line in range(2):
         for bank in range(4):
@@ -54,8 +65,8 @@ def base_layout(fill_count):
                 components.append([f"u_line_store.u_ram_l{line}_b{bank}_p{buffer}.u_macro", "fakeram_256x64",
                                    left, top - LINE[1], orient])
             spans[4 * line + bank] = (west, east + LINE[0])
-            x = east + LINE[0]
-    fifo_east = CORE[2] - FIFO[0]
+            x = east + LINE[0] + HALO
+    fifo_east = core[2] - FIFO[0]
     fifo_west = fifo_east - FIFO_CHANNEL - FIFO[0]
     components.append(["u_fifo.u_ram_0.u_macro", "fakeram7_64x256", fifo_west, top - FIFO[1], "FN"])
     components.append(["u_fifo.u_ram_1.u_macro", "fakeram7_64x256", fifo_east, top - FIFO[1], "N"])
@@ -64,7 +75,7 @@ def base_layout(fill_count):
     flop_x = [20000]
 
     def place(name, master):
-        components.append([name, master, flop_x[0], CORE[1], "N"])
+        components.append([name, master, flop_x[0], core[1], "N"])
         flop_x[0] += 3000
 
     clock_nets = layout["nets"]
@@ -103,11 +114,11 @@ def base_layout(fill_count):
 
     def pin(name, side, at, layer=None):
         layer = layer or ("M4" if side in ("west", "east") else "M5")
-        location = {"south": (at, 42), "north": (at, DIE[3] - 42), "west": (42, at), "east": (DIE[2] - 42, at)}
+        location = {"south": (at, 42), "north": (at, die[3] - 42), "west": (42, at), "east": (die[2] - 42, at)}
         pins[name] = {"layer": layer, "xy": location[side], "use": "SIGNAL",
                       "direction": "INPUT" if name in ("clk", "hclk") else "OUTPUT"}
 
-    middle = DIE[2] // 2
+    middle = die[2] // 2
     pin("clk", "south", middle)
     pin("rst_n", "south", middle + 500)
     for pair, (west, east) in spans.items():
@@ -128,12 +139,13 @@ def base_layout(fill_count):
     pin("scan_en", "west", 16000)
     pin("test_mode", "west", 18000)
     for supply in ("VDD", "VSS"):
-        pins[supply] = {"layer": "M9", "xy": (middle, DIE[3] // 2), "use": "POWER" if supply == "VDD" else "GROUND",
+        pins[supply] = {"layer": "M9", "xy": (middle, die[3] // 2), "use": "POWER" if supply == "VDD" else "GROUND",
                         "direction": "INOUT"}
     return layout
 
 
 def write_case(folder, layout, fill_cell):
+    core, die = core_and_die(layout["sites"], layout["rows"])
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "config.mk"), "w") as out:
         for name, value in layout["settings"].items():
@@ -162,11 +174,11 @@ def write_case(folder, layout, fill_cell):
     with open(os.path.join(folder, "layout.def"), "w") as out:
         out.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN pme ;\n")
         out.write(f"UNITS DISTANCE MICRONS {UNITS} ;\n")
-        out.write(f"DIEAREA ( {DIE[0]} {DIE[1]} ) ( {DIE[2]} {DIE[3]} ) ;\n")
+        out.write(f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;\n")
         for row in range(layout["rows"]):
             orient = "FS" if row % 2 else "N"
-            out.write(f"ROW ROW_{row} asap7sc7p5t {CORE[0]} {CORE[1] + row * SITE[1]} {orient} DO {SITES} BY 1 "
-                      f"STEP {SITE[0]} 0 ;\n")
+            out.write(f"ROW ROW_{row} asap7sc7p5t {core[0]} {core[1] + row * SITE[1]} {orient} "
+                      f"DO {layout['sites']} BY 1 STEP {SITE[0]} 0 ;\n")
         out.write(f"COMPONENTS {len(layout['components'])} ;\n")
         for name, master, x, y, orient in layout["components"]:
             status = "FIXED" if master.startswith("fakeram") else "PLACED"
@@ -279,6 +291,14 @@ def truncated(layout):
     layout["end"] = False
 
 
+def pair_gap(layout):
+    for buffer in (0, 1):
+        component(layout, f"u_line_store.u_ram_l0_b1_p{buffer}.u_macro")[2] -= 1000
+    for bit in range(60, 120):
+        x, y = layout["pins"][f"blk_data[{bit}]"]["xy"]
+        layout["pins"][f"blk_data[{bit}]"]["xy"] = (x - 1000, y)
+
+
 CASES = {
     "good": None,
     "orientation": orientation,
@@ -300,6 +320,14 @@ CASES = {
     "chain_missing": chain_missing,
     "chain_unparsed": chain_unparsed,
     "truncated": truncated,
+    "pair_gap": pair_gap,
+}
+
+# Outlines that the north row sets: one as wide as the row, one narrower with the macros still
+# legal inside it
+ROW_CASES = {
+    "row_width": ROW_SITES,
+    "narrow": ROW_SITES - 50,
 }
 
 
@@ -311,14 +339,19 @@ def main():
     line = library.macros["fakeram_256x64"]
     fifo = library.macros["fakeram7_64x256"]
     macro_area = 16 * line.width * line.height + 2 * fifo.width * fifo.height
-    core_area = (CORE[2] - CORE[0]) * (CORE[3] - CORE[1]) / UNITS ** 2
+    core_area = SITES * SITE[0] * ROWS * SITE[1] / UNITS ** 2
     fill = library.macros[FILL_CELL]
-    fill_count = round((0.52 * core_area - macro_area) / (fill.width * fill.height))
-    base = base_layout(fill_count)
+    fill_area = fill.width * fill.height
+    fill_count = round((0.52 * core_area - macro_area) / fill_area)
+    base = base_layout(SITES, ROWS, fill_count)
     for name, fault in CASES.items():
         layout = copy.deepcopy(base)
         if fault:
             fault(layout)
+        write_case(os.path.join(out, name), layout, FILL_CELL)
+    for name, sites in ROW_CASES.items():
+        rows = round(sites * SITE[0] / 5 / SITE[1])
+        layout = base_layout(sites, rows, round(ROW_CELL_AREA / fill_area))
         write_case(os.path.join(out, name), layout, FILL_CELL)
 
 
