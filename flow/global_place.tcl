@@ -4,7 +4,12 @@ source flow/common.tcl
 open_stage $build/3_1_scan.odb
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# The timing-driven passes repair the netlist only virtually, to weight the nets. Kept, the
+# buffers of the first pass were sized for its rough placement, most of them on data nets of 17
+# to 64 loads that end with slack to spare, and placement could not take them out again.
+# Placement repairs the netlist on the final places instead.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 # Scan chains
 # Chain 0 holds the hclk flops. The clk flops are cut by x into equal strips west to east, one for
