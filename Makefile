@@ -23,6 +23,7 @@ export CHANNEL_LAYERS LINE_CHANNEL_SHARE FIFO_CHANNEL_SHARE
 export PIN_HOR_LAYER PIN_VER_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PDN_TOP_LAYER PLACE_DENSITY SCAN_CHAINS
 export FAST_LIBS CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_BUFFER
+export SCAN_SKEW_COST SCAN_SKEW_ALLOWANCE
 export SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 export MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS RCX_RULES FILL_CELLS FINAL_SOURCE ECO_SPEF
 export KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY VIEW_DIR VIEW_SDC
@@ -43,7 +44,7 @@ help:
 	@echo "make gplace      global placement and scan stitching: 3_2_gplace.odb, .def, .v"
 	@echo "make place       repair, detailed placement and timing repair: 3_place.odb, .def, .v"
 	@echo "make picture     $(BUILD_DIR)/3_place.png"
-	@echo "make cts         clock tree and repair at both corners: 4_cts.odb, clock tree report"
+	@echo "make cts         clock tree, scan order by clock leaf, repair at both corners: 4_cts.odb, clock tree report"
 	@echo "make route       global and detailed routing, fill: 5_route.odb"
 	@echo "make final       6_final.odb, .def, .v, .spef and the final report (FINAL_SOURCE=7_eco after an ECO)"
 	@echo "make eco         ECO round on the routed database: 7_eco.odb"
@@ -172,16 +173,18 @@ $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/3_place.md5
 LATE_COMMON   = flow/corners.tcl $(LAYOUT_COMMON) $(FAST_LIBS)
 LATE_SETTINGS = SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN $(LAYOUT_SETTINGS)
 
-CTS_INPUTS   = $(BUILD_DIR)/3_place.odb flow/cts.tcl $(LATE_COMMON)
+CTS_INPUTS   = $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_2_scan_chains.tsv flow/cts.tcl flow/scan_order.py \
+               $(LATE_COMMON)
 CTS_SETTINGS = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_BUFFER MACRO_HALO \
-               $(LATE_SETTINGS)
+               SCAN_SKEW_COST SCAN_SKEW_ALLOWANCE $(LATE_SETTINGS)
 
 cts: $(BUILD_DIR)/4_cts.odb $(REPORT_DIR)/4_cts_clock_tree.txt
 
 $(STAMP_DIR)/4_cts.md5: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
 
-$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.md5
+# The stage orders the scan chains again behind the tree and writes their new order beside the database.
+$(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_scan_chains.tsv &: $(STAMP_DIR)/4_cts.md5
 	$(call run,$(PNR_RUN) flow/cts.tcl,4_cts)
 
 # Insertion delay and skew at the south-edge port registers. The script's FAIL (exit 1) is kept
@@ -276,9 +279,9 @@ $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_PINS) &: $(BUILD_DIR)/6
 	$(call run,VIEW_PART=layout $(PNR_RUN) flow/views.tcl,views_layout)
 
 # Scan chain order for the test team, traced link by link in the final netlist and held against
-# the order stitched after placement
-$(VIEW_CHAINS): $(VIEW_DIR)/$(DESIGN).v $(BUILD_DIR)/3_2_scan_chains.tsv scripts/scan_chain_order.py
-	python3 scripts/scan_chain_order.py --netlist $< --stitched $(BUILD_DIR)/3_2_scan_chains.tsv \
+# the order that the clock-tree stage stitched
+$(VIEW_CHAINS): $(VIEW_DIR)/$(DESIGN).v $(BUILD_DIR)/4_cts_scan_chains.tsv scripts/scan_chain_order.py
+	python3 scripts/scan_chain_order.py --netlist $< --stitched $(BUILD_DIR)/4_cts_scan_chains.tsv \
 	    --liberty $(SLOW_LIBS) --header '$(VIEW_HEADER)' --out $@
 
 # Committed copies of the views for the parent, under views/ (listed in views/README.rst)
@@ -322,7 +325,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPORT_DIR)/4_cts_clock_tree.txt
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory checks FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def NETLIST=$(BUILD_DIR)/6_final.v \
+	    SCAN_ORDER=4_cts_scan_chains || status=1; \
 	$(MAKE) --no-print-directory read-views || status=1; \
 	exit $$status
 
@@ -341,15 +345,18 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only $(BENCH_CHECKS) --out build/signoff/bench -j 4
 
 # Project checks beside the sign-off command
+# The scan order is the one stitched after global placement up to the clock tree, and the one
+# that the clock-tree stage stitched from there on (4_cts_scan_chains).
 CHECK_LEFS    = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 FLOORPLAN_DEF ?= $(BUILD_DIR)/3_place.def
 NETLIST       ?= $(BUILD_DIR)/3_place.v
+SCAN_ORDER    ?= 3_2_scan_chains
 
 checks: check-floorplan check-withdrawn check-vt scan-shift
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --synth $(BUILD_DIR)/1_synth.v \
-	    --chains $(BUILD_DIR)/3_2_scan_chains.tsv --config flow/config.mk --rtl rtl --lef $(CHECK_LEFS)
+	    --chains $(BUILD_DIR)/$(SCAN_ORDER).tsv --config flow/config.mk --rtl rtl --lef $(CHECK_LEFS)
 
 # Every netlist, DEF and GDS of the build, listed when the recipe runs. An empty list fails.
 check-withdrawn: $(BUILD_DIR)/3_place.odb
@@ -366,7 +373,7 @@ reset-x:
 	tools/run_reset_x.sh
 
 scan-shift: $(BUILD_DIR)/3_place.odb
-	tools/run_scan_shift.sh $(NETLIST) $(BUILD_DIR)/3_2_scan_chains.tsv $(REPORT_DIR)/3_2_scan_chains.txt
+	tools/run_scan_shift.sh $(NETLIST) $(BUILD_DIR)/$(SCAN_ORDER).tsv $(REPORT_DIR)/$(SCAN_ORDER).txt
 
 # Equivalence of a netlist with the RTL in functional mode, the placed one by default
 equiv: $(BUILD_DIR)/3_place.odb

@@ -85,6 +85,11 @@ CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_SL
 CTS_BUFFERS       = BUFx12f_ASAP7_75t_SL
 CTS_MAX_SKEW      = 40
 SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+# Scan chains are ordered again leaf by leaf of the tree. A link between leaves pays this many um
+# of wire for each ps that the capture clock's late arrival exceeds the launch clock's early one,
+# net of their common path, beyond the allowance (ps).
+SCAN_SKEW_COST      = 2
+SCAN_SKEW_ALLOWANCE = 5
 # Margins of the repairs (ps). SRAM inputs get theirs on top of the general hold margin.
 SETUP_MARGIN      = 0
 HOLD_MARGIN       = 5

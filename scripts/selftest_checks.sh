@@ -71,6 +71,10 @@ expect fail "signal pin ahb_hsel is on M8, above M7" floorplan signal_layer
 expect fail "supply pin VDD is on \['M8'\], not only M9" floorplan supply_layer
 expect fail "starting utilization is 49.6%, the target is 52% \+/- 1" floorplan utilization
 expect fail "4.739:1, more than 1% from 5:1" floorplan outline
+expect pass "5.001:1, width set by the north row \(row 440.20 um, from the area 431.32 um\)" floorplan row_width
+expect fail "core is 437.508 um wide, narrower than the north row's 440.204 um read from the placed macros" \
+    floorplan narrow
+expect fail "line-store pair 1 stands 1.000 um east of line-store pair 0, less than the 2 um halo" floorplan pair_gap
 expect fail "CORE_UTILIZATION is 50, the target is 52" floorplan setting
 expect fail "MAX_ROUTING_LAYER is M8, above M7" floorplan routing_setting
 expect fail "chain 0 must hold only hclk flops" floorplan chain_domain
@@ -157,6 +161,17 @@ expect fail "ERROR: cannot read" power_report $out/power/no_such_table.tsv
 expect fail "ERROR: only 23.81% of the connected pins have activity" power_groups $out/power/ports_only.saif
 expect fail "ERROR: only 0.00% of the connected pins have activity" power_groups $out/power/activity.saif other/dut
 expect fail "report_power_groups: ERROR: cannot read" power_groups $out/power/no_such_file.saif
+
+# Scan order behind the clock tree, on two short chains over two and four clock leaves
+scan_order() {
+    python3 flow/scan_order.py --flops $cases/scan_order_flops.tsv --tree $cases/$1 --skew-cost 3 --allowance 5 \
+        --out $out/scan_order.tsv --report $out/scan_order.txt
+}
+scan_order_table() {
+    scan_order "$@" && diff $out/scan_order.tsv $cases/scan_order_expected.tsv && echo "order as expected"
+}
+expect pass "order as expected" scan_order_table scan_order_tree.tsv
+expect fail "ERROR: clock net leaf_e does not trace to a clock port" scan_order scan_order_tree_cut.tsv
 
 if [ $failures -ne 0 ]; then
     echo "selftest_checks: FAIL: $failures of $count cases did not behave as expected"

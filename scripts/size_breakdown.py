@@ -204,6 +204,7 @@ ADDED = [
     ("tie cells, split among their loads", lambda name, master: master.startswith("TIE")),
     ("port buffers", lambda name, master: re.match(r"^(input|output)\d+$", name)),
     ("slew repair buffers", lambda name, master: re.match(r"^load_slew\d+$", name)),
+    ("capacitance repair buffers", lambda name, master: re.match(r"^max_cap\d+$", name)),
     ("repair buffers and inverters", lambda name, master: re.match(r"^rebuffer\d+$", name)),
     ("gates of rebuilt logic", lambda name, master: re.match(r"^remap\d+$", name)),
     ("clock tree buffers and inverters", lambda name, master: re.match(r"^clkbuf_", name)),
