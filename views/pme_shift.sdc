@@ -15,1728 +15,1728 @@ create_clock -name hclk -period 10000.0000 [get_ports {hclk}]
 set_clock_uncertainty -setup 30.0000 hclk
 set_clock_uncertainty -hold 8.0000 hclk
 set_propagated_clock [get_clocks {hclk}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[0]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[10]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[11]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[1]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[2]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[3]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[4]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[5]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[6]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[7]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[8]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[9]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hready}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hready}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsel}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsel}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[0]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[1]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[2]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[2]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[0]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[1]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[0]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[10]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[11]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[12]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[13]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[14]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[15]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[16]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[17]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[18]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[19]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[1]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[20]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[21]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[22]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[23]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[24]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[25]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[26]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[27]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[28]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[29]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[2]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[30]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[31]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[3]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[4]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[5]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[6]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[7]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[8]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[9]}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwrite}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_ready}]
-set_input_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_ready}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {hresetn}]
-set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {hresetn}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[0]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[10]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[11]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[12]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[13]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[14]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[15]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[16]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[17]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[18]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[19]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[1]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[2]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[3]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[4]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[5]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[6]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[7]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[8]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[9]}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_cost[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_valid}]
-set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {nbr_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[0]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[10]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[11]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[12]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[13]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[14]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[15]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[16]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[17]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[18]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[19]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[1]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[20]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[21]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[22]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[23]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[24]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[25]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[26]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[27]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[28]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[29]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[2]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[3]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[4]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[5]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[6]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[7]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[8]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[9]}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_sos}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_sos}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_valid}]
-set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_valid}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 500.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 1500.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 500.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 1500.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[0]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[10]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[11]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[12]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[13]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[14]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[15]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[16]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[17]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[18]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[19]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[1]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[20]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[21]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[22]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[23]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[24]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[25]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[26]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[27]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[28]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[29]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[2]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[30]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[31]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[3]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[4]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[5]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[6]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[7]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[8]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[9]}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hreadyout}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hreadyout}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hresp}]
-set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hresp}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[0]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[100]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[101]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[102]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[103]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[104]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[105]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[106]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[107]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[108]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[109]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[10]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[110]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[111]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[112]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[113]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[114]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[115]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[116]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[117]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[118]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[119]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[11]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[120]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[121]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[122]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[123]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[124]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[125]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[126]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[127]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[128]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[129]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[12]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[130]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[131]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[132]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[133]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[134]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[135]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[136]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[137]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[138]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[139]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[13]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[140]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[141]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[142]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[143]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[144]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[145]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[146]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[147]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[148]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[149]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[14]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[150]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[151]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[152]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[153]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[154]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[155]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[156]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[157]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[158]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[159]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[15]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[160]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[161]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[162]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[163]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[164]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[165]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[166]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[167]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[168]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[169]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[16]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[170]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[171]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[172]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[173]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[174]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[175]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[176]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[176]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[177]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[177]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[178]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[178]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[179]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[179]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[17]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[180]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[180]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[181]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[181]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[182]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[182]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[183]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[183]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[184]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[184]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[185]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[185]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[186]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[186]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[187]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[187]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[188]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[188]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[189]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[189]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[18]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[190]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[190]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[191]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[191]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[192]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[192]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[193]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[193]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[194]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[194]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[195]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[195]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[196]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[196]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[197]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[197]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[198]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[198]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[199]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[199]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[19]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[1]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[200]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[200]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[201]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[201]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[202]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[202]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[203]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[203]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[204]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[204]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[205]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[205]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[206]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[206]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[207]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[207]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[208]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[208]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[209]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[209]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[20]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[210]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[210]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[211]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[211]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[212]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[212]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[213]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[213]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[214]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[214]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[215]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[215]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[216]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[216]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[217]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[217]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[218]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[218]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[219]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[219]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[21]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[220]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[220]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[221]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[221]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[222]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[222]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[223]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[223]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[224]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[224]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[225]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[225]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[226]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[226]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[227]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[227]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[228]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[228]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[229]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[229]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[22]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[230]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[230]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[231]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[231]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[232]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[232]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[233]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[233]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[234]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[234]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[235]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[235]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[236]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[236]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[237]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[237]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[238]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[238]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[239]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[239]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[23]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[240]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[240]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[241]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[241]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[242]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[242]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[243]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[243]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[244]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[244]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[245]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[245]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[246]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[246]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[247]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[247]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[248]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[248]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[249]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[249]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[24]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[250]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[250]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[251]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[251]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[252]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[252]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[253]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[253]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[254]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[254]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[255]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[255]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[256]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[256]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[257]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[257]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[258]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[258]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[259]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[259]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[25]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[260]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[260]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[261]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[261]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[262]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[262]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[263]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[263]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[264]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[264]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[265]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[265]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[266]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[266]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[267]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[267]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[268]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[268]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[269]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[269]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[26]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[270]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[270]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[271]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[271]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[272]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[272]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[273]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[273]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[274]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[274]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[275]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[275]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[276]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[276]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[277]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[277]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[278]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[278]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[279]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[279]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[27]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[280]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[280]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[281]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[281]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[282]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[282]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[283]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[283]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[284]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[284]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[285]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[285]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[286]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[286]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[287]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[287]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[288]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[288]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[289]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[289]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[28]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[290]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[290]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[291]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[291]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[292]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[292]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[293]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[293]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[294]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[294]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[295]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[295]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[296]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[296]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[297]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[297]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[298]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[298]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[299]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[299]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[29]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[2]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[300]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[300]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[301]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[301]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[302]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[302]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[303]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[303]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[304]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[304]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[305]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[305]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[306]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[306]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[307]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[307]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[308]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[308]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[309]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[309]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[30]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[310]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[310]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[311]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[311]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[312]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[312]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[313]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[313]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[314]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[314]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[315]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[315]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[316]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[316]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[317]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[317]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[318]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[318]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[319]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[319]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[31]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[320]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[320]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[321]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[321]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[322]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[322]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[323]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[323]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[324]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[324]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[325]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[325]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[326]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[326]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[327]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[327]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[328]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[328]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[329]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[329]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[32]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[330]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[330]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[331]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[331]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[332]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[332]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[333]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[333]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[334]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[334]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[335]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[335]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[336]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[336]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[337]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[337]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[338]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[338]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[339]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[339]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[33]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[340]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[340]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[341]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[341]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[342]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[342]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[343]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[343]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[344]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[344]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[345]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[345]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[346]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[346]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[347]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[347]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[348]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[348]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[349]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[349]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[34]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[350]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[350]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[351]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[351]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[352]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[352]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[353]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[353]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[354]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[354]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[355]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[355]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[356]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[356]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[357]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[357]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[358]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[358]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[359]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[359]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[35]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[360]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[360]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[361]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[361]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[362]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[362]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[363]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[363]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[364]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[364]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[365]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[365]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[366]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[366]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[367]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[367]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[368]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[368]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[369]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[369]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[36]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[370]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[370]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[371]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[371]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[372]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[372]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[373]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[373]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[374]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[374]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[375]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[375]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[376]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[376]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[377]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[377]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[378]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[378]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[379]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[379]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[37]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[380]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[380]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[381]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[381]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[382]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[382]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[383]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[383]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[384]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[384]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[385]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[385]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[386]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[386]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[387]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[387]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[388]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[388]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[389]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[389]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[38]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[390]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[390]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[391]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[391]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[392]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[392]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[393]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[393]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[394]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[394]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[395]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[395]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[396]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[396]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[397]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[397]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[398]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[398]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[399]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[399]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[39]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[3]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[400]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[400]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[401]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[401]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[402]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[402]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[403]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[403]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[404]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[404]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[405]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[405]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[406]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[406]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[407]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[407]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[408]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[408]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[409]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[409]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[40]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[410]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[410]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[411]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[411]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[412]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[412]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[413]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[413]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[414]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[414]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[415]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[415]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[416]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[416]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[417]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[417]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[418]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[418]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[419]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[419]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[41]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[420]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[420]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[421]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[421]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[422]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[422]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[423]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[423]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[424]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[424]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[425]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[425]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[426]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[426]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[427]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[427]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[428]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[428]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[429]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[429]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[42]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[430]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[430]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[431]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[431]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[432]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[432]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[433]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[433]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[434]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[434]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[435]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[435]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[436]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[436]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[437]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[437]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[438]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[438]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[439]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[439]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[43]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[440]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[440]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[441]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[441]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[442]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[442]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[443]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[443]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[444]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[444]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[445]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[445]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[446]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[446]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[447]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[447]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[448]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[448]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[449]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[449]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[44]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[450]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[450]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[451]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[451]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[452]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[452]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[453]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[453]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[454]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[454]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[455]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[455]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[456]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[456]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[457]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[457]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[458]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[458]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[459]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[459]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[45]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[460]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[460]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[461]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[461]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[462]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[462]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[463]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[463]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[464]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[464]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[465]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[465]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[466]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[466]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[467]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[467]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[468]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[468]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[469]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[469]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[46]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[470]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[470]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[471]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[471]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[472]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[472]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[473]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[473]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[474]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[474]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[475]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[475]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[476]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[476]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[477]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[477]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[478]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[478]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[479]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[479]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[47]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[48]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[49]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[4]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[50]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[51]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[52]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[53]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[54]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[55]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[56]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[57]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[58]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[59]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[5]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[60]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[61]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[62]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[63]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[64]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[65]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[66]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[67]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[68]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[69]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[6]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[70]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[71]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[72]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[73]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[74]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[75]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[76]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[77]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[78]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[79]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[7]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[80]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[81]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[82]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[83]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[84]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[85]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[86]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[87]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[88]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[89]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[8]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[90]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[91]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[92]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[93]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[94]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[95]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[96]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[97]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[98]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[99]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[9]}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_first}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_first}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_valid}]
-set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {blk_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[0]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[1]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[2]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[3]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[4]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[5]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[6]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[7]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_bits[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[0]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[100]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[101]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[102]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[103]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[104]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[105]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[106]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[107]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[108]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[109]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[10]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[110]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[111]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[112]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[113]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[114]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[115]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[116]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[117]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[118]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[119]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[11]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[120]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[121]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[122]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[123]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[124]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[125]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[126]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[127]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[128]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[129]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[12]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[130]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[131]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[132]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[133]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[134]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[135]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[136]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[137]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[138]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[139]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[13]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[140]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[141]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[142]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[143]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[144]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[145]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[146]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[147]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[148]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[149]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[14]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[150]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[151]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[152]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[153]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[154]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[155]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[156]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[157]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[158]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[159]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[15]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[160]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[161]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[162]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[163]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[164]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[165]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[166]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[167]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[168]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[169]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[16]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[170]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[171]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[172]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[173]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[174]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[175]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[176]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[176]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[177]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[177]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[178]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[178]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[179]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[179]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[17]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[180]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[180]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[181]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[181]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[182]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[182]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[183]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[183]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[184]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[184]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[185]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[185]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[186]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[186]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[187]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[187]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[188]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[188]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[189]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[189]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[18]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[190]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[190]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[191]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[191]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[19]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[1]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[20]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[21]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[22]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[23]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[24]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[25]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[26]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[27]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[28]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[29]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[2]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[30]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[31]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[32]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[33]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[34]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[35]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[36]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[37]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[38]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[39]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[3]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[40]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[41]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[42]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[43]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[44]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[45]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[46]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[47]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[48]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[49]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[4]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[50]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[51]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[52]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[53]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[54]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[55]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[56]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[57]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[58]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[59]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[5]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[60]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[61]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[62]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[63]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[64]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[65]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[66]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[67]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[68]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[69]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[6]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[70]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[71]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[72]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[73]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[74]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[75]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[76]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[77]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[78]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[79]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[7]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[80]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[81]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[82]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[83]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[84]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[85]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[86]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[87]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[88]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[89]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[8]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[90]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[91]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[92]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[93]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[94]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[95]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[96]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[97]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[98]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[99]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[9]}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_valid}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {fifo_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_pattern}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_pattern}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_valid}]
-set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {mode_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_ready}]
-set_output_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {pix_ready}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2500.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.slice_h[1]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_coder.u_palette.pal_colors[115]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[10]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[11]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[2]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[3]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[4]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[5]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[6]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[7]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[8]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[9]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_haddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hready}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hready}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsel}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsel}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[2]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hsize[2]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_htrans[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[0]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[10]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[11]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[12]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[13]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[14]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[15]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[16]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[17]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[18]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[19]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[1]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[20]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[21]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[22]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[23]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[24]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[25]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[26]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[27]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[28]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[29]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[2]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[30]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[31]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[3]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[4]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[5]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[6]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[7]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[8]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[9]}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwrite}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_ready}]
+set_input_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_ready}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {hresetn}]
+set_input_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {hresetn}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[0]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[10]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[11]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[12]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[13]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[14]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[15]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[16]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[17]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[18]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[19]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[1]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[2]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[3]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[4]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[5]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[6]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[7]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[8]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[9]}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_cost[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_valid}]
+set_input_delay 520.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {nbr_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[0]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[10]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[11]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[12]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[13]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[14]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[15]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[16]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[17]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[18]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[19]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[1]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[20]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[21]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[22]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[23]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[24]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[25]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[26]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[27]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[28]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[29]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[2]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[3]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[4]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[5]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[6]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[7]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[8]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[9]}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_sos}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_sos}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_valid}]
+set_input_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_valid}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 500.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 1500.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 500.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 1500.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 1500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[0]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[10]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[11]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[12]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[13]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[14]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[15]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[16]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[17]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[18]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[19]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[1]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[20]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[21]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[22]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[23]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[24]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[25]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[26]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[27]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[28]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[29]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[2]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[30]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[31]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[3]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[4]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[5]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[6]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[7]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[8]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[9]}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hrdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hreadyout}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hreadyout}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hresp}]
+set_output_delay 1250.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {ahb_hresp}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[0]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[100]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[101]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[102]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[103]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[104]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[105]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[106]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[107]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[108]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[109]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[10]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[110]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[111]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[112]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[113]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[114]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[115]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[116]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[117]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[118]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[119]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[11]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[120]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[121]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[122]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[123]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[124]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[125]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[126]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[127]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[128]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[129]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[12]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[130]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[131]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[132]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[133]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[134]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[135]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[136]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[137]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[138]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[139]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[13]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[140]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[141]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[142]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[143]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[144]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[145]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[146]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[147]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[148]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[149]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[14]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[150]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[151]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[152]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[153]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[154]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[155]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[156]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[157]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[158]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[159]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[15]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[160]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[161]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[162]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[163]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[164]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[165]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[166]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[167]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[168]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[169]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[16]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[170]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[171]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[172]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[173]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[174]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[175]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[176]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[176]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[177]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[177]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[178]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[178]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[179]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[179]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[17]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[180]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[180]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[181]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[181]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[182]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[182]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[183]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[183]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[184]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[184]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[185]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[185]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[186]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[186]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[187]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[187]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[188]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[188]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[189]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[189]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[18]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[190]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[190]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[191]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[191]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[192]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[192]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[193]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[193]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[194]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[194]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[195]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[195]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[196]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[196]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[197]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[197]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[198]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[198]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[199]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[199]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[19]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[1]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[200]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[200]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[201]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[201]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[202]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[202]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[203]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[203]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[204]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[204]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[205]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[205]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[206]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[206]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[207]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[207]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[208]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[208]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[209]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[209]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[20]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[210]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[210]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[211]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[211]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[212]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[212]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[213]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[213]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[214]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[214]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[215]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[215]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[216]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[216]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[217]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[217]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[218]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[218]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[219]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[219]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[21]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[220]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[220]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[221]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[221]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[222]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[222]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[223]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[223]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[224]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[224]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[225]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[225]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[226]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[226]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[227]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[227]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[228]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[228]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[229]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[229]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[22]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[230]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[230]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[231]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[231]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[232]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[232]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[233]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[233]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[234]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[234]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[235]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[235]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[236]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[236]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[237]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[237]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[238]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[238]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[239]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[239]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[23]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[240]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[240]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[241]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[241]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[242]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[242]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[243]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[243]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[244]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[244]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[245]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[245]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[246]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[246]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[247]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[247]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[248]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[248]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[249]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[249]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[24]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[250]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[250]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[251]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[251]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[252]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[252]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[253]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[253]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[254]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[254]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[255]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[255]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[256]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[256]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[257]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[257]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[258]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[258]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[259]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[259]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[25]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[260]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[260]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[261]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[261]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[262]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[262]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[263]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[263]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[264]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[264]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[265]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[265]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[266]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[266]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[267]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[267]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[268]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[268]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[269]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[269]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[26]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[270]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[270]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[271]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[271]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[272]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[272]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[273]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[273]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[274]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[274]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[275]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[275]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[276]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[276]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[277]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[277]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[278]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[278]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[279]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[279]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[27]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[280]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[280]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[281]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[281]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[282]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[282]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[283]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[283]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[284]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[284]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[285]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[285]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[286]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[286]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[287]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[287]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[288]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[288]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[289]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[289]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[28]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[290]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[290]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[291]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[291]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[292]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[292]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[293]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[293]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[294]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[294]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[295]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[295]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[296]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[296]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[297]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[297]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[298]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[298]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[299]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[299]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[29]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[2]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[300]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[300]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[301]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[301]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[302]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[302]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[303]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[303]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[304]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[304]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[305]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[305]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[306]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[306]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[307]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[307]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[308]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[308]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[309]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[309]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[30]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[310]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[310]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[311]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[311]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[312]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[312]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[313]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[313]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[314]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[314]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[315]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[315]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[316]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[316]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[317]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[317]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[318]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[318]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[319]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[319]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[31]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[320]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[320]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[321]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[321]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[322]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[322]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[323]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[323]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[324]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[324]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[325]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[325]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[326]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[326]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[327]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[327]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[328]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[328]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[329]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[329]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[32]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[330]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[330]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[331]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[331]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[332]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[332]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[333]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[333]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[334]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[334]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[335]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[335]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[336]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[336]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[337]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[337]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[338]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[338]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[339]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[339]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[33]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[340]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[340]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[341]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[341]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[342]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[342]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[343]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[343]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[344]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[344]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[345]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[345]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[346]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[346]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[347]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[347]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[348]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[348]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[349]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[349]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[34]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[350]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[350]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[351]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[351]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[352]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[352]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[353]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[353]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[354]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[354]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[355]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[355]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[356]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[356]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[357]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[357]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[358]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[358]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[359]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[359]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[35]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[360]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[360]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[361]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[361]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[362]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[362]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[363]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[363]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[364]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[364]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[365]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[365]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[366]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[366]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[367]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[367]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[368]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[368]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[369]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[369]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[36]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[370]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[370]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[371]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[371]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[372]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[372]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[373]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[373]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[374]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[374]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[375]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[375]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[376]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[376]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[377]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[377]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[378]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[378]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[379]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[379]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[37]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[380]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[380]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[381]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[381]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[382]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[382]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[383]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[383]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[384]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[384]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[385]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[385]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[386]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[386]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[387]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[387]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[388]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[388]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[389]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[389]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[38]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[390]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[390]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[391]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[391]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[392]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[392]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[393]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[393]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[394]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[394]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[395]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[395]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[396]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[396]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[397]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[397]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[398]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[398]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[399]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[399]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[39]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[3]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[400]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[400]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[401]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[401]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[402]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[402]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[403]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[403]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[404]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[404]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[405]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[405]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[406]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[406]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[407]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[407]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[408]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[408]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[409]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[409]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[40]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[410]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[410]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[411]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[411]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[412]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[412]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[413]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[413]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[414]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[414]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[415]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[415]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[416]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[416]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[417]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[417]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[418]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[418]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[419]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[419]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[41]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[420]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[420]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[421]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[421]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[422]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[422]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[423]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[423]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[424]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[424]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[425]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[425]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[426]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[426]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[427]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[427]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[428]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[428]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[429]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[429]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[42]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[430]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[430]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[431]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[431]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[432]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[432]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[433]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[433]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[434]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[434]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[435]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[435]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[436]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[436]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[437]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[437]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[438]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[438]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[439]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[439]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[43]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[440]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[440]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[441]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[441]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[442]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[442]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[443]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[443]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[444]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[444]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[445]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[445]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[446]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[446]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[447]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[447]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[448]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[448]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[449]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[449]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[44]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[450]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[450]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[451]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[451]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[452]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[452]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[453]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[453]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[454]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[454]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[455]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[455]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[456]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[456]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[457]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[457]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[458]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[458]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[459]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[459]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[45]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[460]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[460]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[461]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[461]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[462]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[462]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[463]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[463]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[464]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[464]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[465]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[465]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[466]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[466]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[467]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[467]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[468]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[468]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[469]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[469]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[46]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[470]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[470]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[471]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[471]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[472]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[472]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[473]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[473]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[474]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[474]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[475]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[475]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[476]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[476]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[477]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[477]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[478]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[478]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[479]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[479]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[47]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[48]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[49]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[4]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[50]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[51]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[52]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[53]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[54]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[55]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[56]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[57]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[58]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[59]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[5]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[60]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[61]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[62]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[63]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[64]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[65]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[66]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[67]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[68]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[69]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[6]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[70]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[71]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[72]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[73]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[74]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[75]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[76]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[77]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[78]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[79]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[7]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[80]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[81]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[82]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[83]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[84]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[85]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[86]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[87]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[88]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[89]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[8]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[90]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[91]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[92]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[93]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[94]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[95]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[96]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[97]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[98]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[99]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[9]}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_first}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_first}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_valid}]
+set_output_delay 470.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {blk_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[0]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[1]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[2]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[3]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[4]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[5]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[6]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[7]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_bits[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[0]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[100]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[101]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[102]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[103]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[104]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[105]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[106]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[107]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[108]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[109]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[10]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[110]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[111]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[112]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[113]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[114]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[115]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[116]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[117]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[118]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[119]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[11]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[120]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[121]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[122]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[123]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[124]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[125]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[126]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[127]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[128]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[129]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[12]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[130]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[131]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[132]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[133]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[134]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[135]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[136]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[137]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[138]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[139]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[13]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[140]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[141]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[142]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[143]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[144]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[145]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[146]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[147]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[148]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[149]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[14]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[150]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[151]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[152]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[153]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[154]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[155]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[156]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[157]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[158]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[159]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[15]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[160]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[161]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[162]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[163]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[164]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[165]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[166]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[167]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[168]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[169]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[16]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[170]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[171]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[172]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[173]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[174]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[175]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[176]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[176]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[177]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[177]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[178]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[178]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[179]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[179]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[17]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[180]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[180]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[181]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[181]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[182]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[182]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[183]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[183]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[184]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[184]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[185]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[185]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[186]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[186]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[187]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[187]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[188]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[188]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[189]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[189]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[18]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[190]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[190]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[191]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[191]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[19]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[1]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[20]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[21]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[22]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[23]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[24]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[25]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[26]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[27]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[28]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[29]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[2]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[30]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[31]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[32]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[33]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[34]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[35]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[36]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[37]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[38]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[39]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[3]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[40]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[41]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[42]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[43]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[44]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[45]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[46]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[47]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[48]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[49]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[4]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[50]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[51]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[52]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[53]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[54]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[55]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[56]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[57]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[58]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[59]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[5]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[60]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[61]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[62]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[63]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[64]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[65]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[66]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[67]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[68]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[69]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[6]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[70]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[71]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[72]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[73]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[74]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[75]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[76]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[77]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[78]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[79]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[7]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[80]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[81]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[82]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[83]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[84]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[85]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[86]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[87]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[88]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[89]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[8]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[90]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[91]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[92]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[93]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[94]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[95]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[96]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[97]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[98]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[99]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[9]}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_valid}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {fifo_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {mode_pattern}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {mode_pattern}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {mode_valid}]
+set_output_delay 380.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {mode_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_ready}]
+set_output_delay 425.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {pix_ready}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2500.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regfile.blocks[29]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 2500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_line_store.blk_data[313]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_ahb_slave.data_addr[0]$_DFFE_PP_}]\
            [get_cells {u_ahb_slave.data_addr[1]$_DFFE_PP_}]\
@@ -2029,6 +2029,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_block_former.pair_width[1][5]$_DFFE_PP_}]\
            [get_cells {u_block_former.pair_width[1][6]$_DFFE_PP_}]\
            [get_cells {u_block_former.pair_width[1][7]$_DFFE_PP_}]\
+           [get_cells {u_block_former.palette_load$_SDFF_PP0_}]\
+           [get_cells {u_block_former.palette_start$_SDFF_PP0_}]\
            [get_cells {u_block_former.rp$_SDFFE_PP0P_}]\
            [get_cells {u_block_former.sel_first$_DFFE_PP_}]\
            [get_cells {u_block_former.sel_last$_DFFE_PP_}]\
@@ -2037,6 +2039,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_block_former.spacing[1]$_SDFFE_PP0P_}]\
            [get_cells {u_block_former.spacing[2]$_SDFFE_PP0P_}]\
            [get_cells {u_block_former.spacing[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_coder.palette_stage_q[1]$_SDFF_PP0_}]\
+           [get_cells {u_coder.palette_stage_q[2]$_SDFF_PP0_}]\
+           [get_cells {u_coder.palette_stage_q[3]$_SDFF_PP0_}]\
+           [get_cells {u_coder.palette_stage_q[4]$_SDFF_PP0_}]\
            [get_cells {u_coder.stage_q[10]$_SDFF_PP0_}]\
            [get_cells {u_coder.stage_q[11]$_SDFF_PP0_}]\
            [get_cells {u_coder.stage_q[12]$_SDFF_PP0_}]\
@@ -2169,6 +2175,198 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_coder.u_cost.candidate[98]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.candidate[99]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.candidate[9]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[0]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[100]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[101]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[102]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[103]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[104]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[105]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[106]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[107]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[108]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[109]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[10]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[110]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[111]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[112]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[113]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[114]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[115]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[116]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[117]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[118]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[119]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[11]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[120]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[121]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[122]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[123]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[124]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[125]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[126]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[127]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[128]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[129]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[12]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[130]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[131]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[132]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[133]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[134]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[135]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[136]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[137]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[138]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[139]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[13]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[140]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[141]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[142]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[143]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[144]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[145]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[146]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[147]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[148]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[149]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[14]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[150]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[151]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[152]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[153]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[154]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[155]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[156]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[157]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[158]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[159]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[15]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[160]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[161]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[162]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[163]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[164]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[165]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[166]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[167]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[168]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[169]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[16]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[170]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[171]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[172]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[173]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[174]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[175]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[176]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[177]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[178]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[179]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[17]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[180]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[181]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[182]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[183]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[184]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[185]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[186]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[187]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[188]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[189]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[18]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[190]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[191]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[19]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[1]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[20]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[21]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[22]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[23]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[24]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[25]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[26]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[27]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[28]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[29]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[2]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[30]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[31]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[32]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[33]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[34]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[35]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[36]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[37]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[38]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[39]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[3]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[40]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[41]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[42]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[43]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[44]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[45]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[46]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[47]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[48]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[49]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[4]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[50]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[51]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[52]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[53]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[54]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[55]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[56]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[57]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[58]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[59]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[5]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[60]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[61]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[62]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[63]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[64]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[65]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[66]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[67]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[68]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[69]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[6]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[70]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[71]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[72]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[73]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[74]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[75]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[76]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[77]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[78]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[79]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[7]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[80]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[81]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[82]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[83]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[84]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[85]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[86]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[87]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[88]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[89]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[8]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[90]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[91]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[92]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[93]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[94]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[95]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[96]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[97]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[98]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[99]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[9]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.distortion_carry[0]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.distortion_carry[10]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.distortion_carry[11]$_DFF_P_}]\
@@ -2352,198 +2550,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_coder.u_cost.length[7]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.length[8]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.length[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[100]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[101]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[102]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[103]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[104]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[105]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[106]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[107]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[108]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[109]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[110]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[111]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[112]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[113]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[114]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[115]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[116]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[117]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[118]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[119]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[120]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[121]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[122]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[123]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[124]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[125]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[126]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[127]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[128]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[129]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[130]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[131]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[132]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[133]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[134]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[135]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[136]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[137]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[138]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[139]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[140]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[141]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[142]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[143]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[144]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[145]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[146]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[147]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[148]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[149]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[150]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[151]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[152]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[153]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[154]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[155]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[156]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[157]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[158]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[159]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[160]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[161]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[162]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[163]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[164]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[165]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[166]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[167]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[168]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[169]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[170]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[171]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[172]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[173]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[174]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[175]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[176]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[177]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[178]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[179]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[180]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[181]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[182]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[183]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[184]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[185]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[186]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[187]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[188]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[189]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[190]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[191]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[26]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[27]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[28]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[29]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[30]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[31]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[32]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[33]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[34]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[35]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[36]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[37]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[39]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[49]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[59]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[68]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[69]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[70]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[71]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[72]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[73]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[74]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[75]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[76]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[77]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[78]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[79]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[80]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[81]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[82]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[83]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[84]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[85]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[86]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[87]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[88]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[89]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[90]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[91]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[92]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[93]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[94]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[95]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[96]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[97]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[98]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[99]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[9]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[0]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[10]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[11]$_DFF_P_}]\
@@ -2572,22 +2578,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_coder.u_cost.offset[7]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[8]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[9]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.push_bits[0]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.push_bits[1]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.push_bits[2]$_DFF_P_}]\
@@ -2912,198 +2902,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_coder.u_cost.reuse[1]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.reuse[2]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.reuse[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[100]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[101]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[102]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[103]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[104]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[105]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[106]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[107]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[108]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[109]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[110]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[111]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[112]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[113]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[114]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[115]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[116]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[117]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[118]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[119]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[120]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[121]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[122]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[123]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[124]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[125]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[126]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[127]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[128]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[129]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[130]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[131]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[132]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[133]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[134]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[135]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[136]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[137]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[138]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[139]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[140]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[141]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[142]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[143]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[144]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[145]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[146]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[147]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[148]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[149]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[150]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[151]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[152]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[153]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[154]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[155]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[156]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[157]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[158]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[159]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[160]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[161]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[162]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[163]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[164]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[165]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[166]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[167]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[168]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[169]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[170]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[171]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[172]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[173]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[174]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[175]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[176]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[177]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[178]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[179]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[180]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[181]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[182]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[183]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[184]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[185]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[186]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[187]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[188]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[189]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[190]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[191]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[26]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[27]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[28]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[29]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[30]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[31]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[32]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[33]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[34]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[35]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[36]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[37]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[39]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[49]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[59]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[68]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[69]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[70]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[71]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[72]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[73]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[74]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[75]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[76]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[77]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[78]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[79]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[80]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[81]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[82]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[83]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[84]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[85]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[86]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[87]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[88]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[89]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[90]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[91]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[92]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[93]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[94]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[95]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[96]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[97]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[98]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[99]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[9]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.weighted_carry[0]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.weighted_carry[10]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.weighted_carry[11]$_DFF_P_}]\
@@ -4646,432 +4444,48 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_coder.u_matcher.distance[381]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[382]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[383]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[384]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[385]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[386]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[387]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[388]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[389]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[390]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[391]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[392]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[393]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[394]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[395]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[396]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[397]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[398]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[399]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[39]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[400]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[401]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[402]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[403]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[404]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[405]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[406]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[407]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[408]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[409]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[410]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[411]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[412]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[413]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[414]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[415]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[416]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[417]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[418]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[419]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[420]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[421]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[422]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[423]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[424]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[425]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[426]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[427]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[428]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[429]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[430]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[431]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[432]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[433]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[434]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[435]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[436]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[437]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[438]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[439]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[440]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[441]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[442]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[443]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[444]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[445]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[446]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[447]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[448]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[449]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[450]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[451]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[452]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[453]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[454]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[455]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[456]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[457]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[458]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[459]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[460]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[461]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[462]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[463]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[464]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[465]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[466]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[467]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[468]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[469]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[470]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[471]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[472]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[473]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[474]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[475]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[476]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[477]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[478]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[479]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[480]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[481]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[482]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[483]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[484]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[485]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[486]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[487]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[488]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[489]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[490]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[491]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[492]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[493]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[494]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[495]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[496]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[497]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[498]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[499]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[49]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[500]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[501]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[502]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[503]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[504]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[505]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[506]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[507]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[508]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[509]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[510]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[511]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[512]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[513]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[514]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[515]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[516]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[517]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[518]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[519]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[520]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[521]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[522]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[523]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[524]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[525]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[526]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[527]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[528]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[529]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[530]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[531]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[532]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[533]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[534]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[535]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[536]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[537]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[538]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[539]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[540]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[541]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[542]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[543]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[544]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[545]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[546]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[547]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[548]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[549]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[550]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[551]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[552]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[553]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[554]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[555]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[556]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[557]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[558]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[559]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[560]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[561]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[562]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[563]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[564]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[565]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[566]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[567]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[568]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[569]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[570]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[571]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[572]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[573]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[574]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[575]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[576]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[577]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[578]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[579]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[580]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[581]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[582]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[583]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[584]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[585]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[586]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[587]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[588]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[589]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[590]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[591]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[592]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[593]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[594]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[595]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[596]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[597]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[598]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[599]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[59]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[600]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[601]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[602]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[603]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[604]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[605]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[606]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[607]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[608]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[609]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[610]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[611]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[612]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[613]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[614]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[615]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[616]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[617]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[618]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[619]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[620]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[621]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[622]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[623]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[624]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[625]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[626]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[627]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[628]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[629]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[630]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[631]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[632]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[633]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[634]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[635]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[636]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[637]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[638]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[639]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[640]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[641]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[642]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[643]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[644]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[645]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[646]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[647]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[648]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[649]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[650]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[651]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[652]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[653]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[654]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[655]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[656]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[657]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[658]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[659]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[660]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[661]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[662]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[663]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[664]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[665]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[666]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[667]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[668]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[669]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[670]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[671]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[672]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[673]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[674]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[675]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[676]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[677]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[678]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[679]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[680]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[681]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[682]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[683]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[684]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[685]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[686]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[687]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[688]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[689]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[68]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[690]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[691]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[692]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[693]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[694]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[695]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[696]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[697]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[698]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[699]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[69]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[700]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[701]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[702]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[703]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[704]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[705]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[706]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[707]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[708]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[709]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[70]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[710]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[711]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[712]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[713]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[714]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[715]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[716]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[717]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[718]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[719]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[71]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[720]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[721]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[722]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[723]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[724]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[725]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[726]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[727]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[728]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[729]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[72]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[730]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[731]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[732]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[733]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[734]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[735]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[736]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[737]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[738]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[739]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[73]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[740]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[741]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[742]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[743]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[744]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[745]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[746]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[747]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[748]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[749]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[74]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[750]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[751]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[752]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[753]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[754]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[755]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[756]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[757]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[758]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[759]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[75]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[760]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[761]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[762]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[763]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[764]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[765]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[766]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[767]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[76]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[77]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[78]$_DFF_P_}]\
@@ -5287,194 +4701,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_coder.u_matcher.tree[1].stored_keys[7]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.tree[1].stored_keys[8]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.tree[1].stored_keys[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[26]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[27]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[28]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[29]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[30]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[31]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[32]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[33]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[34]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[35]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[36]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[37]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[39]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[49]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[59]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[26]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[27]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[28]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[29]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[30]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[31]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[32]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[33]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[34]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[35]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[36]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[37]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[39]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[49]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[59]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[9]$_DFF_P_}]\
            [get_cells {u_coder.u_palette.above[0]$_DFF_P_}]\
            [get_cells {u_coder.u_palette.above[10]$_DFF_P_}]\
            [get_cells {u_coder.u_palette.above[11]$_DFF_P_}]\
@@ -8540,6 +7766,8 @@ set_false_path -hold\
            [get_cells {u_block_former.pair_width[1][5]$_DFFE_PP_}]\
            [get_cells {u_block_former.pair_width[1][6]$_DFFE_PP_}]\
            [get_cells {u_block_former.pair_width[1][7]$_DFFE_PP_}]\
+           [get_cells {u_block_former.palette_load$_SDFF_PP0_}]\
+           [get_cells {u_block_former.palette_start$_SDFF_PP0_}]\
            [get_cells {u_block_former.rp$_SDFFE_PP0P_}]\
            [get_cells {u_block_former.sel_first$_DFFE_PP_}]\
            [get_cells {u_block_former.sel_last$_DFFE_PP_}]\
@@ -8548,6 +7776,10 @@ set_false_path -hold\
            [get_cells {u_block_former.spacing[1]$_SDFFE_PP0P_}]\
            [get_cells {u_block_former.spacing[2]$_SDFFE_PP0P_}]\
            [get_cells {u_block_former.spacing[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_coder.palette_stage_q[1]$_SDFF_PP0_}]\
+           [get_cells {u_coder.palette_stage_q[2]$_SDFF_PP0_}]\
+           [get_cells {u_coder.palette_stage_q[3]$_SDFF_PP0_}]\
+           [get_cells {u_coder.palette_stage_q[4]$_SDFF_PP0_}]\
            [get_cells {u_coder.stage_q[10]$_SDFF_PP0_}]\
            [get_cells {u_coder.stage_q[11]$_SDFF_PP0_}]\
            [get_cells {u_coder.stage_q[12]$_SDFF_PP0_}]\
@@ -8680,6 +7912,198 @@ set_false_path -hold\
            [get_cells {u_coder.u_cost.candidate[98]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.candidate[99]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.candidate[9]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[0]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[100]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[101]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[102]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[103]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[104]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[105]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[106]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[107]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[108]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[109]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[10]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[110]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[111]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[112]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[113]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[114]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[115]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[116]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[117]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[118]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[119]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[11]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[120]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[121]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[122]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[123]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[124]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[125]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[126]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[127]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[128]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[129]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[12]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[130]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[131]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[132]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[133]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[134]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[135]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[136]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[137]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[138]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[139]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[13]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[140]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[141]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[142]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[143]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[144]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[145]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[146]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[147]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[148]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[149]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[14]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[150]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[151]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[152]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[153]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[154]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[155]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[156]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[157]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[158]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[159]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[15]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[160]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[161]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[162]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[163]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[164]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[165]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[166]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[167]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[168]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[169]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[16]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[170]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[171]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[172]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[173]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[174]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[175]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[176]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[177]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[178]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[179]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[17]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[180]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[181]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[182]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[183]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[184]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[185]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[186]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[187]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[188]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[189]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[18]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[190]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[191]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[19]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[1]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[20]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[21]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[22]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[23]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[24]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[25]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[26]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[27]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[28]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[29]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[2]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[30]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[31]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[32]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[33]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[34]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[35]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[36]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[37]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[38]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[39]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[3]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[40]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[41]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[42]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[43]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[44]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[45]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[46]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[47]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[48]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[49]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[4]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[50]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[51]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[52]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[53]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[54]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[55]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[56]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[57]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[58]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[59]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[5]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[60]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[61]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[62]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[63]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[64]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[65]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[66]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[67]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[68]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[69]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[6]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[70]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[71]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[72]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[73]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[74]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[75]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[76]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[77]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[78]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[79]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[7]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[80]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[81]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[82]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[83]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[84]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[85]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[86]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[87]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[88]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[89]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[8]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[90]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[91]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[92]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[93]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[94]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[95]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[96]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[97]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[98]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[99]$_DFF_P_}]\
+           [get_cells {u_coder.u_cost.distortion[9]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.distortion_carry[0]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.distortion_carry[10]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.distortion_carry[11]$_DFF_P_}]\
@@ -8863,198 +8287,6 @@ set_false_path -hold\
            [get_cells {u_coder.u_cost.length[7]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.length[8]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.length[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[100]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[101]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[102]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[103]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[104]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[105]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[106]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[107]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[108]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[109]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[110]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[111]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[112]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[113]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[114]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[115]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[116]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[117]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[118]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[119]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[120]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[121]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[122]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[123]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[124]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[125]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[126]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[127]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[128]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[129]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[130]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[131]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[132]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[133]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[134]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[135]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[136]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[137]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[138]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[139]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[140]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[141]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[142]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[143]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[144]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[145]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[146]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[147]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[148]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[149]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[150]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[151]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[152]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[153]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[154]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[155]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[156]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[157]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[158]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[159]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[160]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[161]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[162]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[163]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[164]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[165]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[166]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[167]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[168]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[169]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[170]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[171]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[172]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[173]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[174]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[175]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[176]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[177]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[178]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[179]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[180]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[181]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[182]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[183]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[184]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[185]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[186]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[187]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[188]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[189]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[190]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[191]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[26]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[27]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[28]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[29]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[30]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[31]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[32]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[33]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[34]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[35]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[36]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[37]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[39]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[49]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[59]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[68]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[69]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[70]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[71]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[72]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[73]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[74]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[75]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[76]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[77]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[78]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[79]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[80]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[81]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[82]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[83]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[84]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[85]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[86]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[87]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[88]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[89]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[90]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[91]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[92]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[93]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[94]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[95]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[96]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[97]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[98]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[99]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.new_distortion[9]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[0]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[10]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[11]$_DFF_P_}]\
@@ -9083,22 +8315,6 @@ set_false_path -hold\
            [get_cells {u_coder.u_cost.offset[7]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[8]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.offset[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.pixel_reuse[9]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.push_bits[0]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.push_bits[1]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.push_bits[2]$_DFF_P_}]\
@@ -9423,198 +8639,6 @@ set_false_path -hold\
            [get_cells {u_coder.u_cost.reuse[1]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.reuse[2]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.reuse[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[100]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[101]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[102]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[103]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[104]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[105]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[106]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[107]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[108]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[109]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[110]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[111]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[112]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[113]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[114]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[115]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[116]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[117]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[118]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[119]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[120]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[121]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[122]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[123]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[124]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[125]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[126]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[127]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[128]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[129]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[130]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[131]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[132]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[133]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[134]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[135]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[136]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[137]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[138]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[139]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[140]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[141]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[142]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[143]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[144]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[145]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[146]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[147]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[148]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[149]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[150]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[151]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[152]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[153]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[154]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[155]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[156]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[157]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[158]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[159]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[160]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[161]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[162]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[163]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[164]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[165]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[166]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[167]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[168]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[169]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[170]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[171]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[172]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[173]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[174]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[175]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[176]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[177]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[178]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[179]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[180]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[181]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[182]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[183]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[184]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[185]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[186]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[187]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[188]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[189]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[190]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[191]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[26]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[27]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[28]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[29]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[30]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[31]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[32]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[33]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[34]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[35]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[36]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[37]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[39]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[49]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[59]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[68]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[69]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[70]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[71]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[72]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[73]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[74]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[75]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[76]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[77]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[78]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[79]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[80]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[81]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[82]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[83]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[84]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[85]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[86]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[87]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[88]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[89]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[90]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[91]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[92]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[93]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[94]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[95]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[96]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[97]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[98]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[99]$_DFF_P_}]\
-           [get_cells {u_coder.u_cost.reuse_distortion[9]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.weighted_carry[0]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.weighted_carry[10]$_DFF_P_}]\
            [get_cells {u_coder.u_cost.weighted_carry[11]$_DFF_P_}]\
@@ -11157,432 +10181,48 @@ set_false_path -hold\
            [get_cells {u_coder.u_matcher.distance[381]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[382]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[383]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[384]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[385]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[386]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[387]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[388]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[389]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[390]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[391]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[392]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[393]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[394]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[395]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[396]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[397]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[398]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[399]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[39]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[400]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[401]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[402]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[403]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[404]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[405]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[406]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[407]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[408]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[409]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[410]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[411]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[412]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[413]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[414]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[415]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[416]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[417]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[418]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[419]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[420]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[421]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[422]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[423]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[424]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[425]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[426]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[427]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[428]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[429]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[430]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[431]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[432]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[433]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[434]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[435]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[436]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[437]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[438]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[439]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[440]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[441]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[442]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[443]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[444]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[445]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[446]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[447]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[448]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[449]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[450]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[451]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[452]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[453]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[454]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[455]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[456]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[457]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[458]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[459]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[460]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[461]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[462]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[463]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[464]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[465]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[466]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[467]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[468]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[469]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[470]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[471]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[472]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[473]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[474]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[475]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[476]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[477]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[478]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[479]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[480]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[481]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[482]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[483]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[484]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[485]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[486]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[487]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[488]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[489]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[490]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[491]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[492]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[493]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[494]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[495]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[496]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[497]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[498]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[499]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[49]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[500]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[501]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[502]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[503]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[504]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[505]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[506]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[507]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[508]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[509]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[510]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[511]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[512]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[513]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[514]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[515]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[516]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[517]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[518]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[519]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[520]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[521]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[522]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[523]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[524]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[525]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[526]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[527]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[528]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[529]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[530]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[531]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[532]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[533]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[534]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[535]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[536]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[537]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[538]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[539]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[540]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[541]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[542]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[543]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[544]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[545]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[546]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[547]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[548]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[549]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[550]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[551]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[552]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[553]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[554]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[555]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[556]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[557]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[558]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[559]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[560]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[561]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[562]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[563]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[564]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[565]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[566]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[567]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[568]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[569]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[570]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[571]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[572]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[573]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[574]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[575]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[576]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[577]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[578]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[579]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[580]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[581]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[582]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[583]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[584]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[585]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[586]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[587]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[588]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[589]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[590]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[591]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[592]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[593]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[594]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[595]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[596]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[597]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[598]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[599]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[59]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[600]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[601]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[602]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[603]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[604]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[605]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[606]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[607]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[608]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[609]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[610]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[611]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[612]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[613]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[614]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[615]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[616]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[617]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[618]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[619]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[620]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[621]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[622]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[623]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[624]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[625]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[626]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[627]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[628]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[629]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[630]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[631]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[632]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[633]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[634]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[635]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[636]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[637]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[638]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[639]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[640]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[641]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[642]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[643]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[644]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[645]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[646]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[647]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[648]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[649]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[650]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[651]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[652]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[653]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[654]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[655]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[656]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[657]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[658]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[659]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[660]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[661]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[662]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[663]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[664]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[665]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[666]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[667]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[668]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[669]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[670]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[671]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[672]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[673]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[674]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[675]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[676]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[677]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[678]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[679]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[680]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[681]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[682]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[683]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[684]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[685]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[686]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[687]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[688]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[689]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[68]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[690]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[691]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[692]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[693]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[694]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[695]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[696]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[697]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[698]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[699]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[69]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[700]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[701]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[702]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[703]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[704]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[705]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[706]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[707]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[708]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[709]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[70]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[710]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[711]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[712]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[713]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[714]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[715]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[716]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[717]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[718]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[719]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[71]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[720]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[721]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[722]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[723]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[724]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[725]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[726]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[727]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[728]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[729]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[72]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[730]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[731]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[732]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[733]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[734]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[735]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[736]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[737]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[738]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[739]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[73]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[740]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[741]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[742]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[743]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[744]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[745]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[746]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[747]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[748]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[749]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[74]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[750]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[751]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[752]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[753]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[754]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[755]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[756]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[757]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[758]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[759]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[75]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[760]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[761]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[762]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[763]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[764]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[765]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[766]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.distance[767]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[76]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[77]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.distance[78]$_DFF_P_}]\
@@ -11798,194 +10438,6 @@ set_false_path -hold\
            [get_cells {u_coder.u_matcher.tree[1].stored_keys[7]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.tree[1].stored_keys[8]$_DFF_P_}]\
            [get_cells {u_coder.u_matcher.tree[1].stored_keys[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[26]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[27]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[28]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[29]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[30]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[31]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[32]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[33]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[34]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[35]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[36]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[37]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[39]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[49]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[59]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_data[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[2].stored_keys[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[26]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[27]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[28]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[29]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[30]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[31]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[32]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[33]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[34]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[35]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[36]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[37]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[38]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[39]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[40]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[41]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[42]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[43]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[44]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[45]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[46]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[47]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[48]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[49]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[50]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[51]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[52]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[53]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[54]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[55]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[56]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[57]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[58]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[59]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[60]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[61]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[62]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[63]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[64]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[65]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[66]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[67]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_data[9]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[0]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[10]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[11]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[12]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[13]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[14]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[15]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[16]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[17]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[18]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[19]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[1]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[20]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[21]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[22]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[23]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[24]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[25]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[2]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[3]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[4]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[5]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[6]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[7]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[8]$_DFF_P_}]\
-           [get_cells {u_coder.u_matcher.tree[3].stored_keys[9]$_DFF_P_}]\
            [get_cells {u_coder.u_palette.above[0]$_DFF_P_}]\
            [get_cells {u_coder.u_palette.above[10]$_DFF_P_}]\
            [get_cells {u_coder.u_palette.above[11]$_DFF_P_}]\
