@@ -318,13 +318,15 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
 # Whole sign-off of the routed block, then the project's own checks on the final layout. Both
 # run whatever the other's verdict, and either failing fails the target.
 SIGNOFF_DIR = build/signoff/$(DESIGN)
+# Parallel checks of the whole run; the figures do not depend on it
+SIGNOFF_JOBS ?= 4
 
 # SIGNOFF_FLAGS=--record records the run's figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPORT_DIR)/4_cts_clock_tree.txt
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def NETLIST=$(BUILD_DIR)/6_final.v \
 	    SCAN_ORDER=4_cts_scan_chains || status=1; \
 	$(MAKE) --no-print-directory read-views || status=1; \

@@ -714,26 +714,28 @@ core. The floorplan check holds the core to at least the row's width.
 Die and core outline at RTL freeze
 ----------------------------------
 
-This is release 1.0's outline, and release 1.1 derives its own from its
-synthesis at its RTL freeze. The release 1.0 RTL is frozen at commit 596558f
-with ``HISTORY_DEPTH`` = 16. Its synthesis (run r04) gives 68,017 standard cells of 9,190.6 um2, so:
+The release 1.1 RTL is frozen at commit 24289b7 with ``HISTORY_DEPTH`` = 16.
+Its synthesis gives 55,189 standard cells of 7,428.9 um2, so:
 
-  A_core = (9,190.6 + 14,348.0) / 0.52 = 45,266.6 um2
+  A_core = (7,428.9 + 14,348.0) / 0.52 = 41,878.7 um2
 
-  H_core = sqrt(45,266.6 / 5) = 95.15 um, which is 352 rows of 0.27 um, or 95.04 um
+  H_core = sqrt(41,878.7 / 5) = 91.52 um, which is 339 rows of 0.27 um, or 91.53 um
 
-  W_core = 45,266.6 / 95.04 = 476.29 um, which is 8,820 sites of 0.054 um, or 476.28 um
+  W_core = 41,878.7 / 91.53 = 457.54 um, which is 8,473 sites of 0.054 um, or 457.542 um
 
 =============== ==================== ================
 outline         width x height (um)  area (um2)
 =============== ==================== ================
-core            476.28 x 95.04       45,265.7
-die             478.44 x 97.20       46,504.4
+core            457.542 x 91.530     41,878.8
+die             459.702 x 93.690     43,069.5
 =============== ==================== ================
 
-The core is 5.01:1 at 52.0% starting utilization. The north row takes
-439.8 um with its gaps and halos. As placed, the line store starts at the core's
-west edge and the FIFO pair ends at its east edge, 42.5 um apart.
+The core is 5.00:1 at 52.0% starting utilization, and the derived width sets
+it, 17.78 um wider than the north row (439.76 um on the site grid). As placed,
+the line store runs from 1.08 to 338.24 um and the FIFO pair from 362.02 to
+458.62 um, 23.78 um apart. Release 1.0's outline (RTL frozen at 596558f,
+9,190.6 um2 of cells) was a core of 476.28 x 95.04 um and a die of
+478.44 x 97.20 um (46,504.4 um2).
 
 Planned size
 ------------

@@ -19,6 +19,8 @@ r05   50e1cdb  sign-off, recorded     +20.1        0        +8.3      0         
 r06   a4c72e1  clean build, sign-off  +14.0        0        +8.6      0          0     10,785         ``r06-closing-signoff.rst``
 r07   ff32790  release run            +14.0        0        +8.6      0          0     10,785         ``r07-release.rst``
 r08   a4c72e1  power by group, r06    n/a          n/a      n/a       n/a        n/a   10,785         ``r08-baseline-power.rst``
+r09   24289b7  GDS, shared RTL        +25.6        0        +8.3      0          0     8,990          ``r09-shared-datapath.rst``
+r10   4eaddd9  GDS, layout additions  +17.1        0        +8.2      0          0     8,689          ``r10-layout-additions.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
@@ -26,4 +28,5 @@ clocks. The r04 to r06 figures are from the sign-off runs' extraction, and
 r05, r06 and r07 gave SIGNOFF PASS. r06 is the closing run: a clean checkout
 built by ``make signoff`` and signed off with the figures recorded. r07 is the
 release run (``--release``) on the same build. r08 reports the workload power
-of that build by group and runs no sign-off.
+of that build by group and runs no sign-off. r09 and r10 are the first layouts of release 1.1, with the
+flow's own figures (no sign-off run).
