@@ -18,6 +18,13 @@ if {$::env(ECO_SPEF) ne ""} {
         read_spef -corner $corner $build/7_eco_before.spef
     }
 }
+
+# The port budgets count from the registers' mean clock arrival, which the constraints measure
+# as they are read. Read before the extraction, they took the tree's arrivals without wires,
+# a reference pin about 15 ps later than sign-off's at the fast corner, and input hold looked
+# better than it is. They are read again on the extracted wires, as sign-off reads them.
+read_constraints $::env(FUNC_SDC)
+sram_hold_margin
 report_stage 7_eco_before
 
 # Pins and places of every net, to find those that the repair touches

@@ -29,6 +29,10 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/6_final.spef
 }
+
+# Port budgets measured on the extracted wires, as in the ECO round
+read_constraints $::env(FUNC_SDC)
+sram_hold_margin
 report_stage 6_final
 
 set report [open $reports/6_final.txt a]
