@@ -297,10 +297,10 @@ same way, which found G1 to G7.
        register, the FIFO read and the hold at every SRAM input must absorb.
        The read budget had no clock term.
      - medium
-     - The gate takes the place of release 1.0's per-macro clock buffer at
-       the foot of the channel, with its clock input on the register tree,
-       so the macro clock arrives one cell after the registers' as before.
-       The clock-tree stage reports each macro's arrival, and the hold buffers
+     - The gate's clock input is a sink of the register tree, and the macro
+       keeps its clock buffer at the foot of its channel behind the gate. The
+       clock-tree stage reports each macro's arrival (238.5 to 265.5 ps at SS
+       against the registers' mean of 251.0 ps in r12), and the hold buffers
        at SRAM inputs are counted against release 1.0's.
      - Setup at SS and hold at FF in the release 1.1 sign-off, and the
        layout additions table of its run record
