@@ -1334,7 +1334,7 @@ functional mode.
      - pass on the RTL
      - r12
    * - scan shift
-     - SHIFTBITS bits over 16 chains, pass on the final netlist
+     - 6,416 bits over 16 chains, pass on the final netlist
      - r12
 
 The line and the branch that no run reaches are the same case item, the code
