@@ -29,8 +29,8 @@ about 20% for blanking and stalls. In blocks, that rate is one block every
 
 The block is closed on ASAP7 at the SS corner (0.63 V, 100 C). It is one flat
 level with 18 SRAM macros. Release 1.0 placed 81,806 cells (run r06), and
-release 1.1 shares the coding datapath over the block interval to place fewer
-(see *Shared stages*). The macros are sixteen ``fakeram_256x64`` for the
+release 1.1 shares the coding datapath over the block interval and places
+63,781 (run r12, see *Shared stages*). The macros are sixteen ``fakeram_256x64`` for the
 line store and two ``fakeram7_64x256`` for the FIFO. The requirements
 estimated about 48,000 placed cells. The planned size is the measured one of
 the current release, and *Planned size* under *Derived sizes and margins*
