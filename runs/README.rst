@@ -21,6 +21,9 @@ r07   ff32790  release run            +14.0        0        +8.6      0         
 r08   a4c72e1  power by group, r06    n/a          n/a      n/a       n/a        n/a   10,785         ``r08-baseline-power.rst``
 r09   24289b7  GDS, shared RTL        +25.6        0        +8.3      0          0     8,990          ``r09-shared-datapath.rst``
 r10   4eaddd9  GDS, layout additions  +17.1        0        +8.2      0          0     8,689          ``r10-layout-additions.rst``
+r11   507998d  clean build, sign-off  +25.6        0        -4.5      0          n/a   8,689          ``r12-closing-signoff.rst``
+r12   f54dd6d  clean build, sign-off  +25.6        0        +8.0      0          0     8,693          ``r12-closing-signoff.rst``
+r13   cab98b6  release run            +25.6        0        +8.0      0          0     8,693          ``r13-release.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
@@ -29,4 +32,6 @@ r05, r06 and r07 gave SIGNOFF PASS. r06 is the closing run: a clean checkout
 built by ``make signoff`` and signed off with the figures recorded. r07 is the
 release run (``--release``) on the same build. r08 reports the workload power
 of that build by group and runs no sign-off. r09 and r10 are the first layouts of release 1.1, with the
-flow's own figures (no sign-off run).
+flow's own figures (no sign-off run). r11 failed
+``slack`` (input hold at FF) and was stopped after its timing checks. r12
+is the closing run of release 1.1 and r13 its release run.

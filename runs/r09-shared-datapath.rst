@@ -38,8 +38,7 @@ Layouts
 -------
 
 ========================================= ========== ========== ==========
-figure                                    r06 (1.0)  shared     + SRAM
-                                                     RTL        gates
+figure                                    r06 (1.0)  shared RTL with gates
 ========================================= ========== ========== ==========
 placed cells at placement                 79,133     66,264     n/a
 placed cells, routed                      81,806     67,906     68,400
