@@ -216,10 +216,11 @@ covering runs are named in the release 1.1 run records.
      - medium
      - The history keeps its own exact compares of the candidates and the
        reconstructions against the entries.
-     - ``+test=history`` (about 600 blocks of the first kind and 60 of the
-       second on which a later block depends, counted on the reference
-       model), and ``+test=recon_equal`` for new and reused colors that share
-       one reconstruction, which the locked runs did not reach
+     - The locked runs, with about 600 blocks of the first kind (nearly all
+       in ``+test=history``) and 60 of the second on which a later block
+       depends, counted on the reference model, and ``+test=recon_equal`` for
+       new and reused colors that share one reconstruction, which the locked
+       runs did not reach
    * - A3
      - The row width of 437.8 um counted seven 2 um gaps and left out the one
        before the FIFO pair. At 5,700 um2 of cells the derived core is
