@@ -58,6 +58,19 @@ time them as related.
 block on ``clk``. ``hresetn`` must be released synchronously to ``hclk``, as
 AMBA requires, and must meet the AHB-Lite input budget.
 
+Registers at bring-up
+=====================
+
+Software writes SLICE_W, SLICE_H, LAMBDA, THRESH, QSTEP and CTRL, then writes
+1 to APPLY and waits for BUSY to read 0. CTRL = 0x1 sets ``ENABLE`` alone and
+runs the lane with pattern mode. CTRL = 0x3 also sets ``PATTERN_OFF`` (bit 1,
+from release 1.2), which keeps pattern mode from winning from the next slice
+start on, so that the lane runs on the transform and prediction paths alone.
+This is meant for a product or a test that has to leave pattern mode out.
+Release 1.1 has no such field and reads bit 1 of CTRL as 0. After ``hresetn``
+alone CTRL reads 0 while the core keeps the set it was given, ``PATTERN_OFF``
+included, so software should write CTRL and apply again after a fabric reset.
+
 Port timing
 ===========
 
@@ -79,6 +92,26 @@ interface      clock    into the block      out of the block
 
 ``fifo_ready`` reaches the FIFO's output buffer and level through a few gates
 before its first flop, so the rate buffer must drive it from a flop.
+
+Which path codes a block
+========================
+
+Every block on the block bus gets one ``mode_valid`` pulse, 13 cycles after
+its ``blk_valid`` and before the next block's ``blk_valid``, unless a core
+reset cuts it short. With ``mode_pattern`` 1 the block is coded in pattern
+mode and reaches the rate buffer through the FIFO. With ``mode_pattern`` 0 the
+transform and prediction paths must code the block themselves, with their own
+best mode.
+
+They must code every block for which ``mode_pattern`` is 0, whether or not
+their cost arrived in the window (``nbr_valid`` sampled at edges 1 to 6, see
+*pme interface*, Neighbor cost and mode). A block that gets ``mode_pattern`` 0
+with NBR_MISSING is one whose slice has ``PATTERN_OFF`` set and whose cost did
+not arrive in its window. Pattern mode has not coded it and it has no FIFO
+entry, so it is still theirs to code. With ``PATTERN_OFF`` set, every block of
+the slice gets ``mode_pattern`` 0 and is theirs, and the FIFO gets no entry
+from that slice. With ``PATTERN_OFF`` clear, a block whose cost is missing or
+comes after the window is won by pattern mode, with NBR_MISSING.
 
 Neighbors and pins
 ==================

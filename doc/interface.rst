@@ -245,10 +245,10 @@ and H = 2 x (``SLICE_H`` + 1) lines.
 After a core reset, and after the last pixel of every slice, the writer waits
 for a slice start. In that state an accepted pixel with ``pix_sos`` = 1 is pixel
 (0, 0) of a new slice, and the slice takes the core's ``SLICE_W``, ``SLICE_H``,
-``LAMBDA``, ``THRESH`` and ``QSTEP`` at that edge. An accepted pixel with
-``pix_sos`` = 0 is discarded and raises SOS_MISSING. Inside a slice, a pixel with
-``pix_sos`` = 1 is taken as ordinary data at its position and raises SOS_LATE.
-The writer does not restart the slice.
+``LAMBDA``, ``THRESH``, ``QSTEP`` and ``PATTERN_OFF`` at that edge. An accepted
+pixel with ``pix_sos`` = 0 is discarded and raises SOS_MISSING. Inside a slice,
+a pixel with ``pix_sos`` = 1 is taken as ordinary data at its position and
+raises SOS_LATE. The writer does not restart the slice.
 
 ``pix_ready`` comes from a flip-flop ANDed with the synchronized core reset. It
 is 0 while the core is in reset, until the core has received a configuration
@@ -282,6 +282,20 @@ without an error.
 ``mode_valid`` pulses at edge 13 of every block. ``mode_pattern`` gives the
 decision at the same edge, holds until the next pulse and is 0 after a core
 reset.
+
+``PATTERN_OFF`` keeps pattern mode from winning. It travels like ``LAMBDA``.
+APPLY moves it to the core, a slice takes it at its ``pix_sos`` pixel, and
+every block of that slice is decided under it. Blocks already stored keep the
+value of their own slice. A block of a slice with ``PATTERN_OFF`` = 1 gets
+``mode_pattern`` 0 at its edge 13, whatever its cost and the neighbor cost. It
+is not pushed into the FIFO, so it changes nothing on ``fifo_*`` or in
+FIFO_LEVEL, and it neither updates the history nor counts in WINS. The block
+still goes out on the block bus and counts in BLOCKS, and ``nbr_valid`` is
+captured and checked in its window as above, with NBR_MISSING and NBR_EXTRA
+raised by the same rules. A block with no neighbor cost therefore gets
+``mode_pattern`` 0 and NBR_MISSING. Every slice starts with an empty history,
+so the FIFO entries of a slice with ``PATTERN_OFF`` = 0 do not depend on the
+setting of the slice before it.
 
 FIFO
 ====
@@ -331,11 +345,13 @@ Every register is 32 bits wide. The reset values are those after ``hresetn``.
 0x00 CTRL
 ---------
 
-====== ======== ====== ===== ================================================
-bits   field    access reset meaning
-====== ======== ====== ===== ================================================
-0      ENABLE   RW     0     The core accepts pixels (takes effect by APPLY).
-====== ======== ====== ===== ================================================
+====== =========== ====== ===== ================================================
+bits   field       access reset meaning
+====== =========== ====== ===== ================================================
+0      ENABLE      RW     0     The core accepts pixels (takes effect by APPLY).
+1      PATTERN_OFF RW     0     Pattern mode never wins (takes effect by APPLY,
+                                from the next ``pix_sos`` pixel).
+====== =========== ====== ===== ================================================
 
 0x04 APPLY
 ----------
@@ -502,6 +518,10 @@ When requests meet
      - ``ENABLE`` acts when the set lands. The other fields take effect at the
        next ``pix_sos`` pixel. Blocks already stored keep the settings of their
        own slice.
+   * - Apply that sets or clears ``PATTERN_OFF`` while a slice is in flight
+     - The slice in flight and the blocks already stored keep the value that
+       their slice took at its ``pix_sos`` pixel. The new value takes effect
+       at the next ``pix_sos`` pixel, so no slice is decided under two values.
    * - Apply while BUSY
      - The apply is pending and starts when the current transfer ends, with
        the register values at that edge. Several pending applies make one
@@ -509,6 +529,12 @@ When requests meet
    * - Register write in the transfer after APPLY
      - Not part of that apply, unless the apply is pending. Otherwise it needs
        another APPLY.
+   * - Write to CTRL while BUSY
+     - As for the other registers. CTRL reads the new value at once. A pending
+       apply carries it to the core, and a transfer already in progress keeps
+       the value it started with, so the write then needs another APPLY.
+   * - Read of CTRL with ``ENABLE`` and ``PATTERN_OFF`` set
+     - Reads 0x3.
    * - AHB access to STATUS, ERRORS, BLOCKS, WINS or FIFO_LEVEL while the core
        is in reset
      - OKAY with no wait states. BLOCKS, WINS and FIFO_LEVEL read the last
@@ -526,7 +552,11 @@ When requests meet
    * - ``nbr_valid`` twice in a window
      - The first is captured and the second raises NBR_EXTRA.
    * - ``nbr_valid`` never
-     - NBR_MISSING, and the neighbor cost is 2^20 - 1, so pattern mode wins.
+     - NBR_MISSING, and the neighbor cost is 2^20 - 1, so pattern mode wins
+       unless the block's slice has ``PATTERN_OFF`` set.
+   * - ``nbr_valid`` never, with ``PATTERN_OFF`` set in the block's slice
+     - NBR_MISSING, and ``mode_pattern`` 0 at edge 13. No FIFO push, no
+       history update and no WINS count.
    * - ``rst_n`` alone in mid-traffic
      - ``pix_ready``, ``blk_valid``, ``mode_valid`` and ``fifo_valid`` fall in
        the same cycle as ``rst_n``, and no ``clk`` transfer happens at an edge
@@ -534,6 +564,11 @@ When requests meet
        ``mode_valid``), FIFO entries not yet popped, the history, the counters
        and the core's configuration are lost. The register file is unchanged.
        ``blk_first``, ``mode_pattern`` and the core's counters are 0 after it.
+   * - ``rst_n`` alone, with ``PATTERN_OFF`` applied
+     - The core's copy is cleared with the rest of its configuration. The
+       resend brings back the last applied set with this bit in it, and
+       ``pix_ready`` stays 0 until that set has landed, so the first slice
+       after the reset is decided under the applied value.
    * - ``hresetn`` alone in mid-traffic
      - An AHB transfer in progress is lost. Registers return to their reset
        values, ERRORS and APPLIED are cleared, and BLOCKS, WINS and FIFO_LEVEL
@@ -542,6 +577,10 @@ When requests meet
        cut short may still complete in the core with the unchanged crossing
        register. Events of a snapshot in flight can appear in ERRORS after the
        reset.
+   * - ``hresetn`` alone, with ``PATTERN_OFF`` applied
+     - CTRL returns to 0, but the core keeps its applied set, ``PATTERN_OFF``
+       included, and later slices are still decided under it. A new value
+       reaches the core only by another write to CTRL and an APPLY.
    * - First cycle after ``rst_n`` rises
      - The core stays in reset for two more ``clk`` edges, so the four
        handshake outputs are 0 and ``nbr_valid`` is ignored without an error.

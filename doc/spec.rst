@@ -30,15 +30,17 @@ about 20% for blanking and stalls. In blocks, that rate is one block every
 The block is closed on ASAP7 at the SS corner (0.63 V, 100 C). It is one flat
 level with 18 SRAM macros. Release 1.0 placed 81,806 cells (run r06), and
 release 1.1 shares the coding datapath over the block interval and places
-63,781 (run r12, see *Shared stages*). The macros are sixteen ``fakeram_256x64`` for the
-line store and two ``fakeram7_64x256`` for the FIFO. The requirements
-estimated about 48,000 placed cells. The planned size is the measured one of
-the current release, and *Planned size* under *Derived sizes and margins*
-breaks it down by unit. The current memory release has no 256 x 128 macro, and the
-build removes ``fakeram_256x128`` from its copy of the platform so that no
-netlist, DEF or GDS can contain it. Registers are on AHB-Lite, on their own
-asynchronous fabric clock (``hclk``, 400 MHz). Ports and registers are
-specified in the interface description (*pme interface*).
+63,781 (run r12, see *Shared stages*). Release 1.2 adds a register field that
+keeps pattern mode from winning (see *Pattern mode switch*), made as an ECO on
+release 1.1's layout (see *Release 1.2 ECO*). The macros are sixteen
+``fakeram_256x64`` for the line store and two ``fakeram7_64x256`` for the FIFO.
+The requirements estimated about 48,000 placed cells. The planned size is the
+measured one of the current release, and *Planned size* under *Derived sizes
+and margins* breaks it down by unit. The current memory release has no
+256 x 128 macro, and the build removes ``fakeram_256x128`` from its copy of the
+platform so that no netlist, DEF or GDS can contain it. Registers are on
+AHB-Lite, on their own asynchronous fabric clock (``hclk``, 400 MHz). Ports and
+registers are specified in the interface description (*pme interface*).
 
 The parameter ``HISTORY_DEPTH`` sets the number of history entries. It moves
 the area more than anything else because the matcher compares every color with
@@ -60,12 +62,12 @@ has W/8 blocks.
 The writer stores pixels into one of two line-pair buffers in the line store
 while the reader drains the other one. When the writer finishes a pair, the
 pair is full and takes a tag with the slice width, the first-pair and last-pair
-flags and the coding settings (``LAMBDA``, ``THRESH``, ``QSTEP``) that the slice
-took at its ``pix_sos`` pixel. The reader drains full pairs in the order they
-were written, block 0 first, and each block carries its pair's settings down
-the pipeline. A pair is free again once its last block has been read. After a
-core reset the first slice goes into buffer 0, and from then on the buffers
-alternate 0, 1, 0, 1 across slice boundaries.
+flags and the coding settings (``LAMBDA``, ``THRESH``, ``QSTEP``,
+``PATTERN_OFF``) that the slice took at its ``pix_sos`` pixel. The reader
+drains full pairs in the order they were written, block 0 first, and each block
+carries its pair's settings down the pipeline. A pair is free again once its
+last block has been read. After a core reset the first slice goes into buffer
+0, and from then on the buffers alternate 0, 1, 0, 1 across slice boundaries.
 
 The reader decides at edge -4 of a block whether to issue it. It issues the
 block at that edge when all of the following hold:
@@ -172,7 +174,8 @@ best registers.
        entry.
    * - 12
      - decision, history
-     - Our cost against the neighbor cost. One-hot select per history slot.
+     - Our cost against the neighbor cost, with a limit of 0 under
+       ``PATTERN_OFF``. One-hot select per history slot.
    * - 13
      - decision, history, FIFO
      - ``mode_valid`` rises. On a pattern win the history is updated and the
@@ -299,6 +302,79 @@ arrival) aims below that. The figure is an estimate and not a bar. The
 sign-off holds release 1.1 to at most 70,000 placed cells, against the
 requirements' estimate of 48,000.
 
+Pattern mode switch
+-------------------
+
+``PATTERN_OFF`` (CTRL bit 1) keeps pattern mode from winning, so that the lane
+can run on the transform and prediction paths alone. The bit takes the path of
+``LAMBDA``, one flip-flop per stage, and a slice is decided under the value
+that it took at its ``pix_sos`` pixel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - register
+     - clock
+     - loads
+   * - ``ctrl_pattern_off`` in the register file
+     - ``hclk``
+     - At the end of a write to CTRL. ``hresetn`` clears it.
+   * - crossing register, bit 44
+     - ``hclk``
+     - With the other bits when a transfer starts. No reset.
+   * - ``cfg_pattern_off`` in the core configuration
+     - ``clk``
+     - When the core takes a set from the crossing register. ``rst_n`` clears
+       it.
+   * - ``next_pattern_off`` in the pixel input
+     - ``clk``
+     - At every edge, beside the pixel input register and the other ``next_*``
+       settings.
+   * - ``slice_pattern_off``, the slice tag
+     - ``clk``
+     - At the ``pix_sos`` pixel that starts a slice.
+   * - ``pair_pattern_off[0]`` and ``[1]`` in the block former
+     - ``clk``
+     - When the writer finishes that pair.
+   * - ``blk_pattern_off``, the block's settings
+     - ``clk``, behind the settings gate
+     - At edge -2 of a block, from the pair being drained, with the palette
+       input register.
+
+These are eight flip-flops. The crossing register grows from 44 to 45 bits,
+and the new bit goes above the others (bit 44), so the fields of release 1.1
+keep their positions, with ``ENABLE`` in bit 43 and ``QSTEP`` in bits 2 to 0.
+The pixel input's delay register carries the bit with the other ``next_*``
+settings. Without it, a set that lands at the edge that takes a ``pix_sos``
+pixel could give the slice a new ``PATTERN_OFF`` with its old ``LAMBDA``. As
+for the other fields, only the register file's and the core's flip-flops have
+a reset, and the others are always loaded before they are read. A fabric
+reset alone clears CTRL and leaves the core's value as it is, and a core reset
+alone clears the core's value until the resend brings back the last applied
+one.
+
+At edge 12 the decision compares against a limit of 0 when ``blk_pattern_off``
+is set. A limit of 0 makes ``weighted < limit`` false for every cost, so
+``win`` is 0, and the rest follows from it: ``mode_pattern`` 0 at edge 13, no
+FIFO push, no history commit and no WINS count. The bit acts on the two
+operands of the limit mux (``captured ? nbr_hold : 0xFFFFF``). It sets the
+captured flag and clears the held cost as the mux sees them, so the mux gives 0
+and neither the mux nor the compare changes. The two gated operands
+(``limit_captured`` and ``limit_hold``) are kept as nets in synthesis, so that
+the ECO finds them beside the start layout's own operands (see *Release 1.2
+ECO*). That costs one gate per held-cost bit and one on the captured flag,
+ahead of the mux. The held cost is stable from the end of the capture window
+and ``blk_pattern_off`` from edge -2, both long before edge 12. The edge-12
+compare is among the slower paths of the block, and the bit adds no gate after
+it. The coding pipeline still runs for such a block, and its result is
+dropped. The capture and the checks of ``nbr_valid`` do not change, so
+NBR_MISSING and NBR_EXTRA are raised as without the bit.
+
+With the eight flip-flops, the register counts of the size breakdown (see
+*Planned size*) become 121 in the register file, 95 in the configuration
+crossing, 179 in the pixel input and 114 in the block former, 5,723 in all.
+
 Coding algorithm
 ================
 
@@ -388,9 +464,11 @@ Decision
 ``nbr_valid`` and ``nbr_cost`` are registered at the port. The first
 ``nbr_valid`` sampled at edges 1 to 6 of the block in flight is captured, and
 the interface description gives the outcome of an early, late, repeated or
-missing one. A missing neighbor cost counts as 2^20 - 1, so pattern mode always
-wins then. Pattern mode wins when our cost is strictly lower than the neighbor
-cost, and a tie goes to the neighbor. At edge 13 ``mode_valid`` pulses with
+missing one. A missing neighbor cost counts as 2^20 - 1, so pattern mode wins
+then, unless the block's slice has ``PATTERN_OFF`` set. With it set the limit
+of the compare is 0 and pattern mode never wins (see *Pattern mode switch*).
+Pattern mode wins when our cost is strictly lower than the neighbor cost, and a
+tie goes to the neighbor. At edge 13 ``mode_valid`` pulses with
 ``mode_pattern`` set to the result. A win updates the history and pushes the
 coded block at the same edge. A loss leaves both unchanged.
 
@@ -480,10 +558,10 @@ signals cross between them, each through ``pme_sync2`` two-flop synchronizers
 with no reset:
 
 * The configuration goes from ``hclk`` to ``clk`` as one set. An apply loads a
-  crossing register, which no reset changes, and starts a four-phase request and
-  acknowledge. The core loads its own configuration register from the crossing
-  register when it sees the synchronized request high while its acknowledge is
-  low.
+  45-bit crossing register, which no reset changes, and starts a four-phase
+  request and acknowledge. The core loads its own configuration register from
+  the crossing register when it sees the synchronized request high while its
+  acknowledge is low.
 * Status goes from ``clk`` to ``hclk`` as a snapshot (error events, block and win
   counters, FIFO level), by a four-phase handshake that repeats all the time.
   The core's configured flag crosses as a level.
@@ -1260,6 +1338,134 @@ uncertainty and a 5% derate on cells and nets. Besides the line-store read, the
 long paths we expect are the matcher's distance stage, the minimum trees, the
 ``LAMBDA`` multiply and the history commit, which fans out to every entry. SLVT
 cells must stay at or below 32% of all cells.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 adds ``PATTERN_OFF`` to release 1.1 as an ECO on release 1.1's
+routed database, so that all that release 1.1's sign-off showed and the change
+does not touch stays as it was. Release 1.1's RTL stays frozen at 24289b7, and
+with its constraints and flow ``make`` still builds its database. The change to
+the RTL, the reference model and the testbench is a patch set in ``eco/``,
+which ``make`` applies to a copy in the build folder.
+
+The ECO is a stage of its own, separate from the flow's hold and setup round
+(``make eco``), and it starts from release 1.1's ``6_final.odb`` after that
+round. It synthesizes the patched copy with the same synthesis script and
+takes as its change set every endpoint whose function differs between the two
+syntheses. Output ports count as well as registers, because the CTRL readback
+reaches ``ahb_hrdata[1]`` through the read mux with no register on the way. For
+each endpoint it copies the fan-in cone of the new netlist back only to nets
+that have a functional match in the start database, so the change at the
+compare costs a gate per operand bit ahead of the limit mux and leaves release
+1.1's placed and repaired mux and compare in place. The stage then removes gates left without loads and the fill
+where new cells go, makes the new flip-flops scan flip-flops and stitches each
+into the nearest of the shortest chains of its clock, places the new cells with
+every start cell locked, reroutes the touched nets, repairs, refills, extracts
+and writes the GDS and the views. New flip-flops keep the RTL's names, and
+``blk_pattern_off`` takes the settings gate's output as its clock. Release 1.1
+has no spare cells, so the ECO may change every layer.
+
+The ECO has its own sign-off configuration in ``signoff/`` with the same
+locked limits. It names the patched copy as the design and the new synthesis as
+the synthesized netlist, and lists ``cfg_pattern_off`` in its
+configuration-crossing entry. Its ``[frozen]`` table starts from release 1.1's
+routed database and keeps ports, pins, pin order, outline, placement and the
+clock tree, and each exception in it (the removed gates, the new flip-flops as
+clock sinks) carries its reason. Equivalence is checked between the ECO
+netlist and the patched RTL, and the scan shift simulation runs through every
+chain of the ECO layout.
+
+Size estimate
+-------------
+
+The ECO's goals are set from an estimate made from the cut cones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 42
+
+   * - change
+     - cells added
+     - cells removed
+     - nets rerouted
+     - basis
+   * - new flip-flops
+     - 8
+     - 0
+     - 32
+     - Each drives a new net and joins a clock net, the scan enable net and a
+       chain link.
+   * - logic in front of them
+     - 9
+     - 0
+     - 25
+     - A mux or enable gate for each, and an inverter in front of the
+       crossing bit. 9 new nets and 16 existing input nets.
+   * - CTRL readback at ``ahb_hrdata[1]``
+     - 7
+     - 6
+     - 34
+     - Bit 1 of the read mux rebuilt with the CTRL term. 6 new nets, the
+       output net, 22 input nets and the 5 nets of the removed gates.
+   * - limit mux operands at edge 12
+     - 21
+     - 0
+     - 42
+     - One gate per held-cost bit and one on the captured flag. Each drives
+       a new net and reads an existing one.
+   * - repair buffers
+     - 5
+     - 0
+     - 5
+     - 0.109 per cell for the 45 new cells above, rounded up.
+   * - hold buffers
+     - 2
+     - 0
+     - 2
+     - 0.131 per flip-flop for the 8 new ones, rounded up.
+   * - neighbors moved by the router
+     - 0
+     - 0
+     - 52
+     - One existing net per added cell.
+   * - total
+     - 52
+     - 6
+     - 192
+     -
+
+The gates in front of the new flip-flops are counted on the cones of a
+``LAMBDA`` bit in release 1.1's synthesized netlist (the 55,189 cells of run
+r12). There that bit has one gate in front of its flip-flop in the register
+file, the core configuration, the slice tag, each pair entry and the block's
+settings, and one inverter in front of the delay register. The crossing bit has
+two, its mux and an inverter, because the only flip-flops that synthesis may
+use have an inverted output. In the same netlist bit 1 of the read mux is six
+gates whose inner nets nothing else reads. The CTRL term changes the function
+of each of them, so none keeps a match. The cone is rebuilt from its 21 inputs,
+the CTRL read decode and ``ctrl_pattern_off``, with seven gates in place of
+six, and the six old gates are left without loads and removed.
+
+The buffers follow release 1.1's layout (see *Planned size*). It added 6,010
+repair buffers and inverters (2,241 for slew, 183 for capacitance and 3,586
+others) to 55,189 synthesized cells, which is 0.109 per cell and 4.9 for
+the 45 new cells. Away from the SRAM inputs it added 748 hold buffers (672
+elsewhere and 76 on scan links) for 5,708 scan flip-flops, which is 0.131 per
+flip-flop and 1.05 for the eight new ones.
+
+A net counts as rerouted when its pins change. These are the output net of
+every new cell, every existing net that a new cell reads or that a removed
+gate read, the clock net, scan enable and chain link of each new flip-flop,
+and the nets of the removed gates. Every new cell goes where fill stood, under
+existing wires, and the router may move one of them to reach its pins, which
+the last row allows for as one net per added cell. The counts leave out fill,
+which the stage removes and puts back.
+
+The goals in the ECO's configuration are twice these totals: at most 104 cells
+added, 12 cells removed and 384 nets rerouted, with no start cell moved.
+
+Measured figures are in the run record of the ECO.
 
 Verification
 ============
