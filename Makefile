@@ -50,7 +50,7 @@ help:
 	@echo "make eco         ECO round on the routed database: 7_eco.odb"
 	@echo "make gds         $(BUILD_DIR)/6_final.gds"
 	@echo "make views       abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin orders, scan chain order"
-	@echo "make handoff     copies the committed views from $(VIEW_DIR) into views/"
+	@echo "make handoff     copies the built views from $(VIEW_DIR) into $(HANDOFF_DIR)"
 	@echo "make read-views  reads the committed views afresh: port timing, GDS outline and layers, SDC"
 	@echo "make picture-final  $(BUILD_DIR)/6_final.png"
 	@echo "make signoff     every stage to GDS and views, the whole sign-off and the project's checks"
@@ -279,23 +279,27 @@ $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_PINS) &: $(BUILD_DIR)/6
 	$(call run,VIEW_PART=layout $(PNR_RUN) flow/views.tcl,views_layout)
 
 # Scan chain order for the test team, traced link by link in the final netlist and held against
-# the order that the clock-tree stage stitched
-$(VIEW_CHAINS): $(VIEW_DIR)/$(DESIGN).v $(BUILD_DIR)/4_cts_scan_chains.tsv scripts/scan_chain_order.py
-	python3 scripts/scan_chain_order.py --netlist $< --stitched $(BUILD_DIR)/4_cts_scan_chains.tsv \
+# the order that the clock-tree stage stitched (or, after a functional ECO, the ECO stage)
+SCAN_STITCHED ?= $(BUILD_DIR)/4_cts_scan_chains.tsv
+
+$(VIEW_CHAINS): $(VIEW_DIR)/$(DESIGN).v $(SCAN_STITCHED) scripts/scan_chain_order.py
+	python3 scripts/scan_chain_order.py --netlist $< --stitched $(SCAN_STITCHED) \
 	    --liberty $(SLOW_LIBS) --header '$(VIEW_HEADER)' --out $@
 
-# Committed copies of the views for the parent, under views/ (listed in views/README.rst)
+# Committed copies of the views for the parent, a folder for each release (views/README.rst)
 .PHONY: handoff read-views
+HANDOFF_DIR  ?= views/release-1.1
 HANDOFF_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.lef _slow.lib _fast.lib _func.sdc _shift.sdc _scan_chains.tsv)
 
 handoff: $(HANDOFF_FILES)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(HANDOFF_DIR)
+	cp $^ $(HANDOFF_DIR)/
 
 # The committed views read afresh by the open tools, with the routed GDS and netlist of the build.
 # It reads what is there and builds nothing, so a missing file fails it.
 read-views:
-	scripts/read_views.sh
+	scripts/read_views.sh --views $(HANDOFF_DIR) --gds $(BUILD_DIR)/6_final.gds --netlist $(VIEW_DIR)/$(DESIGN).v \
+	    --out $(BUILD_DIR)/read_views
 
 # Picture of the routed layout
 picture-final: $(BUILD_DIR)/6_final.png
@@ -324,12 +328,15 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record records the run's figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Release 1.2 is a functional ECO on this build's routed database, and its sign-off follows
+# (signoff-eco in eco/eco.mk).
 signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPORT_DIR)/4_cts_clock_tree.txt
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def NETLIST=$(BUILD_DIR)/6_final.v \
 	    SCAN_ORDER=4_cts_scan_chains || status=1; \
 	$(MAKE) --no-print-directory read-views || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Early sign-off of the placed layout
@@ -371,8 +378,11 @@ check-vt: $(BUILD_DIR)/3_place.odb
 check-selftest: $(PLATFORM_STAMP)
 	scripts/selftest_checks.sh
 
+# RESET_X_REPLACEMENTS may name RTL files that stand in for those of the same name (a patched copy).
+RESET_X_REPLACEMENTS ?=
+
 reset-x:
-	tools/run_reset_x.sh
+	tools/run_reset_x.sh $(RESET_X_REPLACEMENTS)
 
 scan-shift: $(BUILD_DIR)/3_place.odb
 	tools/run_scan_shift.sh $(NETLIST) $(BUILD_DIR)/$(SCAN_ORDER).tsv $(REPORT_DIR)/$(SCAN_ORDER).txt
@@ -440,5 +450,6 @@ $(REPORT_DIR)/power_groups.txt: $(STAMP_DIR)/power_groups.md5
 
 # Size breakdown by unit, a report for the specification's Planned size
 include tools/size.mk
+include eco/eco.mk
 
 FORCE:
