@@ -161,35 +161,35 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion of the core reset through the synchronizer's clear; synchronous release"
 
-# Hand-off views committed under views/ for the parent, each equal to the one that make views builds
+# Release 1.1 hand-off views, committed under views/release-1.1/ for the parent, each equal to the one that make views builds
 # abstract of the routed block
 [[rebuilt]]
-committed = "views/pme.lef"
+committed = "views/release-1.1/pme.lef"
 built = "build/pme/views/pme.lef"
 
 # timing model at the slow corner
 [[rebuilt]]
-committed = "views/pme_slow.lib"
+committed = "views/release-1.1/pme_slow.lib"
 built = "build/pme/views/pme_slow.lib"
 
 # timing model at the fast corner
 [[rebuilt]]
-committed = "views/pme_fast.lib"
+committed = "views/release-1.1/pme_fast.lib"
 built = "build/pme/views/pme_fast.lib"
 
 # functional constraints as written
 [[rebuilt]]
-committed = "views/pme_func.sdc"
+committed = "views/release-1.1/pme_func.sdc"
 built = "build/pme/views/pme_func.sdc"
 
 # shift constraints as written
 [[rebuilt]]
-committed = "views/pme_shift.sdc"
+committed = "views/release-1.1/pme_shift.sdc"
 built = "build/pme/views/pme_shift.sdc"
 
 # scan chain order for the test program
 [[rebuilt]]
-committed = "views/pme_scan_chains.tsv"
+committed = "views/release-1.1/pme_scan_chains.tsv"
 built = "build/pme/views/pme_scan_chains.tsv"
 
 # release 1.1: coding datapath shared over the block interval, at depth 16
