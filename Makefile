@@ -398,7 +398,7 @@ ci-flow: $(BUILD_DIR)/3_place.odb early equiv checks
 # Tests and flow together, for make -j. The bench run is named ahead of the other tests so that
 # it starts at once beside the flow, since the two take about as long.
 .PHONY: ci
-ci: ci-flow bench test
+ci: ci-flow bench test eco-bench
 
 versions:
 	@$(TOOL_VERSIONS)
