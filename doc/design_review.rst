@@ -354,3 +354,215 @@ same way, which found G1 to G7.
      - The specification calls the rule one edge conservative after a loss.
        No block is lost and throughput at a full FIFO is unchanged otherwise.
      - ``+test=fifo_full``
+
+Release 1.2
+===========
+
+Release 1.2 adds ``PATTERN_OFF`` as a functional ECO on release 1.1's routed
+layout. Its plan was reviewed before the RTL was changed, against the
+requirements and release 1.1's specification, interface description, RTL and
+sign-off configuration. The cases worked through were the bit's path from the
+register to the compare, each reset alone, applies in flight and while BUSY,
+a missing neighbor cost and the ECO's sign-off budgets. The function held up,
+because a limit of 0 makes the compare false and the push, the history commit
+and WINS all follow from ``win``. The three faults, E1 to E3, were all in the
+ECO's method and its sign-off. Their fixes are in the *limavady-pme
+specification* and the *pme integration notes*, and each row names the
+section. The covering runs of release 1.2 have not been made
+yet, so each row names the check of the ECO's closing sign-off run that will
+cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - E1
+     - The CTRL readback reaches ``ahb_hrdata[1]`` through the register
+       file's read mux with no register on the way. An ECO that takes only
+       the cones of changed and new registers keeps release 1.1's read mux
+       there, so software writes CTRL = 0x3 and reads back 0x1 from the ECO
+       netlist. Equivalence and the patched registers case both fail.
+     - medium
+     - The change set is every endpoint whose function differs between the
+       two syntheses, output ports, macro inputs and clock gate enables as
+       well as registers (specification, Release 1.2 ECO).
+     - Equivalence of the ECO netlist with the patched synthesis, and the
+       patched registers case (CTRL reads 0x3) run on the ECO netlist by gate
+       simulation, both in the ECO's closing sign-off run
+   * - E2
+     - The ECO stitches new scan flip-flops into the chains, so release
+       1.2's chain table, LEF and Liberty differ from release 1.1's.
+       Committed in ``views/``, they fail release 1.1's ``rebuilt`` check on
+       the unchanged base. Left out, release 1.2 hands off nothing that its
+       sign-off compares.
+     - medium
+     - Each release's hand-off views are committed in a folder of their own
+       (``views/release-1.1`` and ``views/release-1.2``), and each sign-off
+       configuration's ``rebuilt`` entries name its own folder
+       (specification, Release 1.2 ECO, and the integration notes, Views).
+     - Both configurations' ``rebuilt`` checks in the same ``make signoff``,
+       in the ECO's closing sign-off run
+   * - E3
+     - The patched synthesis's cone of ``win`` reaches back through the
+       whole 25-bit add of three operands and the compare. Copied whole, it
+       replaces release 1.1's placed and repaired compare with an unplaced
+       copy on a slow edge-12 path, and puts cells added, cells removed and
+       nets rerouted about ten times above an estimate made from eight
+       flip-flops and a gate.
+     - medium
+     - The change is cut where it enters, at the kept limit operands, and
+       release 1.1's mux and compare stay in place. F1 below corrects how
+       the specification states that method. The goals are set from an
+       estimate of what the patch adds at each change (specification, Size
+       estimate).
+     - The ECO's frozen goals (``cells_added``, ``cells_removed``,
+       ``nets_rerouted``) and the setup of the edge-12 compare at SS before
+       and after the ECO, in the run record of the ECO's closing sign-off run
+
+The lesser points were all taken into the specification and the integration
+notes:
+
+* Release 1.1's layout is filled, so the stage removes fill where new cells
+  go and fills again afterwards.
+* A new flip-flop behind a unit's clock gate takes that gate's output as its
+  clock (``blk_pattern_off`` behind the settings gate).
+* The new crossing bit goes above the others (bit 44), so that the existing
+  bits keep their positions and names.
+* The ECO's configuration-crossing entry lists the new core bit
+  (``cfg_pattern_off``).
+* The pixel input's delay register carries the bit with the other settings.
+* The ECO starts from ``6_final.odb``, and its stage needs a name other than
+  the flow's existing ``eco`` round (see F7).
+* New flip-flops join the nearest of the shortest chains of their clock. Six
+  in one chain of 369 flip-flops would still pass the balance rule, but a
+  seventh might not.
+* The integration notes say which blocks the neighbor paths must code when
+  the bit is set and no neighbor cost came.
+* New cells go under existing wires, so the router moves nets that the
+  change does not touch, which the estimate of rerouted nets allows for.
+
+The changed specification, interface description and integration notes were
+then reviewed again by one reviewer who had no part in them, given only the
+requirements and those changed documents, working cases cycle by cycle. That
+review found F1 to F8. Their fixes are in the same two documents and in the
+*pme interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - F1
+     - The ECO method was stated as copying each changed cone back to nets
+       with a functional match in the start layout. The gated operands, the
+       mux output and the compare have no such match (with p the bit, c the
+       captured flag and h a held-cost bit, the mux output is
+       ``~p & (~c | h)``), so under that rule the walk back from ``win``
+       stops only at c, h, the weighted cost and p. The whole mux and compare
+       would be copied and release 1.1's removed, at least 6 + 20 + the
+       compare's cells against a goal of 12.
+     - high
+     - The specification states the method as the patch implements it. The
+       change is cut where it enters, each cut point is built back to matched
+       nets, and the loads of the start net of equal function (new
+       flip-flops at 0) inside the changed cones move to it. A cone is copied
+       back to matched nets only where that fails. The limit row of the size
+       estimate is the 21 cut points' gates. The readback row keeps its
+       earlier estimate (specification, Release 1.2 ECO and Size estimate).
+     - The patch's own simulation of every endpoint against the patched
+       synthesis, which stops the flow on a difference, and the equivalence
+       check and the ``cells_removed`` goal in the ECO's closing sign-off
+       run. The trial ECO layout removed 6 cells
+   * - F2
+     - The edge-12 argument (the bit stable from edge -2, the held cost from
+       the end of the window) was a multicycle argument with no exception
+       behind it. Timing sees the bit through a buffer tree of fanout 21 and
+       a gate into the compare in one cycle, and the held-cost path one gate
+       longer than in release 1.1, and no slack was given.
+     - medium
+     - No exception is declared. The paths are timed in one cycle like every
+       other path, and the specification quotes the trial ECO layout's
+       slacks (specification, Pattern mode switch).
+     - Setup at SS and hold at FF, and the edge-12 compare before and after
+       the ECO in the run record, in the ECO's closing sign-off run. The
+       trial ECO layout gave 40.2 ps before and 39.4 ps after on the compare
+   * - F3
+     - "From the next ``pix_sos`` pixel" was counted from the APPLY, but
+       the core counts from the landing of the set, at least the request's
+       synchronizer later. A slice that starts just after the APPLY takes the
+       old value. A landing at the edge that takes a ``pix_sos`` pixel was
+       missing from the cases, and no bound on the landing was given.
+     - medium
+     - A new set applies from the first ``pix_sos`` pixel accepted after the
+       ``clk`` edge at which it lands in the core, and a landing at that same
+       edge gives the old set for every field. A slice that starts between
+       the APPLY and BUSY reading 0 may take either value (interface
+       description, Configuration transfer and When requests meet, and the
+       integration notes).
+     - ``+test=pattern_off`` for applies while a slice is in flight. No run
+       places a landing on the ``pix_sos`` edge, which is listed as a limit
+       of the tests
+   * - F4
+     - After ``hresetn`` the integration notes said to write CTRL and apply
+       again, which sends every other field at its reset value (``SLICE_W``
+       0 and so on). The interface said a new value reaches the core only by
+       a write to CTRL and an APPLY, but an APPLY alone after ``hresetn``
+       sends ``ENABLE`` 0 and ``PATTERN_OFF`` 0.
+     - medium
+     - After ``hresetn`` software rewrites SLICE_W, SLICE_H, LAMBDA, THRESH,
+       QSTEP and CTRL and then applies, as at bring-up. Any APPLY sends the
+       register file as it stands (integration notes, Registers at bring-up,
+       and interface description, When requests meet).
+     - ``+test=pattern_resets``, in which CTRL reads 0 after ``hresetn``
+       while the core keeps the bit, and a set written from the first cycle
+       after a second ``hresetn`` clears it
+   * - F5
+     - The crossing register's bit 44 was said to load with the other bits
+       whenever a transfer starts, which would reload it on a resend that must
+       send it unchanged.
+     - low
+     - It loads with the other bits at the edge that starts an applied
+       transfer, never on a resend (specification, Pattern mode switch).
+     - ``+test=pattern_resets``, in which the resend after ``rst_n`` brings
+       the bit back although CTRL was written with it clear
+   * - F6
+     - The source of the last block's settings in a pair was unclear. The
+       pair is free at edge -3, ``blk_pattern_off`` loads at edge -2 "from
+       the pair being drained", and the reader's own pointer already names
+       the next pair then, which would give the next slice's tag.
+     - low
+     - ``blk_pattern_off`` and the block's other settings come from the tag
+       of the pair the block was read from, through the pair select that is
+       registered at the block's issue (specification, Pattern mode switch).
+     - ``+test=pattern_off``, with a full FIFO holding a pair with the bit
+       clear and a pair with it set in the line store together
+   * - F7
+     - ``make eco`` was ambiguous, because the flow's hold and setup round
+       already has that name.
+     - low
+     - The specification names ``make eco`` (the flow's round on
+       ``5_route.odb``, before release 1.1's final stage) and ``make
+       eco-layout`` (release 1.2's ECO on release 1.1's ``6_final.odb``),
+       and says that ``make signoff`` runs release 1.1's sign-off and then
+       release 1.2's (``make signoff-eco``).
+     - Documentation only
+   * - F8
+     - The verification section was not updated for release 1.2. No run or
+       case was named for the new field, for each reset alone with the bit
+       applied, for an access in the first cycle after a reset, or for a
+       missing, late or doubled ``nbr_valid`` with the bit set.
+     - low
+     - The specification names the two new runs, what each covers, which run
+       covers each new case of the interface description and what the tests
+       cannot show (specification, Release 1.2 runs).
+     - ``+test=pattern_off`` and ``+test=pattern_resets`` on the patched
+       RTL and the netlists in the ECO's closing sign-off run

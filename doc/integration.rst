@@ -11,26 +11,32 @@ margins).
 Views
 =====
 
-The views that the parent builds on are committed in ``views/``, each
-starting with a line that names ``make views`` as its generator. ``make views``
-writes them from the routed database into ``build/pme/views/``, ``make
-handoff`` copies them into ``views/``, and the sign-off's ``rebuilt`` check
-holds the committed copies to the layout that it judges. The GDS, the netlist
-and the SPEF are rebuilt from the repository and are not committed.
+The views that the parent builds on are committed in a folder for each
+release, ``views/release-1.1/`` and ``views/release-1.2/``, and each file
+starts with a line that names ``make views`` as its generator. ``make views``
+writes them from the routed database into the build folder's ``views/``
+(``build/pme`` for release 1.1, ``build/pme_eco`` for release 1.2), and
+``make handoff`` and ``make eco-handoff`` copy them into the release's folder.
+Each release's sign-off holds its own folder to the layout that it judges in
+its ``rebuilt`` check. The GDS, the netlist and the SPEF are rebuilt from the
+repository and are not committed. The ECO of release 1.2 keeps every pin, so
+both releases share the pin orders in ``doc/pins/``. In the table below the
+first six files are in each release's folder and the last three in the build
+folder.
 
 =============================== ===============================================
 view                            use
 =============================== ===============================================
-``views/pme.lef``               abstract for the parent floorplan and router
-``views/pme_slow.lib``          timing model at SS, 0.63 V, 100 C, for setup
-``views/pme_fast.lib``          timing model at the fast corner, for hold
-``views/pme_func.sdc``          functional constraints as the block was timed
-``views/pme_shift.sdc``         scan shift constraints, with the tester timing
-``views/pme_scan_chains.tsv``   scan chain order for the test program
+``pme.lef``                     abstract for the parent floorplan and router
+``pme_slow.lib``                timing model at SS, 0.63 V, 100 C, for setup
+``pme_fast.lib``                timing model at the fast corner, for hold
+``pme_func.sdc``                functional constraints as the block was timed
+``pme_shift.sdc``               scan shift constraints, with the tester timing
+``pme_scan_chains.tsv``         scan chain order for the test program
 ``doc/pins/pme_*_pins.txt``     pin order of each die edge (``make pins``)
-``build/pme/6_final.gds``       layout, merged with the standard cells
-``build/pme/views/pme.v``       final netlist, with the scan chains stitched
-``build/pme/views/pme_*.spef``  parasitics of each corner (ASAP7 has one RC
+``6_final.gds``                 layout, merged with the standard cells
+``views/pme.v``                 final netlist, with the scan chains stitched
+``views/pme_*.spef``            parasitics of each corner (ASAP7 has one RC
                                 set, so both files hold the same values)
 =============================== ===============================================
 
@@ -64,12 +70,22 @@ Registers at bring-up
 Software writes SLICE_W, SLICE_H, LAMBDA, THRESH, QSTEP and CTRL, then writes
 1 to APPLY and waits for BUSY to read 0. CTRL = 0x1 sets ``ENABLE`` alone and
 runs the lane with pattern mode. CTRL = 0x3 also sets ``PATTERN_OFF`` (bit 1,
-from release 1.2), which keeps pattern mode from winning from the next slice
-start on, so that the lane runs on the transform and prediction paths alone.
-This is meant for a product or a test that has to leave pattern mode out.
-Release 1.1 has no such field and reads bit 1 of CTRL as 0. After ``hresetn``
-alone CTRL reads 0 while the core keeps the set it was given, ``PATTERN_OFF``
-included, so software should write CTRL and apply again after a fabric reset.
+from release 1.2), which keeps pattern mode from winning, so that the lane
+runs on the transform and prediction paths alone. This is meant for a product
+or a test that has to leave pattern mode out. Release 1.1 has no such field
+and reads bit 1 of CTRL as 0.
+
+A new value holds for every slice that starts after BUSY reads 0. A slice that
+starts between the APPLY and BUSY reading 0 may take the old value or the new
+one (*pme interface*, Configuration transfer), so software that needs the bit
+from a given slice on waits for BUSY to read 0 before it lets that slice's
+``pix_sos`` pixel go.
+
+After ``hresetn`` alone every register holds its reset value, CTRL 0 among
+them, while the core keeps the set it was given, ``PATTERN_OFF`` included.
+An APPLY sends the register file as it stands, so after a fabric reset
+software rewrites every register (SLICE_W, SLICE_H, LAMBDA, THRESH, QSTEP and
+CTRL) and then writes 1 to APPLY, as at bring-up.
 
 Port timing
 ===========

@@ -350,7 +350,7 @@ bits   field       access reset meaning
 ====== =========== ====== ===== ================================================
 0      ENABLE      RW     0     The core accepts pixels (takes effect by APPLY).
 1      PATTERN_OFF RW     0     Pattern mode never wins (takes effect by APPLY,
-                                from the next ``pix_sos`` pixel).
+                                at a slice start).
 ====== =========== ====== ===== ================================================
 
 0x04 APPLY
@@ -470,8 +470,15 @@ register loads those six registers as they stand at that edge, APPLIED is set
 and a transfer starts. A write whose data phase ended at or before that edge is
 included. The core loads the set from the crossing register, sets its
 configured flag and acknowledges. ``ENABLE`` acts as soon as the core has the set.
-The other fields are used from the next ``pix_sos`` pixel, so a slice never
-changes settings part way.
+The other fields (``SLICE_W``, ``SLICE_H``, ``LAMBDA``, ``THRESH``, ``QSTEP``
+and ``PATTERN_OFF``) are used from the first ``pix_sos`` pixel accepted after
+the ``clk`` edge at which the set lands in the core. A ``pix_sos`` pixel
+accepted at that same edge starts its slice with the old value of every field,
+and the next slice takes the new ones. A slice never changes settings part
+way. The set lands after the request has passed its synchronizer into the
+``clk`` domain and before BUSY reads 0, so a slice that starts between the
+APPLY and BUSY reading 0 may take either set, and a slice that starts after
+BUSY reads 0 takes the new one.
 
 BUSY is 1 from the apply until the ``hclk`` side has seen the acknowledge fall,
 and while an apply is pending. After ``hresetn`` it is also 1 while the
@@ -516,12 +523,17 @@ When requests meet
        entries.
    * - Apply while a slice is in flight
      - ``ENABLE`` acts when the set lands. The other fields take effect at the
-       next ``pix_sos`` pixel. Blocks already stored keep the settings of their
-       own slice.
+       first ``pix_sos`` pixel accepted after the set lands. Blocks already
+       stored keep the settings of their own slice.
    * - Apply that sets or clears ``PATTERN_OFF`` while a slice is in flight
      - The slice in flight and the blocks already stored keep the value that
        their slice took at its ``pix_sos`` pixel. The new value takes effect
-       at the next ``pix_sos`` pixel, so no slice is decided under two values.
+       at the first ``pix_sos`` pixel accepted after the set lands, so no
+       slice is decided under two values.
+   * - Set that lands at the ``clk`` edge that takes a ``pix_sos`` pixel
+     - The slice takes the old ``SLICE_W``, ``SLICE_H``, ``LAMBDA``,
+       ``THRESH``, ``QSTEP`` and ``PATTERN_OFF``, and the next slice takes
+       the new ones. ``ENABLE`` acts when the set lands.
    * - Apply while BUSY
      - The apply is pending and starts when the current transfer ends, with
        the register values at that edge. Several pending applies make one
@@ -579,8 +591,11 @@ When requests meet
        reset.
    * - ``hresetn`` alone, with ``PATTERN_OFF`` applied
      - CTRL returns to 0, but the core keeps its applied set, ``PATTERN_OFF``
-       included, and later slices are still decided under it. A new value
-       reaches the core only by another write to CTRL and an APPLY.
+       included, and later slices are still decided under it. Any APPLY sends
+       the register file as it stands, which after ``hresetn`` is all reset
+       values unless rewritten. An APPLY alone therefore sends ``ENABLE`` 0,
+       which stops the pixel port, ``PATTERN_OFF`` 0 and the reset values of
+       the other fields. Software rewrites every register and then applies.
    * - First cycle after ``rst_n`` rises
      - The core stays in reset for two more ``clk`` edges, so the four
        handshake outputs are 0 and ``nbr_valid`` is ignored without an error.

@@ -308,7 +308,10 @@ Pattern mode switch
 ``PATTERN_OFF`` (CTRL bit 1) keeps pattern mode from winning, so that the lane
 can run on the transform and prediction paths alone. The bit takes the path of
 ``LAMBDA``, one flip-flop per stage, and a slice is decided under the value
-that it took at its ``pix_sos`` pixel.
+that it took at its ``pix_sos`` pixel. Like the other slice settings, an
+applied value is used from the first ``pix_sos`` pixel accepted after the
+``clk`` edge at which the set lands in the core (see *pme interface*,
+Configuration transfer).
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +325,8 @@ that it took at its ``pix_sos`` pixel.
      - At the end of a write to CTRL. ``hresetn`` clears it.
    * - crossing register, bit 44
      - ``hclk``
-     - With the other bits when a transfer starts. No reset.
+     - With the other bits, at the edge that starts an applied transfer. A
+       resend sends the register unchanged and never loads it. No reset.
    * - ``cfg_pattern_off`` in the core configuration
      - ``clk``
      - When the core takes a set from the crossing register. ``rst_n`` clears
@@ -339,16 +343,27 @@ that it took at its ``pix_sos`` pixel.
      - When the writer finishes that pair.
    * - ``blk_pattern_off``, the block's settings
      - ``clk``, behind the settings gate
-     - At edge -2 of a block, from the pair being drained, with the palette
-       input register.
+     - At edge -2 of a block, with the palette input register, from the tag
+       of the pair that the block was read from. The pair select is
+       registered at the block's issue (edge -4).
 
 These are eight flip-flops. The crossing register grows from 44 to 45 bits,
 and the new bit goes above the others (bit 44), so the fields of release 1.1
 keep their positions, with ``ENABLE`` in bit 43 and ``QSTEP`` in bits 2 to 0.
 The pixel input's delay register carries the bit with the other ``next_*``
 settings. Without it, a set that lands at the edge that takes a ``pix_sos``
-pixel could give the slice a new ``PATTERN_OFF`` with its old ``LAMBDA``. As
-for the other fields, only the register file's and the core's flip-flops have
+pixel could give the slice a new ``PATTERN_OFF`` with its old ``LAMBDA``. With
+it, a set that lands at that edge gives the slice the old value of every
+field, and the next slice the new ones.
+
+The block's settings come through the pair select that is registered at the
+block's issue, not through the reader's own pointer, which moves to the next
+pair at the issue of a pair's last block. That pair is free from edge -3, but
+its tag is written again only when the writer has filled it again, at least 16
+pixels later, so at edge -2 it still holds the settings of the block's own
+slice.
+
+As for the other fields, only the register file's and the core's flip-flops have
 a reset, and the others are always loaded before they are read. A fabric
 reset alone clears CTRL and leaves the core's value as it is, and a core reset
 alone clears the core's value until the resend brings back the last applied
@@ -358,18 +373,29 @@ At edge 12 the decision compares against a limit of 0 when ``blk_pattern_off``
 is set. A limit of 0 makes ``weighted < limit`` false for every cost, so
 ``win`` is 0, and the rest follows from it: ``mode_pattern`` 0 at edge 13, no
 FIFO push, no history commit and no WINS count. The bit acts on the two
-operands of the limit mux (``captured ? nbr_hold : 0xFFFFF``). It sets the
-captured flag and clears the held cost as the mux sees them, so the mux gives 0
-and neither the mux nor the compare changes. The two gated operands
-(``limit_captured`` and ``limit_hold``) are kept as nets in synthesis, so that
-the ECO finds them beside the start layout's own operands (see *Release 1.2
-ECO*). That costs one gate per held-cost bit and one on the captured flag,
-ahead of the mux. The held cost is stable from the end of the capture window
-and ``blk_pattern_off`` from edge -2, both long before edge 12. The edge-12
-compare is among the slower paths of the block, and the bit adds no gate after
-it. The coding pipeline still runs for such a block, and its result is
-dropped. The capture and the checks of ``nbr_valid`` do not change, so
-NBR_MISSING and NBR_EXTRA are raised as without the bit.
+operands of the limit mux (``captured ? nbr_hold : 0xFFFFF``). In the RTL
+``limit_captured`` is ``captured | blk_pattern_off`` and ``limit_hold`` is
+``nbr_hold & ~blk_pattern_off``, so with the bit set the mux gives 0, and the
+mux and the compare are written as in release 1.1. The two gated operands are
+kept as nets in synthesis. With the bit at 0 each has the function of a net
+that release 1.1 already has (the captured flag or a held-cost bit, or its
+complement), so the ECO can cut the change there and leave release 1.1's mux
+and compare in place (see *Release 1.2 ECO*). That costs one gate per
+held-cost bit and one on the captured flag, ahead of the mux. The coding
+pipeline still runs for such a block, and its result is dropped. The capture
+and the checks of ``nbr_valid`` do not change, so NBR_MISSING and NBR_EXTRA
+are raised as without the bit.
+
+No timing exception is declared for the new paths. The paths from
+``blk_pattern_off`` through its buffers to the 21 gates, and from each
+held-cost flip-flop through its new gate, go on through the mux and the
+compare into ``win``, which loads at edge 12. They are timed in one cycle like
+every other path, and the held-cost path has one gate more than in release
+1.1. In the trial ECO layout the compare into ``win`` had 40.2 ps of setup
+slack at SS before the ECO and 39.4 ps after it. The worst ``clk`` setup path
+had 17.2 ps before and after (on the flow's own extraction), and the worst
+hold at FF 8.2 ps before and after. The run record of the ECO's closing run
+gives the final figures.
 
 With the eight flip-flops, the register counts of the size breakdown (see
 *Planned size*) become 121 in the register file, 95 in the configuration
@@ -1349,20 +1375,66 @@ with its constraints and flow ``make`` still builds its database. The change to
 the RTL, the reference model and the testbench is a patch set in ``eco/``,
 which ``make`` applies to a copy in the build folder.
 
-The ECO is a stage of its own, separate from the flow's hold and setup round
-(``make eco``), and it starts from release 1.1's ``6_final.odb`` after that
-round. It synthesizes the patched copy with the same synthesis script and
-takes as its change set every endpoint whose function differs between the two
-syntheses. Output ports count as well as registers, because the CTRL readback
-reaches ``ahb_hrdata[1]`` through the read mux with no register on the way. For
-each endpoint it copies the fan-in cone of the new netlist back only to nets
-that have a functional match in the start database, so the change at the
-compare costs a gate per operand bit ahead of the limit mux and leaves release
-1.1's placed and repaired mux and compare in place. The stage then removes gates left without loads and the fill
-where new cells go, makes the new flip-flops scan flip-flops and stitches each
-into the nearest of the shortest chains of its clock, places the new cells with
-every start cell locked, reroutes the touched nets, repairs, refills, extracts
-and writes the GDS and the views. New flip-flops keep the RTL's names, and
+Two targets carry the word ECO. ``make eco`` is the flow's hold and setup
+round on the routed database (``5_route.odb``), which writes ``7_eco.odb`` and
+which release 1.1's build runs before its final stage. ``make eco-layout`` is
+release 1.2's functional ECO. It starts from release 1.1's ``6_final.odb``,
+made after that round, and works in a build folder of its own
+(``build/pme_eco``). Its stage (``flow/func_eco.tcl``) writes
+``8_func_eco.odb``, from which the flow's own rules make the final database,
+the GDS and the views. ``make signoff`` runs release 1.1's sign-off and then
+release 1.2's (``make signoff-eco``).
+
+The patch is worked out on netlists (``flow/eco_patch.py``). The patched copy
+is synthesized with the same synthesis script, and both syntheses and release
+1.1's final netlist are simulated on the same random values of their ports,
+flip-flops and macro outputs, in functional mode. Half of the patterns hold
+the new flip-flops at 0. In each half a quarter of the patterns set every
+source with a probability of 1/16 and a quarter with 15/16, so that decodes of
+wide words (an address of 0, say) are reached too. A net of the patched
+synthesis is matched when some start net has the same values, and so is a net
+that only new flip-flops feed.
+
+The change set is every endpoint (a flip-flop's data input, an output port, a
+macro input or a clock gate's enable) whose values differ between the two
+syntheses, or that reads a new flip-flop. Output ports count, because the CTRL
+readback reaches ``ahb_hrdata[1]`` through the read mux with no register on
+the way.
+
+For each changed endpoint the patch looks for the nets where the change
+enters. These cut points are the lowest nets of the patched synthesis that
+carry the change. Each reads a new flip-flop, has no match in the start
+netlist, and has only inputs that are matched or do not carry the change.
+Where a cut point, with the new flip-flops at 0, has the function of a start
+net in the changed cones or of its complement, the patch builds the cut point from the patched
+netlist back to matched nets, which takes a gate or two. Only the loads of
+that start net inside the changed cones move to the new net, and a start gate
+that also feeds unchanged logic is copied first, so that only the copy reads
+it. The start logic after the cut stays as it was placed. An endpoint where
+a cut point has no such start net, or where the substitution does not give
+the patched function, gets its cone copied from the patched netlist back to
+matched nets instead. Gates left without loads are removed.
+The patch then simulates the patched start netlist again and fails unless
+every endpoint equals the patched synthesis, and the sign-off's equivalence
+check proves the ECO netlist equal to the patched synthesis.
+
+For this change the patch cuts at the 21 kept operand nets and in bit 1 of
+the read mux, below ``ahb_hrdata[1]``. With ``blk_pattern_off`` at 0,
+``limit_hold[i]`` has the function of the output of its ``nbr_hold``
+flip-flop and ``limit_captured`` that of the captured flag. Their loads in the
+cone of ``win`` move to the new gates, so release 1.1's mux and compare, as
+synthesis merged them and the layout placed and repaired them, read the gated
+operands and stay where they are. The other loads of the captured flag (the
+capture itself and the checks of ``nbr_valid``) keep reading it. Release 1.1's
+logic after the operands computes ``weighted < limit`` from them, so with the
+gated operands in their place it gives the patched decision, which the
+simulation and the equivalence check show on the netlist as built.
+
+The stage then removes the gates left without loads and the fill where new
+cells go, makes the new flip-flops scan flip-flops and stitches each into the
+nearest of the shortest chains of its clock, places the new cells with every
+start cell locked, reroutes the touched nets, repairs, refills, extracts and
+writes the GDS and the views. New flip-flops keep the RTL's names, and
 ``blk_pattern_off`` takes the settings gate's output as its clock. Release 1.1
 has no spare cells, so the ECO may change every layer.
 
@@ -1372,14 +1444,17 @@ the synthesized netlist, and lists ``cfg_pattern_off`` in its
 configuration-crossing entry. Its ``[frozen]`` table starts from release 1.1's
 routed database and keeps ports, pins, pin order, outline, placement and the
 clock tree, and each exception in it (the removed gates, the new flip-flops as
-clock sinks) carries its reason. Equivalence is checked between the ECO
-netlist and the patched RTL, and the scan shift simulation runs through every
-chain of the ECO layout.
+clock sinks) carries its reason. The scan shift simulation runs through every
+chain of the ECO layout. Each release's hand-off views are committed in a
+folder of their own (``views/release-1.1`` and ``views/release-1.2``), and
+each configuration's ``rebuilt`` check names its own folder, so both are
+checked in the same ``make signoff``.
 
 Size estimate
 -------------
 
-The ECO's goals are set from an estimate made from the cut cones.
+The ECO's goals are set from an estimate of what the patch adds at each
+change and what the layout adds after it.
 
 .. list-table::
    :header-rows: 1
@@ -1412,8 +1487,9 @@ The ECO's goals are set from an estimate made from the cut cones.
      - 21
      - 0
      - 42
-     - One gate per held-cost bit and one on the captured flag. Each drives
-       a new net and reads an existing one.
+     - The gates of the 21 cut points, one per held-cost bit and one on the
+       captured flag. Each drives a new net, which the start's mux reads in
+       place of the old operand, and reads an existing one.
    * - repair buffers
      - 5
      - 0
@@ -1445,7 +1521,10 @@ use have an inverted output. In the same netlist bit 1 of the read mux is six
 gates whose inner nets nothing else reads. The CTRL term changes the function
 of each of them, so none keeps a match. The cone is rebuilt from its 21 inputs,
 the CTRL read decode and ``ctrl_pattern_off``, with seven gates in place of
-six, and the six old gates are left without loads and removed.
+six, and the six old gates are left without loads and removed. This row was
+estimated before the method above was settled, and under it the readback is
+cut below ``ahb_hrdata[1]`` instead. We keep the row as it was, because the
+goals are twice the estimate.
 
 The buffers follow release 1.1's layout (see *Planned size*). It added 6,010
 repair buffers and inverters (2,241 for slew, 183 for capacitance and 3,586
@@ -1465,7 +1544,10 @@ which the stage removes and puts back.
 The goals in the ECO's configuration are twice these totals: at most 104 cells
 added, 12 cells removed and 384 nets rerouted, with no start cell moved.
 
-Measured figures are in the run record of the ECO.
+The trial ECO layout added 59 cells, 45 from the patch (8 flip-flops and 37
+gates, as many as the first four rows) and 14 repair and hold buffers. It
+removed 6, moved and resized no start cell, and routed 124 nets again. The run
+record of the ECO's closing run gives the measured figures.
 
 Verification
 ============
@@ -1545,6 +1627,95 @@ functional mode.
 
 The line and the branch that no run reaches are the same case item, the code
 of a new color at ``QSTEP`` = 6 in the cost unit.
+
+Release 1.2 runs
+----------------
+
+Release 1.2 is tested with the patched copy in the ECO's build folder. Its
+testbench differs from ``tb/pme_tb.sv`` only in where it reads its cases, and
+it has the ten runs above and two more, pattern_off and pattern_resets. Their
+cases are committed in ``tests/cases/eco/pattern_off`` and
+``tests/cases/eco/pattern_resets`` and are written by the generator as
+``eco/model.patch`` changes it (``make eco-cases``). ``make eco-cases-check``
+fails when that generator's output differs from any case folder of the copy.
+The registers case is patched in the copy too (``eco/cases.patch``), because
+it writes all ones to CTRL and reads back 0x3 where release 1.1 reads 0x1.
+The ECO's sign-off runs all twelve on the patched RTL and again on the patched
+synthesis and the ECO netlist.
+
+pattern_off (``+test=pattern_off``) works through the bit in normal traffic:
+
+* CTRL is written with 0x3, all ones, 0x2 and 0x1 and read back after each.
+* The same slice is sent three times, with the bit clear, set and clear,
+  against a neighbor cost that pattern mode always beats. The rate buffer
+  pops nothing until the third slice. Every block of the second slice loses,
+  WINS and FIFO_LEVEL do not move, and the third slice's FIFO entries equal
+  the first's.
+* Four slices follow with applies that set and clear the bit while each
+  slice is being written. Each new value shows only from the next
+  ``pix_sos`` pixel.
+* A full FIFO stops the reader while the last pair of a slice with the bit
+  clear and the first pair of the next slice, with the bit set, wait in the
+  line store together, so that each block must take the tag of its own pair.
+* Two slices have missing, late and doubled neighbor costs, the first with
+  the bit set and the second with it clear. With the bit set every block
+  gets ``mode_pattern`` 0, with NBR_MISSING and NBR_EXTRA raised as the costs
+  call for them.
+
+pattern_resets (``+test=pattern_resets``) applies each reset alone in
+mid-traffic with the bit set:
+
+* ``rst_n`` alone, then in the first cycle after it a write of CTRL with the
+  bit clear that is not applied. The resend brings back the applied set with
+  the bit in it, so the next slice loses every block. An APPLY after that
+  slice sends the written CTRL, and the slice after it wins again.
+* ``hresetn`` alone. CTRL reads 0 in the first cycle after it, the core keeps
+  the bit, and the slices in flight and the next one lose.
+* A second ``hresetn``, after which CTRL is written with the bit clear from
+  the first cycle on, then every register, and APPLY. The next slice wins
+  again.
+
+The cases that release 1.2 adds to *When requests meet* in the interface
+description are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - run
+   * - Read of CTRL with ``ENABLE`` and ``PATTERN_OFF`` set
+     - pattern_off, and the patched registers case
+   * - Apply that sets or clears ``PATTERN_OFF`` while a slice is in flight
+     - pattern_off, the four slices and the full FIFO
+   * - Set that lands at the edge that takes a ``pix_sos`` pixel
+     - none (see below)
+   * - Write to CTRL while BUSY
+     - none. The registers run writes LAMBDA while BUSY, and CTRL takes the
+       same path into the crossing register.
+   * - ``nbr_valid`` never, with ``PATTERN_OFF`` set in the block's slice
+     - pattern_off, the slices with missing, late and doubled costs
+   * - ``rst_n`` alone, with ``PATTERN_OFF`` applied
+     - pattern_resets, with a CTRL write in the first cycle after the reset
+   * - ``hresetn`` alone, with ``PATTERN_OFF`` applied
+     - pattern_resets, with a CTRL read in the first cycle after the reset,
+       and a full set written from the first cycle after the second one
+
+Three parts of the change are not shown by any run:
+
+* The pixel input's delay register for the bit is not tested. A slice takes
+  the bit correctly without it unless the set lands at exactly the edge that
+  takes its ``pix_sos`` pixel, and a case can't place the landing on a given
+  ``clk`` edge.
+* The core's reset of ``cfg_pattern_off`` is not visible at the ports,
+  because ``pix_ready`` stays 0 until the resend has brought the bit back.
+* That a block under the bit leaves the history alone can't be shown by a
+  later slice, because the first block of every slice clears the history. It
+  rests on the design, where the history commits on
+  ``decide_stage[12] & win`` and ``mode_pattern`` shows the same ``win``, and
+  on the FIFO entries of the three equal slices of pattern_off.
+
+The results are in the run record of the ECO's closing run.
 
 Surviving mutants
 -----------------
