@@ -16,8 +16,10 @@ import argparse
 import gzip
 import hashlib
 import json
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -434,6 +436,175 @@ def complement_cell(library, master):
     return best[1] if best else None
 
 
+def parse_function(text):
+    """Liberty Boolean function to a tree of ("and" | "or" | "xor", ...), ("not", x), names and 0/1."""
+    tokens_ = re.findall(r"[A-Za-z_]\w*|[01]|[!*&+|^()]", text)
+    position = [0]
+
+    def peek():
+        return tokens_[position[0]] if position[0] < len(tokens_) else None
+
+    def take():
+        position[0] += 1
+        return tokens_[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return ("not", primary())
+        if token == "(":
+            node = either()
+            if take() != ")":
+                fail(f"unbalanced function {text}")
+            return node
+        if token in ("0", "1"):
+            return int(token)
+        return token
+
+    def conjunction():
+        items = [primary()]
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            items.append(primary())
+        return items[0] if len(items) == 1 else ("and",) + tuple(items)
+
+    def exclusive():
+        items = [conjunction()]
+        while peek() == "^":
+            take()
+            items.append(conjunction())
+        return items[0] if len(items) == 1 else ("xor",) + tuple(items)
+
+    def either():
+        items = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            items.append(exclusive())
+        return items[0] if len(items) == 1 else ("or",) + tuple(items)
+
+    tree = either()
+    if position[0] != len(tokens_):
+        fail(f"unparsed function {text}")
+    return tree
+
+
+class Proof:
+    """Equivalence of nets of two netlists over shared sources, by a SAT solver on a miter."""
+
+    def __init__(self, solver):
+        self.solver = solver
+        self.clauses = []
+        self.count = 1
+        self.true = 1
+        self.clauses.append([1])
+        self.sources = {}
+        self.trees = {}
+        self.memo = {}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def source(self, key):
+        if key not in self.sources:
+            self.sources[key] = self.variable()
+        return self.sources[key]
+
+    def gate(self, kind, literals):
+        output = self.variable()
+        if kind == "and":
+            for literal in literals:
+                self.clauses.append([-output, literal])
+            self.clauses.append([output] + [-literal for literal in literals])
+        elif kind == "or":
+            for literal in literals:
+                self.clauses.append([output, -literal])
+            self.clauses.append([-output] + list(literals))
+        else:
+            value = literals[0]
+            for literal in literals[1:]:
+                combined = self.variable()
+                self.clauses += [[-combined, value, literal], [-combined, -value, -literal],
+                                 [combined, -value, literal], [combined, value, -literal]]
+                value = combined
+            self.clauses += [[-output, value], [output, -value]]
+        return output
+
+    def encode(self, tree, pins):
+        if isinstance(tree, int):
+            return self.true if tree else -self.true
+        if isinstance(tree, str):
+            return pins[tree]
+        if tree[0] == "not":
+            return -self.encode(tree[1], pins)
+        return self.gate(tree[0], [self.encode(item, pins) for item in tree[1:]])
+
+    def net(self, design, net, side, held_zero=()):
+        """The literal of net in design; side keeps the two netlists' gates apart."""
+        memo = self.memo.setdefault(id(design), {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (side, current) in memo:
+                stack.pop()
+                continue
+            if current in design.netlist["inputs"]:
+                memo[(side, current)] = -self.true if current in FUNCTIONAL_ZERO else self.source("port:" + current)
+                stack.pop()
+                continue
+            driver = design.driver.get(current)
+            if driver is None:
+                fail(f"net {current} has no driver")
+            name, pin = driver
+            kind = design.kind(name)
+            cell = design.netlist["cells"][name]
+            view = design.library[cell["master"]]
+            if kind == "flop":
+                state = -self.true if name in held_zero else self.source("flop:" + name)
+                first, second = view["ff"]["vars"]
+                inverted = design.flop_variables(view, 0)[first] != 0
+                variables = {first: -state if inverted else state, second: state if inverted else -state}
+                memo[(side, current)] = variables[view["outputs"][pin].strip()]
+                stack.pop()
+                continue
+            if kind in ("macro", "icg"):
+                memo[(side, current)] = self.source(f"{kind}:{name}/{pin}")
+                stack.pop()
+                continue
+            inputs = [(input_pin, other) for input_pin, other in cell["pins"].items()
+                      if not design.is_output(view, input_pin)]
+            waiting = [other for input_pin, other in inputs if (side, other) not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            function = view["outputs"][pin]
+            if function not in self.trees:
+                self.trees[function] = parse_function(function)
+            pins = {input_pin: memo[(side, other)] for input_pin, other in inputs}
+            memo[(side, current)] = self.encode(self.trees[function], pins)
+            stack.pop()
+        return memo[(side, net)]
+
+    def differ(self, first, second):
+        """None if the two literals are equal for every value of the sources, else a witness."""
+        clauses = self.clauses + [[first, second], [-first, -second]]
+        path = f"/tmp/eco_patch_{os.getpid()}.cnf"
+        with open(path, "w") as handle:
+            handle.write(f"p cnf {self.count} {len(clauses)}\n")
+            for clause in clauses:
+                handle.write(" ".join(map(str, clause)) + " 0\n")
+        result = subprocess.run([self.solver, "-dimacs", path], capture_output=True, text=True, timeout=600)
+        os.unlink(path)
+        lines = result.stdout.split()
+        if "unsat" in lines or "s UNSATISFIABLE" in result.stdout:
+            return None
+        if "sat" in lines or "s SATISFIABLE" in result.stdout:
+            model = {int(value) for value in result.stdout.replace("v", " ").split() if value.lstrip("-").isdigit()}
+            return sorted(key for key, variable in self.sources.items() if variable in model)
+        fail(f"the SAT solver gave no answer: {result.stdout[-300:]} {result.stderr[-300:]}")
+
+
 def fan_in(design, nets, stop=lambda net: False):
     """Nets of the combinational fan-in of nets, down to sources or nets that stop accepts."""
     seen = set()
@@ -477,7 +648,9 @@ def main():
     parser.add_argument("--out", required=True, help="patch, as JSON")
     parser.add_argument("--tcl", required=True, help="patch, as Tcl lists for the layout stage")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--solver", default="z3", help="SAT solver that reads DIMACS with -dimacs")
     args = parser.parse_args()
+    sys.setrecursionlimit(100000)
 
     library = read_liberty(args.liberty)
     frozen = read_netlist(args.frozen_synth, library)
@@ -552,7 +725,13 @@ def main():
         if net in clock_nets:
             continue
         driver = start_design.driver.get(net)
-        rank = 1 if driver is not None and re.match(r"(BUF|HB)", start["cells"][driver[0]]["master"]) else 0
+        # an input port's own net stays behind its input buffer and is never taken
+        if driver is None:
+            continue
+        if re.match(r"(BUF|HB)", start["cells"][driver[0]]["master"]):
+            rank = 1
+        else:
+            rank = 0
         if value not in by_value or rank < by_value[value][0]:
             by_value[value] = (rank, net)
         by_base[value & BASE_MASK].append(net)
@@ -664,6 +843,7 @@ def main():
     # for that net inside the changed cones, and the start logic after it stays as placed.
     substituted = {}
     copies = {}
+    base_proof = Proof(args.solver)
     for key in list(changed):
         net = patched_points[key]
         cone = fan_in(patched_design, [net], matched)
@@ -683,8 +863,12 @@ def main():
             if base in (0, BASE_MASK):
                 plan = None
                 break
-            exact = [n for n in by_base.get(base, []) if n in changed_cone]
-            inverse = [n for n in by_base.get(BASE_MASK ^ base, []) if n in changed_cone]
+            # a candidate stands only if it is proved equal with the new registers at 0
+            patched_literal = base_proof.net(patched_design, other, "patched", new_flops)
+            exact = [n for n in by_base.get(base, []) if n in changed_cone and
+                     base_proof.differ(base_proof.net(start_design, n, "start"), patched_literal) is None]
+            inverse = [n for n in by_base.get(BASE_MASK ^ base, []) if n in changed_cone and
+                       base_proof.differ(-base_proof.net(start_design, n, "start"), patched_literal) is None]
             if not exact and not inverse:
                 plan = None
                 break
@@ -751,18 +935,24 @@ def main():
             netlist["cells"][inst]["pins"][pin] = net
         return netlist
 
-    # Endpoints that the substitutions left wrong, and all others, take a copy of their cone
+    # Endpoints that the substitutions leave wrong, and all others, take a copy of their cone. A
+    # substituted endpoint is kept only if a SAT solver proves it equal to the patched synthesis.
     for flop in new_flops:
         for pin, net in gate_inputs(patched_design, flop):
             if pin != "CLK":
                 cells[flop]["pins"][pin] = realize(net)
     check = Design(build_check(), library, new_flops)
-    check_values = check.simulate()
+    check_points = check.endpoints()
+    proof = Proof(args.solver)
     copied = []
+    witnesses = {}
     for key in changed:
-        point = check.endpoints()[key]
-        if key in substituted and check_values[point] == patched_values[patched_points[key]]:
-            continue
+        if key in substituted:
+            witness = proof.differ(proof.net(check, check_points[key], "start"),
+                                   proof.net(patched_design, patched_points[key], "patched"))
+            if witness is None:
+                continue
+            witnesses[key] = witness
         inst, pin = endpoint_pin(key)
         if inst == "<port>":
             fail(f"output port {pin} is driven by no buffer in the start netlist")
@@ -795,7 +985,8 @@ def main():
     for key in [key for key in connect if key[0] in patch["remove"]]:
         del connect[key]
 
-    # Every endpoint of the patched start netlist against the patched synthesis
+    # Every endpoint of the patched start netlist against the patched synthesis by simulation, and
+    # the changed ones and the new registers' inputs by proof
     check_values = check.simulate()
     check_points = check.endpoints()
     mismatches = []
@@ -804,6 +995,15 @@ def main():
             mismatches.append(f"{key[0]} {key[1]} missing")
         elif check_values[check_points[key]] != patched_values[net]:
             mismatches.append(f"{key[0]} {key[1]} differs")
+    proof = Proof(args.solver)
+    proved = 0
+    for key in list(changed) + [("flop", flop) for flop in new_flops]:
+        witness = proof.differ(proof.net(check, check_points[key], "start"),
+                               proof.net(patched_design, patched_points[key], "patched"))
+        if witness is not None:
+            mismatches.append(f"{key[0]} {key[1]} differs when these sources are 1: {' '.join(witness[:12])}")
+        else:
+            proved += 1
 
     # Report
     touched = set()
@@ -824,6 +1024,8 @@ def main():
     for key, why in changed.items():
         how = "substituted below" if key in substituted else "cone copied"
         lines.append(f"  {key[0]} {key[1]} ({why}): {how}")
+    for key, witness in witnesses.items():
+        lines.append(f"  {key[1]}: the substitution differs when these sources are 1: {' '.join(witness[:12])}")
     for key, plan in substituted.items():
         for other, (exact, inverse) in sorted(plan.items()):
             names = exact + [f"~{n}" for n in inverse]
@@ -835,7 +1037,8 @@ def main():
         f"start pins reconnected                   {len(connect)}",
         f"nets with changed pins                   {len(touched)} ({len(new_nets)} new)",
         f"start cells                              {len(start['cells'])}",
-        f"endpoints checked after the patch        {len(patched_points)}, {len(mismatches)} differ",
+        f"endpoints checked after the patch        {len(patched_points)} by simulation, {proved} of them by proof, "
+        f"{len(mismatches)} differ",
     ]
     lines += [f"  {m}" for m in mismatches[:20]]
     with open(args.report, "w") as handle:

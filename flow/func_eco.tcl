@@ -243,7 +243,7 @@ foreach entry $new_flops {
 
 # Scan: each new flop joins the nearest of the shortest chains of its clock, between the two
 # flops that it lengthens the chain least between. It takes the scan input of the second one,
-# which takes its output, and the second one's scan enable.
+# which takes its output. Its scan enable comes from the nearest net of the scan_en tree.
 set order [open $::env(ECO_START_CHAINS)]
 set lines [split [string trim [read $order]] "\n"]
 close $order
@@ -258,6 +258,16 @@ foreach line [lrange $lines 1 end] {
 set chain_clock {}
 dict for {chain flops} $chains {
     dict set chain_clock $chain [clock_root [[[lindex $flops 0] findITerm CLK] getNet]]
+}
+
+# Scan enable: the nets of the scan_en tree that reach flops, by where their driver stands
+set enable_nets {}
+foreach flop [$block getInsts] {
+    if {![string match SDF* [[$flop getMaster] getName]]} continue
+    set net [[$flop findITerm SE] getNet]
+    if {$net ne "NULL" && ![dict exists $enable_nets [$net getName]]} {
+        dict set enable_nets [$net getName] [list $net [leaf_location $net]]
+    }
 }
 
 set scan_report {}
@@ -288,7 +298,13 @@ foreach entry $new_flops {
     [$next findITerm SI] disconnect
     [$inst findITerm SI] connect $scan_input
     [$next findITerm SI] connect [[$inst findITerm QN] getNet]
-    [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+    set enable ""
+    dict for {name entry} $enable_nets {
+        lassign $entry net location
+        set gap [distance $target $location]
+        if {$enable eq "" || $gap < [lindex $enable 0]} { set enable [list $gap $net] }
+    }
+    [$inst findITerm SE] connect [lindex $enable 1]
     dict set chains $chain [linsert $flops $index $inst]
     lappend scan_report [format "%-48s chain %2d (%d flops) at %d, %.1f um of detour" [$inst getName] $chain \
         [expr {[llength $flops] + 1}] $index [expr {double($detour) / $dbu}]]

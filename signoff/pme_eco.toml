@@ -199,11 +199,13 @@ built = "build/pme_eco/views/pme_scan_chains.tsv"
 [frozen]
 start = "build/pme/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# placement: the six gates that the patch left without loads are removed: one of the CTRL readback
-# of ahb_hrdata[1], and two inverters of held-cost bits and three repair buffers and inverters of
-# the captured flag, whose loads the new limit-operand gates took over.
+# placement: the twelve gates that the patch left without loads are removed: seven of the CTRL
+# readback of ahb_hrdata[1], whose cone is built anew, and two inverters of held-cost bits and
+# three repair buffers and inverters of the captured flag, whose loads the new limit-operand
+# gates took over.
 # clock_tree: the eight new flip-flops are sinks that the ECO joins to leaves of the existing tree.
-except = ["_061742_", "_063185_", "_064245_", "rebuffer43152", "rebuffer43154", "rebuffer50548",
+except = ["_061741_", "_061742_", "_063185_", "_064245_", "_070669_", "_070670_",
+          "_071256_", "rebuffer43152", "rebuffer43154", "rebuffer50548", "remap46606", "remap46607",
           "u_regfile.ctrl_pattern_off$_SDFFE_PP0P_", "u_config_cdc.crossing[44]$_DFFE_PP_",
           "u_config_cdc.cfg_pattern_off$_SDFFE_PP0P_", "u_pixel_in.next_pattern_off$_DFF_P_",
           "u_pixel_in.slice_pattern_off$_DFFE_PP_", "u_block_former.pair_pattern_off[0]$_DFFE_PP_",
