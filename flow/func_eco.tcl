@@ -323,6 +323,16 @@ dict for {chain flops} $chains {
 }
 close $order
 
+# Chain report, as the clock-tree stage writes it: every scan flop inverts once
+set report [open $reports/8_func_eco_scan_chains.txt w]
+puts $report [format "%-6s %-5s %6s %10s  %-s" chain clock flops inversions "first / last flop"]
+dict for {chain flops} $chains {
+    set length [llength $flops]
+    puts $report [format "%-6d %-5s %6d %10d  %s / %s" $chain [dict get $chain_clock $chain] $length $length \
+        [netlist_name [lindex $flops 0]] [netlist_name [lindex $flops end]]]
+}
+close $report
+
 global_connect
 check_supplies
 
