@@ -6,10 +6,12 @@ function differs between the frozen synthesis and the patched one. Each changed 
 from the patched synthesis only back to nets that the start netlist already computes, and where
 the change enters below an existing net (a limit operand, say) only that net's loads inside the
 changed cones are moved to the new one, so the start netlist keeps its own logic after it.
-Functions are compared by simulating every netlist on the same random values of its ports,
-registers and macro outputs, in functional mode (scan enable and test mode low). The patched
-start netlist is simulated again at the end and every endpoint must equal the patched
-synthesis, or the script fails.
+Candidates are found by simulating every netlist on the same random values of its ports,
+registers and macro outputs, in functional mode (scan enable and test mode low). A SAT solver
+then proves each substitution (with the new registers at 0) before it is used. At the end the
+patched start netlist is simulated again, every changed endpoint and every new register's input
+is proved equal to the patched synthesis, and the script fails on any difference or on a
+solver that gives no answer.
 """
 
 import argparse
