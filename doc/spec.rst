@@ -1393,7 +1393,9 @@ the new flip-flops at 0. In each half a quarter of the patterns set every
 source with a probability of 1/16 and a quarter with 15/16, so that decodes of
 wide words (an address of 0, say) are reached too. A net of the patched
 synthesis is matched when some start net has the same values, and so is a net
-that only new flip-flops feed.
+that only new flip-flops feed. Simulation only proposes: a SAT solver proves
+each substitution below before the patch uses it, and a match that it refutes
+is dropped.
 
 The change set is every endpoint (a flip-flop's data input, an output port, a
 macro input or a clock gate's enable) whose values differ between the two
@@ -1414,12 +1416,14 @@ it. The start logic after the cut stays as it was placed. An endpoint where
 a cut point has no such start net, or where the substitution does not give
 the patched function, gets its cone copied from the patched netlist back to
 matched nets instead. Gates left without loads are removed.
-The patch then simulates the patched start netlist again and fails unless
-every endpoint equals the patched synthesis, and the sign-off's equivalence
-check proves the ECO netlist equal to the patched synthesis.
+The patch then simulates the patched start netlist again, proves every
+changed endpoint and every new flip-flop's input equal to the patched
+synthesis with the SAT solver, and fails on a difference or on a proof that
+gives no answer. The sign-off's equivalence check then proves the whole ECO
+netlist equal to the patched synthesis.
 
-For this change the patch cuts at the 21 kept operand nets and in bit 1 of
-the read mux, below ``ahb_hrdata[1]``. With ``blk_pattern_off`` at 0,
+For this change the patch cuts at the 21 kept operand nets. With
+``blk_pattern_off`` at 0,
 ``limit_hold[i]`` has the function of the output of its ``nbr_hold``
 flip-flop and ``limit_captured`` that of the captured flag. Their loads in the
 cone of ``win`` move to the new gates, so release 1.1's mux and compare, as
@@ -1428,7 +1432,13 @@ operands and stay where they are. The other loads of the captured flag (the
 capture itself and the checks of ``nbr_valid``) keep reading it. Release 1.1's
 logic after the operands computes ``weighted < limit`` from them, so with the
 gated operands in their place it gives the patched decision, which the
-simulation and the equivalence check show on the netlist as built.
+proof and the equivalence check show on the netlist as built.
+
+Bit 1 of the read mux has a cut point too, below ``ahb_hrdata[1]``, but no
+start net has its function. Simulation matched one that differs only when
+``QSTEP``'s address is read in a data phase, and the proof refuted it. That
+cone is therefore built anew from the patched synthesis back to matched nets,
+and the start gates of bit 1 that are left without loads are removed.
 
 The stage then removes the gates left without loads and the fill where new
 cells go, makes the new flip-flops scan flip-flops and stitches each into the
