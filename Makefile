@@ -65,7 +65,7 @@ help:
 # A stamp holds the checksums of a stage's input files and the values of its settings. It is
 # rewritten only when they change, so a stage is redone for new content, never for a new date.
 define stamp
-	@mkdir -p $(STAMP_DIR)
+	@mkdir -p $(@D)
 	@new=$@.$$$$; \
 	{ md5sum $(1); $(foreach setting,$(2),echo '$(setting)=$($(setting))';) } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi

@@ -3,13 +3,20 @@ pme releases
 ============
 
 ``pme`` is the pattern-mode path of one display-stream encoder lane, signed
-off on ASAP7 at 1.06 GHz. Two releases have been made. Both have the same
-function, ports, port timing, registers, modes and clocks at
-``HISTORY_DEPTH`` 16, and the same testbench and cases pass on both.
+off on ASAP7 at 1.06 GHz. Three releases have been made. Releases 1.0 and 1.1
+have the same function, ports, port timing, registers, modes and clocks at
+``HISTORY_DEPTH`` 16, and the same testbench and cases pass on both. Release
+1.2 adds one register field, CTRL.PATTERN_OFF, as a functional ECO on release
+1.1's routed layout.
 
 =========== ========= ============================================================
 release     commit    what changed
 =========== ========= ============================================================
+1.2         @C12@     CTRL bit 1, ``PATTERN_OFF``: a slice whose settings hold it
+                      codes every block with ``mode_pattern`` 0. Made as an ECO on
+                      release 1.1's routed database, with release 1.1's RTL,
+                      constraints and flow frozen and the change held as a patch
+                      set in ``eco/``
 1.1         f54dd6d   the coding datapath shared over the block interval (line-store
                       read three cycles ahead, matcher at two colors a cycle, one
                       distortion per pixel), a clock gate in front of every SRAM,
@@ -17,6 +24,26 @@ release     commit    what changed
                       synthesis
 1.0         a4c72e1   the first signed-off block
 =========== ========= ============================================================
+
+Release 1.2
+===========
+
+Release 1.2 is the block at commit @C12@. Its sources are release 1.1's
+frozen sources (``rtl/`` as at 24289b7, the constraints and the flow) and the
+patch set in ``eco/``: ``rtl.patch``, ``model.patch``, ``bench.patch`` and
+``cases.patch``, applied in that order to a copy in ``build/pme_eco/src``, and
+the new runs' cases in ``tests/cases/eco``. The layout is release 1.1's routed
+database with the ECO stage (``flow/func_eco.tcl``) applied to it, and its
+sign-off configuration is ``signoff/pme_eco.toml``. Its hand-off views are in
+``views/release-1.2``.
+
+A clean checkout was rebuilt by ``make signoff``, which built release 1.1,
+signed it off, applied the ECO and signed that off, with the project's own
+checks on both layouts and the reading of both views folders (run r16). The
+release run with ``--release`` on the ECO's configuration followed on the same
+build (run r17).
+
+@TABLE12@
 
 Release 1.1
 ===========
@@ -44,13 +71,21 @@ Contents
 =================================== ==============================================
 part                                where
 =================================== ==============================================
-RTL at ``HISTORY_DEPTH`` 16         ``rtl/``, with SRAM models in ``sim/``
+RTL at ``HISTORY_DEPTH`` 16         ``rtl/`` (release 1.1, frozen), with SRAM
+                                    models in ``sim/``
+release 1.2 patch set               ``eco/``: patches of the RTL, model, testbench
+                                    and a case, make rules, the ECO's design
+                                    description; new cases in ``tests/cases/eco``
 testbench and reference model       ``tb/``, ``model/``, ``tests/``
 constraints of both modes           ``constraints/``
-flow from synthesis to GDS          ``flow/``, ``tools/``, ``Makefile``
-sign-off configuration and limits   ``signoff/``
-hand-off views                      ``views/``: LEF, Liberty at SS and FF, SDC of
-                                    both modes, scan chain order
+flow from synthesis to GDS          ``flow/``, ``tools/``, ``Makefile``; the ECO
+                                    stage in ``flow/func_eco.tcl`` and
+                                    ``flow/eco_patch.py``
+sign-off configuration and limits   ``signoff/``: ``pme.toml`` (release 1.1),
+                                    ``pme_eco.toml`` (release 1.2)
+hand-off views                      ``views/release-1.2`` (current) and
+                                    ``views/release-1.1``: LEF, Liberty at SS
+                                    and FF, SDC of both modes, scan chain order
 pin order of every edge             ``doc/pins/``
 specification, interface, review    ``doc/``
 table, integration notes
@@ -58,22 +93,34 @@ run records                         ``runs/``
 =================================== ==============================================
 
 The GDS, the final netlist and the SPEF of each corner are not committed.
-The commands below rebuild them into ``build/pme/6_final.gds`` and
-``build/pme/views/``.
+The commands below rebuild them into ``build/pme`` (release 1.1) and
+``build/pme_eco`` (release 1.2), with the views under ``views/`` in each.
 
 Rebuilding
 ==========
 
-Release 1.1, from a clean checkout of its commit, with ``build`` empty or a
+Release 1.2, from a clean checkout of its commit, with ``build`` empty or a
 link to an empty folder::
 
     make signoff SIGNOFF_FLAGS=--record
-    signoff run signoff/pme.toml --release --out build/signoff/release
+    signoff run signoff/pme_eco.toml --release --out build/signoff/release-eco
 
-Release 1.0, from a clean checkout of a4c72e1, the same two commands. Its
-``lock`` check now reports the locked limits as changed, because the die-area
-goal lost its minimum when the RTL was opened for release 1.1. Every other
-check of release 1.0 is as recorded in r06 and r07.
+The first command builds release 1.1 into ``build/pme`` and release 1.2 into
+``build/pme_eco`` and signs both off. Release 1.1's own release run can follow
+on the same build with ``signoff run signoff/pme.toml --release --out
+build/signoff/release``. The ECO stage's patch needs the SAT solver Z3
+(``z3`` on the path).
+
+Release 1.1, from a clean checkout of f54dd6d, the same first command and
+``signoff run signoff/pme.toml --release --out build/signoff/release``. Its
+``lock`` check now reports the locked limits as changed, because the lock
+gained the frozen RTL and a die-area range for release 1.2. The release 1.2
+checkout builds release 1.1's database from the same frozen sources, with the
+same final DEF, and signs it off under the current lock.
+
+Release 1.0, from a clean checkout of a4c72e1, the same two commands as for
+release 1.1. Its ``lock`` check reports the locked limits as changed too.
+Every other check of release 1.0 is as recorded in r06 and r07.
 
 ``make signoff`` runs every stage from synthesis to GDS and the views, the
 whole sign-off, the project's own checks on the final layout and the reading
