@@ -19,7 +19,7 @@ ECO_SRC_INPUTS = $(shell find rtl tb model tests/cases -type f -not -path '*/__p
 
 eco-src: $(ECO_SRC)/.patched
 
-$(ECO_STAMP_DIR)/eco_src.md5: STAMP_DIR = $(ECO_STAMP_DIR)
+$(ECO_STAMP_DIR)/eco_src.md5: private STAMP_DIR = $(ECO_STAMP_DIR)
 $(ECO_STAMP_DIR)/eco_src.md5: FORCE
 	$(call stamp,$(ECO_SRC_INPUTS),ECO_PATCHES ECO_CASES)
 
@@ -88,7 +88,7 @@ ECO_INVERTER     = INVx1_ASAP7_75t_R
 ECO_PATCH_INPUTS = $(ECO_BASE_DIR)/1_synth.v $(ECO_BUILD_DIR)/1_synth.v $(ECO_BASE_DIR)/6_final.v \
                    flow/eco_patch.py $(SLOW_LIBS)
 
-$(ECO_STAMP_DIR)/8_func_eco_patch.md5: STAMP_DIR = $(ECO_STAMP_DIR)
+$(ECO_STAMP_DIR)/8_func_eco_patch.md5: private STAMP_DIR = $(ECO_STAMP_DIR)
 $(ECO_STAMP_DIR)/8_func_eco_patch.md5: $(ECO_BASE_DIR)/1_synth.v $(ECO_BASE_DIR)/6_final.v FORCE | eco-synth
 	$(call stamp,$(ECO_PATCH_INPUTS),ECO_INVERTER)
 
@@ -103,12 +103,12 @@ $(ECO_PATCH).tcl $(ECO_PATCH).json &: $(ECO_STAMP_DIR)/8_func_eco_patch.md5
 ECO_STAGE_INPUTS = $(ECO_PATCH).tcl $(addprefix $(ECO_BASE_DIR)/,6_final.odb 6_final.spef 4_cts_scan_chains.tsv) \
                    flow/func_eco.tcl $(LATE_COMMON)
 
-$(ECO_STAMP_DIR)/8_func_eco.md5: STAMP_DIR = $(ECO_STAMP_DIR)
+$(ECO_STAMP_DIR)/8_func_eco.md5: private STAMP_DIR = $(ECO_STAMP_DIR)
 $(ECO_STAMP_DIR)/8_func_eco.md5: $(ECO_PATCH).tcl $(ECO_BASE_DIR)/6_final.odb FORCE
 	$(call stamp,$(ECO_STAGE_INPUTS),FILL_CELLS $(LATE_SETTINGS))
 
-$(ECO_BUILD_DIR)/8_func_eco.odb $(ECO_BUILD_DIR)/8_func_eco_scan_chains.tsv &: LOG_DIR = $(ECO_BUILD_DIR)/logs
-$(ECO_BUILD_DIR)/8_func_eco.odb $(ECO_BUILD_DIR)/8_func_eco_scan_chains.tsv &: REPORT_DIR = $(ECO_REPORTS)
+$(ECO_BUILD_DIR)/8_func_eco.odb $(ECO_BUILD_DIR)/8_func_eco_scan_chains.tsv &: private LOG_DIR = $(ECO_BUILD_DIR)/logs
+$(ECO_BUILD_DIR)/8_func_eco.odb $(ECO_BUILD_DIR)/8_func_eco_scan_chains.tsv &: private REPORT_DIR = $(ECO_REPORTS)
 $(ECO_BUILD_DIR)/8_func_eco.odb $(ECO_BUILD_DIR)/8_func_eco_scan_chains.tsv &: $(ECO_STAMP_DIR)/8_func_eco.md5
 	$(call run,BUILD_DIR=$(ECO_BUILD_DIR) REPORT_DIR=$(ECO_REPORTS) ECO_PATCH_TCL=$(ECO_PATCH).tcl \
 	    ECO_START_DB=$(ECO_BASE_DIR)/6_final.odb ECO_START_SPEF=$(ECO_BASE_DIR)/6_final.spef \
