@@ -15,3 +15,19 @@ pme,setup_slack_ns,0.025626
 pme,synth_cells,55189
 pme,timed_endpoints,33277
 pme,wire_length_um,737377
+pme-eco,bench_bus_to_commit_cycles,13
+pme-eco,bench_cycles_per_block,16
+pme-eco,bench_read_to_bus_cycles,3
+pme-eco,cell_area_um2,8700.56
+pme-eco,core_area_um2,41878.8
+pme-eco,die_area_um2,43069.5
+pme-eco,excepted_endpoints,2096
+pme-eco,exceptions,19
+pme-eco,hold_slack_ns,0.008001
+pme-eco,max_delays_ns,0.943
+pme-eco,period_ns,0.943
+pme-eco,power_mw,33.9611
+pme-eco,setup_slack_ns,0.025619
+pme-eco,synth_cells,56005
+pme-eco,timed_endpoints,33317
+pme-eco,wire_length_um,739239
