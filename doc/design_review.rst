@@ -368,9 +368,11 @@ because a limit of 0 makes the compare false and the push, the history commit
 and WINS all follow from ``win``. The three faults, E1 to E3, were all in the
 ECO's method and its sign-off. Their fixes are in the *limavady-pme
 specification* and the *pme integration notes*, and each row names the
-section. The covering runs of release 1.2 have not been made
-yet, so each row names the check of the ECO's closing sign-off run that will
-cover it.
+section. Every covering check named below passed in the ECO's closing
+sign-off run r17, a clean checkout built by ``make signoff``. E1 was also
+seen to fail once: in the first ECO sign-off (run r14) the CTRL readback's
+cut had matched a start net only in simulation, and ``equiv`` and ``rtl``
+failed at ``ahb_hrdata[1]`` until the patch proved its cut points.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +395,7 @@ cover it.
        well as registers (specification, Release 1.2 ECO).
      - Equivalence of the ECO netlist with the patched synthesis, and the
        patched registers case (CTRL reads 0x3) run on the ECO netlist by gate
-       simulation, both in the ECO's closing sign-off run
+       simulation, both in the ECO's closing sign-off run (r17)
    * - E2
      - The ECO stitches new scan flip-flops into the chains, so release
        1.2's chain table, LEF and Liberty differ from release 1.1's.
@@ -406,7 +408,7 @@ cover it.
        configuration's ``rebuilt`` entries name its own folder
        (specification, Release 1.2 ECO, and the integration notes, Views).
      - Both configurations' ``rebuilt`` checks in the same ``make signoff``,
-       in the ECO's closing sign-off run
+       in the ECO's closing sign-off run (r17)
    * - E3
      - The patched synthesis's cone of ``win`` reaches back through the
        whole 25-bit add of three operands and the compare. Copied whole, it
@@ -422,7 +424,7 @@ cover it.
        estimate).
      - The ECO's frozen goals (``cells_added``, ``cells_removed``,
        ``nets_rerouted``) and the setup of the edge-12 compare at SS before
-       and after the ECO, in the run record of the ECO's closing sign-off run
+       and after the ECO, in the run record of the ECO's closing sign-off run (r17)
 
 The lesser points were all taken into the specification and the integration
 notes:
@@ -493,7 +495,7 @@ review found F1 to F8. Their fixes are in the same two documents and in the
        other path, and the specification quotes the trial ECO layout's
        slacks (specification, Pattern mode switch).
      - Setup at SS and hold at FF, and the edge-12 compare before and after
-       the ECO in the run record, in the ECO's closing sign-off run. The
+       the ECO in the run record, in the ECO's closing sign-off run (r17). The
        trial ECO layout gave 40.2 ps before and 39.4 ps after on the compare
    * - F3
      - "From the next ``pix_sos`` pixel" was counted from the APPLY, but
@@ -565,4 +567,4 @@ review found F1 to F8. Their fixes are in the same two documents and in the
        covers each new case of the interface description and what the tests
        cannot show (specification, Release 1.2 runs).
      - ``+test=pattern_off`` and ``+test=pattern_resets`` on the patched
-       RTL and the netlists in the ECO's closing sign-off run
+       RTL and the netlists in the ECO's closing sign-off run (r17)

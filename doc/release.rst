@@ -12,7 +12,7 @@ have the same function, ports, port timing, registers, modes and clocks at
 =========== ========= ============================================================
 release     commit    what changed
 =========== ========= ============================================================
-1.2         @C12@     CTRL bit 1, ``PATTERN_OFF``: a slice whose settings hold it
+1.2         890e5ac     CTRL bit 1, ``PATTERN_OFF``: a slice whose settings hold it
                       codes every block with ``mode_pattern`` 0. Made as an ECO on
                       release 1.1's routed database, with release 1.1's RTL,
                       constraints and flow frozen and the change held as a patch
@@ -28,7 +28,7 @@ release     commit    what changed
 Release 1.2
 ===========
 
-Release 1.2 is the block at commit @C12@. Its sources are release 1.1's
+Release 1.2 is the block at commit 890e5ac. Its sources are release 1.1's
 frozen sources (``rtl/`` as at 24289b7, the constraints and the flow) and the
 patch set in ``eco/``: ``rtl.patch``, ``model.patch``, ``bench.patch`` and
 ``cases.patch``, applied in that order to a copy in ``build/pme_eco/src``, and
@@ -39,11 +39,26 @@ sign-off configuration is ``signoff/pme_eco.toml``. Its hand-off views are in
 
 A clean checkout was rebuilt by ``make signoff``, which built release 1.1,
 signed it off, applied the ECO and signed that off, with the project's own
-checks on both layouts and the reading of both views folders (run r16). The
-release run with ``--release`` on the ECO's configuration followed on the same
-build (run r17).
+checks on both layouts and the reading of both views folders (run r17; its
+figures are recorded in ``runs/signoff.csv`` as bcad71c). The release run
+with ``--release`` on the ECO's configuration followed on the same build
+(run r18).
 
-@TABLE12@
+=================================== ================ ================ ================
+figure                              release 1.0      release 1.1      release 1.2
+=================================== ================ ================ ================
+placed cells                        81,806           63,781           63,833
+die (um)                            478.44 x 97.20   459.70 x 93.69   459.70 x 93.69
+die area (um2)                      46,504           43,069           43,069
+workload power, sign-off (mW)       83.7             33.95            33.96
+setup slack at SS                   +14.0 ps         +25.6 ps         +25.6 ps
+hold slack at FF                    +8.6 ps          +8.0 ps          +8.0 ps
+ECO cells added, removed, moved     n/a              n/a              64, 12, 0
+nets rerouted by the ECO            n/a              n/a              197
+=================================== ================ ================ ================
+
+Release 1.2's figures are from r17, release 1.1's from r12 (equal in r17)
+and release 1.0's from r06.
 
 Release 1.1
 ===========

@@ -391,11 +391,11 @@ No timing exception is declared for the new paths. The paths from
 held-cost flip-flop through its new gate, go on through the mux and the
 compare into ``win``, which loads at edge 12. They are timed in one cycle like
 every other path, and the held-cost path has one gate more than in release
-1.1. In the trial ECO layout the compare into ``win`` had 40.2 ps of setup
-slack at SS before the ECO and 39.4 ps after it. The worst ``clk`` setup path
-had 17.2 ps before and after (on the flow's own extraction), and the worst
-hold at FF 8.2 ps before and after. The run record of the ECO's closing run
-gives the final figures.
+1.1. In the ECO's closing run (r17) the compare into ``win`` had 40.2 ps of
+setup slack at SS before the ECO and 39.6 ps after it, the worst ``clk``
+setup path 17.2 ps before and 17.1 ps after (on the flow's own extraction),
+and the worst hold at FF 8.2 ps before and after. The sign-off's worst setup
+and hold, +25.6 ps and +8.0 ps, did not move.
 
 With the eight flip-flops, the register counts of the size breakdown (see
 *Planned size*) become 121 in the register file, 95 in the configuration
@@ -1554,10 +1554,16 @@ which the stage removes and puts back.
 The goals in the ECO's configuration are twice these totals: at most 104 cells
 added, 12 cells removed and 384 nets rerouted, with no start cell moved.
 
-The trial ECO layout added 59 cells, 45 from the patch (8 flip-flops and 37
-gates, as many as the first four rows) and 14 repair and hold buffers. It
-removed 6, moved and resized no start cell, and routed 124 nets again. The run
-record of the ECO's closing run gives the measured figures.
+The ECO's closing run (r17) measured 64 cells added: 50 from the patch and
+14 repair and hold buffers (estimate 7). The patch's 50 are the 8 flip-flops,
+13 gates in front of them (estimate 9), 6 gates that rebuild bit 1 of the
+read mux (estimate 7) and 23 on the limit operands (estimate 21): a gate
+for each of the 20 held-cost bits, the captured flag's gate in both
+polarities, and an inverter of the block flip-flop's output. It removed 12 start cells (estimate 6): the 7 old gates of bit 1,
+and on the limit side two inverters of held-cost bits and three repair
+buffers and inverters of the captured flag, whose loads the new gates took
+over. No start cell was moved or resized, and 197 nets were rerouted. Every
+figure is within its goal, and cells removed stand at their goal of 12.
 
 Verification
 ============

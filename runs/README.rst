@@ -24,6 +24,11 @@ r10   4eaddd9  GDS, layout additions  +17.1        0        +8.2      0         
 r11   507998d  clean build, sign-off  +25.6        0        -4.5      0          n/a   8,689          ``r12-closing-signoff.rst``
 r12   f54dd6d  clean build, sign-off  +25.6        0        +8.0      0          0     8,693          ``r12-closing-signoff.rst``
 r13   cab98b6  release run            +25.6        0        +8.0      0          0     8,693          ``r13-release.rst``
+r14   f29e7f8  ECO layouts, stopped   passed       0        passed    0          n/a   n/a            ``r14-eco-first-layouts.rst``
+r15   6f2aa35  ECO trial sign-off     +25.6        0        +8.0      0          0     n/a            ``r15-eco-trial-signoff.rst``
+r16   890e5ac  clean build, both      +25.6        0        +8.0      0          0     8,701          ``r16-closing-attempt.rst``
+r17   890e5ac  clean build, both      +25.6        0        +8.0      0          0     8,701          ``r17-closing-signoff.rst``
+r18   @REC@  ECO release run        +25.6        0        +8.0      0          0     8,701          ``r18-release.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
@@ -35,3 +40,11 @@ of that build by group and runs no sign-off. r09 and r10 are the first layouts o
 flow's own figures (no sign-off run). r11 failed
 ``slack`` (input hold at FF) and was stopped after its timing checks. r12
 is the closing run of release 1.1 and r13 its release run.
+
+r14 to r18 are release 1.2's runs, on the ECO layout, with the ECO's cell
+area. r14 made the first ECO layouts and was stopped in its first sign-off
+after ``equiv``, ``rtl`` and ``electrical`` had failed. r15 was a trial
+sign-off of the ECO without ``--record``. r16 and r17 are clean checkouts
+built by ``make signoff``: in r16 release 1.1's sign-off did not run, because
+a stopped earlier start still wrote into its folder, and r17 is the closing
+run of release 1.2. r18 is its release run.
