@@ -28,7 +28,7 @@ r14   f29e7f8  ECO layouts, stopped   passed       0        passed    0         
 r15   6f2aa35  ECO trial sign-off     +25.6        0        +8.0      0          0     n/a            ``r15-eco-trial-signoff.rst``
 r16   890e5ac  clean build, both      +25.6        0        +8.0      0          0     8,701          ``r16-closing-attempt.rst``
 r17   890e5ac  clean build, both      +25.6        0        +8.0      0          0     8,701          ``r17-closing-signoff.rst``
-r18   @REC@  ECO release run        +25.6        0        +8.0      0          0     8,701          ``r18-release.rst``
+r18   bcad71c  ECO release run        +25.6        0        +8.0      0          0     8,701          ``r18-release.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
