@@ -1731,7 +1731,8 @@ Three parts of the change are not shown by any run:
   ``decide_stage[12] & win`` and ``mode_pattern`` shows the same ``win``, and
   on the FIFO entries of the three equal slices of pattern_off.
 
-The results are in the run record of the ECO's closing run.
+The results are in the run record of the ECO's closing run (r17): all twelve
+runs passed on the patched RTL, the patched synthesis and the ECO netlist.
 
 Surviving mutants
 -----------------
