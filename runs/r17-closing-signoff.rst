@@ -127,6 +127,25 @@ Layout picture
 new cells ringed in yellow (``make eco-layout`` writes it as
 ``build/pme_eco/8_func_eco.png``).
 
+The ECO's own checks on bad inputs
+----------------------------------
+
+After this run, each of the ECO's own checks was run once on a bad input in
+the working build of commit 92fca64, and failed as it should:
+
+* ``make eco-pins-check`` with two pins of the west edge swapped in the
+  built pin order: ``ERROR: pin order west differs from doc/pins``, exit 2.
+  It passed again on the restored file.
+* ``make eco-cases-check`` with one bit changed in the patched copy's
+  ``pattern_off/blocks.mem``: ``FAIL: differs pattern_off/blocks.mem``,
+  exit 2.
+* ``make eco-src`` in a scratch clone whose ``eco/rtl.patch`` had one
+  context line changed: ``ERROR: eco/rtl.patch does not apply``, exit 2, and
+  no ``.patched`` mark was left, so the next make starts the copy afresh.
+
+The patch's own proof was seen to fail in run r14 (a NAND2 of the start
+netlist swapped for a NOR2).
+
 Not checked
 -----------
 
