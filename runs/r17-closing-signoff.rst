@@ -143,8 +143,17 @@ the working build of commit 92fca64, and failed as it should:
   context line changed: ``ERROR: eco/rtl.patch does not apply``, exit 2, and
   no ``.patched`` mark was left, so the next make starts the copy afresh.
 
-The patch's own proof was seen to fail in run r14 (a NAND2 of the start
-netlist swapped for a NOR2).
+* ``flow/eco_patch.py`` on a start netlist with one NAND2 of the register
+  file (``_061724_``) swapped for a NOR2: ``2 endpoints of the patched start
+  netlist differ from the patched synthesis`` (``u_regfile.ctrl_enable`` and
+  ``ahb_hrdata[0]``), exit 1.
+* The same with a NAND2 of the limit mux (``_070526_``) swapped: the proof
+  refuted the substitution at ``win`` (``the substitution differs when these
+  sources are 1: ...``), and the patch fell back to copying the whole cone of
+  ``win``, 125 cells added and 72 removed, with every endpoint then equal.
+  The script exits 0 there, since its result is right; the ECO's goals
+  (at most 104 added and 12 removed) would fail such a layout, and release
+  1.1's ``equiv`` fails such a start netlist.
 
 Not checked
 -----------
