@@ -151,9 +151,10 @@ the working build of commit 92fca64, and failed as it should:
   refuted the substitution at ``win`` (``the substitution differs when these
   sources are 1: ...``), and the patch fell back to copying the whole cone of
   ``win``, 125 cells added and 72 removed, with every endpoint then equal.
-  The script exits 0 there, since its result is right; the ECO's goals
+  The script exits 0 there, since its result is right. The ECO's goals
   (at most 104 added and 12 removed) would fail such a layout, and release
-  1.1's ``equiv`` fails such a start netlist.
+  1.1's ``equiv`` compares the start netlist with its synthesis; neither was
+  run on this bad input.
 
 Not checked
 -----------
