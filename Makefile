@@ -265,8 +265,12 @@ $(VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef &: $(BUILD_DIR)/6_final.odb $(VIEW_SDC) flow/views.tcl
-	$(call run,VIEW_PART=$* $(PNR_RUN) flow/views.tcl,views_$*)
+# Releases 1.1 and 1.2 keep the writer that made their committed models. Release 1.3 names its
+# corrected writer (eco/spare.mk).
+VIEW_MODEL_WRITER ?= flow/views.tcl
+
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef &: $(BUILD_DIR)/6_final.odb $(VIEW_SDC) $(VIEW_MODEL_WRITER)
+	$(call run,VIEW_PART=$* $(PNR_RUN) $(VIEW_MODEL_WRITER),views_$*)
 
 # Each mode's constraints are read against the slow corner's extraction.
 $(VIEW_DIR)/$(DESIGN)_func.sdc: $(FUNC_SDC)
@@ -328,8 +332,9 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record records the run's figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Release 1.2 is a functional ECO on this build's routed database, and its sign-off follows
-# (signoff-eco in eco/eco.mk).
+# Release 1.2 is a functional ECO on this build's routed database, and release 1.3 adds spare
+# cells to release 1.2's. Their sign-offs follow (signoff-eco in eco/eco.mk, signoff-spare in
+# eco/spare.mk).
 signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPORT_DIR)/4_cts_clock_tree.txt
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -337,6 +342,7 @@ signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPOR
 	    SCAN_ORDER=4_cts_scan_chains || status=1; \
 	$(MAKE) --no-print-directory read-views || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-spare || status=1; \
 	exit $$status
 
 # Early sign-off of the placed layout
@@ -451,5 +457,6 @@ $(REPORT_DIR)/power_groups.txt: $(STAMP_DIR)/power_groups.md5
 # Size breakdown by unit, a report for the specification's Planned size
 include tools/size.mk
 include eco/eco.mk
+include eco/spare.mk
 
 FORCE:
