@@ -102,7 +102,7 @@ spare-checks:
 	python3 scripts/check_withdrawn_macro.py $$(ls $(SPARE_BUILD_DIR)/*.v $(SPARE_BUILD_DIR)/*.def $(SPARE_BUILD_DIR)/*.gds)
 	python3 scripts/check_vt_share.py $(SPARE_BUILD_DIR)/6_final.def
 	tools/run_scan_shift.sh $(SPARE_BUILD_DIR)/6_final.v $(ECO_BUILD_DIR)/8_func_eco_scan_chains.tsv \
-	    $(SPARE_REPORTS)/9_spare_scan_chains.txt
+	    $(ECO_REPORTS)/8_func_eco_scan_chains.txt
 
 # The spares must leave every die edge's pin order as committed
 spare-pins-check:

@@ -28,6 +28,8 @@ SCAN_CHAINS = 16
 CHAIN_BALANCE = 0.02
 # clk and rst_n sit beside the clock root, within 2% of the die width of the south edge's middle.
 ROOT_WINDOW = 0.02
+# Spare flip-flops are tied off and on no chain. They are counted apart from the scan flops.
+SPARE = re.compile(r"spare_g\d+_[a-z0-9]+_\d+")
 
 PIN_SIDES = [
     (r"pix_", "north"),
@@ -377,6 +379,8 @@ def main(check):
         for name in found:
             stage_flops[name] = stage
     scan_flops = {name for name, component in design.components.items() if component.master.startswith("SDF")}
+    spare_flops = {name for name in scan_flops if SPARE.fullmatch(name)}
+    scan_flops -= spare_flops
     placed = set()
     for chain, flops in sorted(chains.items()):
         wanted = "hclk" if chain == 0 else "clk"
@@ -387,6 +391,9 @@ def main(check):
             if name in placed:
                 check.violation(f"flop {name} is in more than one chain position")
             placed.add(name)
+            if name in spare_flops:
+                check.violation(f"chain {chain} holds spare flop {name}")
+                continue
             if name not in scan_flops:
                 check.violation(f"chain {chain} flop {name} is a {design.components[name].master}, not a scan flop")
             domain = domain_of(name)
@@ -421,7 +428,8 @@ def main(check):
         f"{counts[LINE_MACRO]}+{counts[FIFO_MACRO]} macros N/FN flush north in bus order, "
         f"halo {halo:g} um clear, {len(design.pins)} pins on their sides, "
         f"{len(chains)} chains ({len(chains.get(0, []))} hclk, clk {min(core_lengths, default=0)}"
-        f"-{max(core_lengths, default=0)} flops)")
+        f"-{max(core_lengths, default=0)} flops)"
+        + (f", {len(spare_flops)} spare flops on no chain" if spare_flops else ""))
 
 
 def read_chains(path):

@@ -245,10 +245,15 @@ def statements(lines):
 
 
 COMPONENT = re.compile(r"^- (\S+) (\S+)\b.*?\+ (PLACED|FIXED|COVER|FIRM) \( (-?\d+) (-?\d+) \) (\w+)")
+# A component without a location: UNPLACED, or no placement at all
+UNPLACED = re.compile(r"^- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ UNPLACED)? ;$")
 CONNECTION = re.compile(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)")
+NET_HEAD = re.compile(r"- \S+(?: \( \S+ \S+(?: \+ SYNTHESIZED)? \))*(?: ;)?")
 
 
-def read_def(path, sections=("COMPONENTS", "PINS", "NETS", "BLOCKAGES")):
+def read_def(path, sections=("COMPONENTS", "PINS", "NETS", "BLOCKAGES"), keep_unplaced=False, strict_nets=False):
+    """keep_unplaced keeps an unplaced component (status UNPLACED, no location) for the caller to
+    judge instead of refusing the DEF; strict_nets refuses a net whose connections cannot be read."""
     known = {"COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS", "VIAS", "NONDEFAULTRULES",
              "REGIONS", "GROUPS", "FILLS", "PINPROPERTIES", "PROPERTYDEFINITIONS", "STYLES"}
     design = Def()
@@ -283,11 +288,11 @@ def read_def(path, sections=("COMPONENTS", "PINS", "NETS", "BLOCKAGES")):
                 seen.add(word)
                 body = lines[index + 1:end]
                 if word == "COMPONENTS":
-                    read_components(design, body, path)
+                    read_components(design, body, path, keep_unplaced)
                 elif word == "PINS":
                     read_pins(design, body, path)
                 elif word == "NETS":
-                    read_nets(design, body)
+                    read_nets(design, body, path if strict_nets else None)
                 elif word == "BLOCKAGES":
                     design.blockages = list(statements(body))
             index = end
@@ -300,10 +305,15 @@ def read_def(path, sections=("COMPONENTS", "PINS", "NETS", "BLOCKAGES")):
     return design
 
 
-def read_components(design, body, path):
+def read_components(design, body, path, keep_unplaced=False):
     for entry in statements(body):
         match = COMPONENT.match(entry)
         if not match:
+            unplaced = UNPLACED.match(entry)
+            if unplaced and keep_unplaced:
+                name, master = unplaced.groups()
+                design.components[unescape(name)] = Component(unescape(name), master, "UNPLACED", None, None, None)
+                continue
             if re.match(r"^- \S+ \S+", entry) and " + UNPLACED" in entry:
                 raise CheckError(f"{path}: component is unplaced: {entry[:120]}")
             raise CheckError(f"{path}: cannot parse component '{entry[:120]}'")
@@ -334,10 +344,12 @@ def read_pins(design, body, path):
         design.pins[pin.name] = pin
 
 
-def read_nets(design, body):
+def read_nets(design, body, strict_path=None):
     for entry in statements(body):
         name = unescape(entry.split()[1])
         head = entry.split(" + ", 1)[0]
+        if strict_path and not NET_HEAD.fullmatch(head):
+            raise CheckError(f"{strict_path}: cannot parse the connections of net '{head[:120]}'")
         design.nets[name] = [(unescape(inst), pin) for inst, pin in CONNECTION.findall(head)]
 
 

@@ -66,12 +66,49 @@ foreach fault [lrange $faults 0 9] {
 puts "read_views_sdc: clocks [lmap clock [all_clocks] { get_name $clock }]"
 sta::redirect_string_begin
 check_setup -verbose
-set findings [string trim [sta::redirect_string_end]]
-if {$findings ne ""} {
-    puts $findings
+set report [string trim [sta::redirect_string_end]]
+
+# Spare flip-flops have their clock pins tied low, so check_setup lists them as unclocked. Those
+# pins, where a tie-low cell drives them, are counted and left out, and every other line stays a
+# finding. The heading of the unclocked list is kept only when a pin of another register follows.
+proc tied_low {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { return 0 }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} { return 0 }
+    string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]
+}
+
+set spare_pins 0
+set findings {}
+set unclocked 0
+set heading ""
+foreach line [split $report "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> what]} {
+        set unclocked [string match "unclocked register/latch pin*" $what]
+        set heading $line
+        if {!$unclocked} { lappend findings $line }
+        continue
+    }
+    if {$unclocked && [regexp {^  (spare_g\d+_[a-z0-9]+_\d+/CLK)$} $line -> name] && [tied_low $name]} {
+        incr spare_pins
+        continue
+    }
+    if {$unclocked && $heading ne ""} {
+        lappend findings $heading
+        set heading ""
+    }
+    lappend findings $line
+}
+if {[llength $findings]} {
+    puts [join $findings "\n"]
     lappend faults "check_setup"
 }
-puts "read_views_sdc: check_setup -verbose: [expr {$findings eq "" ? "nothing found" : "findings above"}]"
+puts "read_views_sdc: check_setup -verbose: [expr {[llength $findings] ? "findings above" : "nothing found"}]"
+if {$spare_pins} {
+    puts "read_views_sdc: check_setup: $spare_pins clock pins of spare flops on a tie-low, not counted"
+}
 
 if {[llength $faults]} {
     fail "$sdc: [llength $faults] faults"

@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 
 PREFIX = "scan_chain_order"
+# Spare flip-flops are tied off and on no chain, so they are counted apart from the scan flops.
+SPARE = re.compile(r"spare_g\d+_[a-z0-9]+_\d+")
 
 
 class Unreadable(Exception):
@@ -333,6 +335,8 @@ def trace(netlist, cells, kinds, chains_wanted, scan_in, scan_out, scan_in_pin):
 
     scan_out_name = scan_out.split("[")[0]
     flops = {name for name, (cell, _) in instances.items() if kinds.get(cell, ("",))[0] == "flop"}
+    spares = {name for name in flops if SPARE.fullmatch(name)}
+    flops -= spares
     problems = []
     rows = []
     placed = set()
@@ -358,6 +362,9 @@ def trace(netlist, cells, kinds, chains_wanted, scan_in, scan_out, scan_in_pin):
                 problems.append(f"chain {chain} position {position}: the link from {previous} branches to {names}")
                 break
             kind, name, parity = found[0]
+            if name in spares:
+                problems.append(f"chain {chain} position {position}: spare flop {name} is on the chain")
+                break
             if kind == "port":
                 if name != end:
                     problems.append(f"chain {chain}: the link from {previous} ends at {name}, not {end}")
@@ -396,7 +403,7 @@ def trace(netlist, cells, kinds, chains_wanted, scan_in, scan_out, scan_in_pin):
             problems.append(f"chain {chain} mixes the clocks {', '.join(sorted(names))}")
         elif names:
             clocks[chain] = names.pop()
-    return rows, clocks, problems
+    return rows, clocks, problems, len(spares)
 
 
 def read_stitched(path):
@@ -439,8 +446,8 @@ def main():
         cells = liberty_cells(arguments.liberty)
         kinds = classify(cells, arguments.scan_in_pin, arguments.scan_enable_pin)
         netlist = read_netlist(arguments.netlist)
-        rows, clocks, problems = trace(netlist, cells, kinds, stitched, arguments.scan_in, arguments.scan_out,
-                                       arguments.scan_in_pin)
+        rows, clocks, problems, spares = trace(netlist, cells, kinds, stitched, arguments.scan_in,
+                                               arguments.scan_out, arguments.scan_in_pin)
     except Unreadable as error:
         print(f"{PREFIX}: ERROR: {error}")
         return 2
@@ -458,7 +465,8 @@ def main():
         for chain, position, name, parity in rows:
             table.write(f"{chain}\t{clocks[chain]}\t{position}\t{name}\t{parity}\n")
     flops = sum(1 for row in rows if not row[2].startswith(arguments.scan_out.split("[")[0]))
-    print(f"{PREFIX}: PASS: {len(stitched)} chains, {flops} flops, every link traced from "
+    apart = f" ({spares} spare flops on no chain)" if spares else ""
+    print(f"{PREFIX}: PASS: {len(stitched)} chains, {flops} flops{apart}, every link traced from "
           f"{arguments.scan_in.format('n')} to {arguments.scan_out.format('n')}; order in {arguments.out}")
     return 0
 

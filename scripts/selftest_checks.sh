@@ -83,6 +83,9 @@ expect fail "clk chains run from 1 to 5 flops" floorplan chain_balance
 expect fail "the target is 0 to 15" floorplan chain_missing
 expect fail "ERROR: .*chains.tsv:49: cannot parse" floorplan chain_unparsed
 expect fail "ERROR: .*cut short" floorplan truncated
+expect pass "16 chains \(2 hclk, clk 3-3 flops\), 1 spare flops on no chain" floorplan spare_flop
+expect fail "1 scan flops are in no chain, such as u_core.loose[$]_DFF_P_" floorplan spare_unchained
+expect fail "chain 5 holds spare flop spare_g01_sdfh_1" floorplan spare_chained
 expect fail "ERROR: cannot read" floorplan no_such_case
 
 # Withdrawn macro
@@ -135,8 +138,51 @@ expect fail "the link from core.state\[0\] branches to core.state\[1\], core.sta
     chain_order scan_chains_branch.v scan_chains.tsv
 expect fail "position 1: the netlist has core.state\[1\], the stitched order core.state\[2\]" \
     chain_order scan_chains.v scan_chains_swapped.tsv
+expect pass "order as expected" chain_order_table scan_chains_spare.v scan_chains.tsv
+expect pass "5 flops \(1 spare flops on no chain\)" chain_order scan_chains_spare.v scan_chains.tsv
+expect fail "1 scan flops are in no chain, such as core.loose" chain_order scan_chains_loose.v scan_chains.tsv
 expect fail "ERROR: .*not_a_netlist.v defines no module" chain_order not_a_netlist.v scan_chains.tsv
 expect fail "ERROR: cannot read" chain_order no_such_file.v scan_chains.tsv
+
+# Constraints read on the chain netlists: a spare flop's tied clock is let through, another
+# register without a clock is not
+sdc_read() {
+    READ_SDC=$cases/scan_chains.sdc READ_NETLIST=$cases/$1 READ_TOP=scan_pair \
+        READ_LIBS="$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" sta -no_splash -exit scripts/read_views_sdc.tcl
+}
+expect pass "check_setup: 1 clock pins of spare flops on a tie-low, not counted" sdc_read scan_chains_spare.v
+expect fail "^  core.loose/CLK" sdc_read scan_chains_loose.v
+
+# Spare cells, on three groups of the release 1.3 plan beside a flop and three gates
+spare_cases=tests/cases/spares
+spare_cells="inv:INVx2:2 buf:BUFx2:1 nand2:NAND2x1:2 nor2:NOR2x1:2 and2:AND2x2:1 or2:OR2x2:1 aoi22:AOI22x1:1
+    oai22:OAI22x1:1 xor2:XOR2x1:1 sdfh:SDFHx1:2 tielo:TIELOx1:1 tiehi:TIEHIx1:1"
+spares() {
+    local layout=$1
+    shift
+    python3 scripts/check_spares.py --def $layout --lef $lefs "$@" --groups 3 --cells "$spare_cells" --max-distance 30
+}
+expect pass "PASS: 48 spares in 3 groups of 16" spares $spare_cases/good.def
+expect fail "spare spare_g01_nand2_1 has an output load: Y drives eco_fix" spares $spare_cases/output_load.def
+expect fail "spare_g02_low has an output load beyond the spares: u_core.nand/B" spares $spare_cases/low_load.def
+expect fail "spare_g02_high has an output load beyond the spares: u_core.nand/B" spares $spare_cases/high_load.def
+expect fail "spare spare_g02_aoi22_1 input B1 is untied: unconnected" spares $spare_cases/untied.def
+expect fail "spare flop spare_g01_sdfh_2 has a clock: CLK is on clk" spares $spare_cases/clocked.def
+expect fail "spare flop spare_g03_sdfh_1 sits on a chain: SI is on scan_in" spares $spare_cases/chained.def
+expect fail "group g02 is missing" spares $spare_cases/missing_group.def
+expect fail "group g01 is incomplete: 15 of 16 cells, no spare_g01_inv_2" spares $spare_cases/incomplete.def
+expect fail "spare_g01_nand2_2 is a NOR2x1_ASAP7_75t_SL, the plan has NAND2x1" spares $spare_cases/wrong_cell.def
+expect fail "logic cell u_core.buf at \(135.13, 1.76\) um is 35.54 um from the nearest group g03" \
+    spares $spare_cases/far.def
+expect fail "spare spare_g02_xor2_1 is not placed" spares $spare_cases/unplaced.def
+expect fail "ERROR: .*cannot parse the connections of net" spares $spare_cases/unparsed.def
+expect fail "ERROR: TIEHIx1_ASAP7_75t_SL pin H has direction INOUT" spares $spare_cases/good.def \
+    --lef $lefs $spare_cases/inout_pin.lef
+expect fail "ERROR: .*truncated.def has no END DESIGN" spares $cases/truncated.def
+expect fail "ERROR: .*clean.def has no PINS section" spares $cases/clean.def
+expect fail "ERROR: cannot parse the group cell 'inv:INVx2'" python3 scripts/check_spares.py --def $spare_cases/good.def \
+    --lef $lefs --groups 3 --cells inv:INVx2 --max-distance 30
 
 # Workload power by group, on a clock buffer, a clock gate, two flops, two gates and a macro
 python3 $cases/power_cases.py $out/power || { echo "selftest_checks: ERROR: power cases"; exit 2; }

@@ -291,6 +291,23 @@ def truncated(layout):
     layout["end"] = False
 
 
+# Spare flops are tied off and on no chain, west of the chained flops. Another flop on no chain
+# still fails.
+def spare_flop(layout, name="spare_g01_sdfh_1", x=5000):
+    core, _ = core_and_die(layout["sites"], layout["rows"])
+    layout["components"].append([name, "SDFHx1_ASAP7_75t_R", core[0] + x, core[1], "N"])
+
+
+def spare_unchained(layout):
+    spare_flop(layout)
+    spare_flop(layout, "u_core.loose$_DFF_P_", 8000)
+
+
+def spare_chained(layout):
+    spare_flop(layout)
+    layout["chains"][5].append("spare_g01_sdfh_1")
+
+
 def pair_gap(layout):
     for buffer in (0, 1):
         component(layout, f"u_line_store.u_ram_l0_b1_p{buffer}.u_macro")[2] -= 1000
@@ -321,6 +338,9 @@ CASES = {
     "chain_unparsed": chain_unparsed,
     "truncated": truncated,
     "pair_gap": pair_gap,
+    "spare_flop": spare_flop,
+    "spare_unchained": spare_unchained,
+    "spare_chained": spare_chained,
 }
 
 # Outlines that the north row sets: one as wide as the row, one narrower with the macros still
