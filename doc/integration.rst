@@ -47,9 +47,28 @@ the port budgets written out as delays on a reference register. Figures that
 pass through the SRAMs rest on their typical-only models and are estimates,
 and the kit's SRAM cells in the GDS are empty. ``make read-views`` reads the
 committed views afresh with the open tools (``views/README.rst`` says what it
-reads and what it does not). Read through the models, the block's inputs show
-up to about 30 ps more slack than the sign-off's flat timing, so the parent
-should keep that much in hand at them.
+reads and what it does not). Read through the models of releases 1.1 and 1.2,
+the block's inputs show up to about 30 ps more slack than the sign-off's flat
+timing, so the parent should keep that much in hand at them.
+
+From release 1.3 on, each model comes with a table of the flat port timing,
+``pme_ports_slow.tsv`` or ``pme_ports_fast.tsv``, and the parent reads it the
+way the sign-off reads the block:
+
+* with its clocks propagated, and 5% derates on cells and nets
+  (``set_timing_derate -early -cell_delay -net_delay 0.95`` and ``-late``
+  1.05), which the model's delay arcs expect and its check arcs already hold;
+* with each interface's budget counted from the mean clock arrival that the
+  table gives for its clock at that corner, not from the model's clock tree
+  paths (on release 1.2's layout ``clk`` at 240.38 ps at SS and 159.16 ps at
+  FF, ``hclk`` at 83.58 and 54.44 ps).
+
+Read so, the models that ``flow/timing_model.tcl`` wrote from release 1.2's
+layout put every interface within 5 ps below and 1.4 ps above the flat
+sign-off timing at SS setup and FF hold (run r20), so the caution above does
+not apply to models of this writer. The other check of each
+model reads short, never beyond: output hold through the slow model by up to
+21 ps, and output setup through the fast one by up to 3 ps.
 
 Clocks and resets
 =================

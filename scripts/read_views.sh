@@ -74,10 +74,29 @@ elif ! python3 scripts/read_views_budgets.py "$budgets" > "$out/budgets.txt" 2> 
 else
     for corner in slow fast; do
         libs=$SLOW_LIBS
-        [ $corner = fast ] && libs=$FAST_LIBS
+        check=setup
+        [ $corner = fast ] && { libs=$FAST_LIBS; check=hold; }
+        # A model from flow/timing_model.tcl is read against the flat timing in its table, with
+        # the mean arrival and derates it gives. One from flow/views.tcl has no table.
+        table=$views/pme_ports_$corner.tsv
+        cp "$out/budgets.txt" "$out/budgets_$corner.txt"
+        if [ -e "$table" ] || head -1 "$views/pme_$corner.lib" | grep -q flow/timing_model.tcl; then
+            if ! python3 scripts/read_views_bounds.py reference --table "$table" --liberty "$views/pme_$corner.lib" \
+                    > "$out/reference_$corner.txt" 2>&1; then
+                cat "$out/reference_$corner.txt"
+                failed+=("timing at $corner: the writer's table")
+                continue
+            fi
+            cat "$out/reference_$corner.txt" >> "$out/budgets_$corner.txt"
+        fi
         step "timing at $corner" "$out/timing_$corner.log" \
-            env READ_CORNER=$corner READ_VIEWS="$views" READ_PARENT="$parent" READ_BUDGETS="$out/budgets.txt" \
-            READ_LIBS="$libs" openroad -no_splash -exit -threads 1 scripts/read_views_timing.tcl
+            env READ_CORNER=$corner READ_VIEWS="$views" READ_PARENT="$parent" READ_BUDGETS="$out/budgets_$corner.txt" \
+            READ_RESULTS="$out/model_$corner.tsv" READ_LIBS="$libs" \
+            openroad -no_splash -exit -threads 1 scripts/read_views_timing.tcl
+        if [ -e "$table" ]; then
+            step "bounds at $corner" "$out/bounds_$corner.log" python3 scripts/read_views_bounds.py check \
+                --table "$table" --model "$out/model_$corner.tsv" --corner $corner --check $check
+        fi
     done
 fi
 

@@ -75,13 +75,19 @@ if {[llength $faults]} {
 puts "read_views_timing: $corner: [llength $lef_pins] pins agree in the abstract, the model and the parent"
 
 # Budgets
+# A model from flow/timing_model.tcl comes with each clock's mean arrival and the derates to read
+# it with (reference and derate lines, from scripts/read_views_bounds.py).
 set clocks {}
 set interfaces {}
+set references {}
+set derates {}
 set file [open $::env(READ_BUDGETS)]
 foreach line [split [read $file] "\n"] {
     switch [lindex $line 0] {
         clock { lappend clocks [lrange $line 1 end] }
         port { lappend interfaces [lrange $line 1 end] }
+        reference { dict set references [lindex $line 1] [lindex $line 2] }
+        derate { set derates [lrange $line 1 end] }
         "" {}
         default { fail "cannot read the budget line '$line'" }
     }
@@ -93,7 +99,8 @@ close $file
 # Ideal clocks would take it out of every arc, the longest or the shortest tree path as the arc
 # is late or early. The budgets count from the mean clock arrival at the block's registers, and
 # the model gives only the shortest and longest paths of its tree, so the arrival is taken
-# midway between them, with the delay of the clock port's driver.
+# midway between them, with the delay of the clock port's driver. A model from
+# flow/timing_model.tcl comes with the mean that the sign-off measures, which is taken instead.
 set arrival {}
 foreach clock $clocks {
     lassign $clock name period setup hold driver
@@ -107,9 +114,31 @@ foreach clock $clocks {
             $latency -> early late]} {
         fail "the model gives no clock tree path for $name"
     }
+    if {[dict size $references]} {
+        if {![dict exists $references $name]} {
+            fail "the writer's table gives no mean arrival of $name"
+        }
+        dict set arrival $name [dict get $references $name]
+        puts [format "read_views_timing: %s: %s %.0f ps, registers clocked %.1f to %.1f ps after the port, mean %.2f ps from the writer's table" \
+            $corner $name $period $early $late [dict get $arrival $name]]
+        continue
+    }
     dict set arrival $name [expr {($early + $late) / 2.0}]
     puts [format "read_views_timing: %s: %s %.0f ps, registers clocked %.1f to %.1f ps after the port, mean taken as %.1f ps" \
         $corner $name $period $early $late [dict get $arrival $name]]
+}
+foreach name [dict keys $references] {
+    if {![dict exists $arrival $name]} {
+        fail "the writer's table gives the mean arrival of $name, for which the budgets have no clock"
+    }
+}
+
+# Derates of a parent signed off by the same rules, which also scale the model's delay arcs
+if {[llength $derates]} {
+    lassign $derates early_derate late_derate
+    set_timing_derate -early -cell_delay -net_delay $early_derate
+    set_timing_derate -late -cell_delay -net_delay $late_derate
+    puts "read_views_timing: $corner: cell and net derates $early_derate early, $late_derate late"
 }
 
 # Functional mode
@@ -156,8 +185,9 @@ foreach interface $interfaces {
     lappend results [list $label $clock $direction $high $timed [expr {[llength $ports] - [llength $timed]}]]
 }
 
-# Worst slack per interface
+# Worst slack per interface, also into READ_RESULTS when it is set
 set negative 0
+set table {}
 foreach result $results {
     lassign $result label clock direction budget timed untimed
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -166,11 +196,24 @@ foreach result $results {
     if {![llength $paths]} {
         fail "$label: no path is timed"
     }
-    set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    set slack [get_property $worst slack]
+    set port [get_full_name [get_property $worst [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]]
+    lappend table [join [list [lindex $label 0] $direction $clock $check [format %.2f $slack] $port] "\t"]
     set note [expr {$untimed ? ", $untimed without an arc" : ""}]
     puts [format "read_views_timing: %s %s %-10s %-4s budget %5.0f ps  worst slack %7.1f ps  (%d of %d ports%s)" \
         $corner $check $label $clock $budget $slack [llength $timed] [expr {[llength $timed] + $untimed}] $note]
     if {$slack < 0} { incr negative }
+}
+if {[info exists ::env(READ_RESULTS)] && $::env(READ_RESULTS) ne ""} {
+    set file [open $::env(READ_RESULTS) w]
+    puts $file "# worst slack per interface, scripts/read_views_timing.tcl on $views/pme_$corner.lib"
+    puts $file [join {interface direction clock check slack_ps port} "\t"]
+    puts $file [join $table "\n"]
+    close $file
 }
 if {$negative} {
     fail "$corner $check: $negative [expr {$negative == 1 ? "interface has" : "interfaces have"}] negative slack"

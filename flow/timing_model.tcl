@@ -1,0 +1,96 @@
+# Timing model and parasitics of one corner (VIEW_PART slow or fast), with the flat port timing that
+# a parent reads it against. flow/views.tcl writes the other views.
+
+source flow/common.tcl
+set views $::env(VIEW_DIR)
+file mkdir $views
+set part $::env(VIEW_PART)
+set design $::env(DESIGN)
+set ::clock_tree_built 1
+
+# Every file of this writer names it in its header, so that a reader can tell its models from
+# those of flow/views.tcl.
+set header $::env(VIEW_HEADER)
+if {![string match *flow/timing_model.tcl* $header]} {
+    set header "$header (model by flow/timing_model.tcl)"
+}
+
+switch $part {
+    slow { set libs $::env(SLOW_LIBS); set check setup }
+    fast { set libs $::env(FAST_LIBS); set check hold }
+    default { error "VIEW_PART is '$part', not slow or fast" }
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $build/6_final.odb
+
+# Parasitics and the flat port timing, the clocks' mean arrivals and the reference offsets, as
+# the sign-off gives them
+set ::env(VIEW_HEADER) $header
+file delete $views/${design}_$part.spef $views/${design}_ports_$part.tsv $reports/${design}_${part}_clocks.tsv
+puts [exec openroad -no_splash -exit -threads $::env(THREADS) flow/port_timing.tcl 2>@1]
+set file [open $reports/${design}_${part}_clocks.tsv]
+set offsets {}
+foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
+    lassign [split $line "\t"] clock mean reference late early
+    if {![string is double -strict $mean] || ![string is double -strict $late] || ![string is double -strict $early]} {
+        error "cannot read the clock line '$line'"
+    }
+    dict set offsets $clock [list $mean $late $early]
+}
+close $file
+if {![dict size $offsets]} {
+    error "flow/port_timing.tcl gave no clock"
+}
+read_spef $views/${design}_$part.spef
+
+# Constraints without the drivers, which the model would count into every arc
+read_constraints $::env(VIEW_SDC)
+
+# Derates of the sign-off constraints, one command a line
+set file [open $::env(FUNC_SDC)]
+set derate_lines {}
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s} $line]} { lappend derate_lines $line }
+}
+close $file
+set early_derate ""
+set late_derate ""
+foreach line $derate_lines {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+-net_delay\s+([0-9.]+)\s*$} $line -> side value]} {
+        set ${side}_derate $value
+    }
+}
+if {$early_derate eq "" || $late_derate eq ""} {
+    error "$::env(FUNC_SDC) sets no early and late derate on cells and nets"
+}
+
+# Two models of the same session
+# A check arc takes the derates of the constraints, which a parent's cell derate does not reach.
+# A delay arc is taken from the model without derates, for the parent's derate to scale.
+set derated $reports/${design}_${part}_derated.lib
+set nominal $reports/${design}_${part}_nominal.lib
+write_timing_model -library_name ${design}_$part -cell_name $design $derated
+foreach line $derate_lines {
+    if {![regsub {\s[0-9.]+(\s*(\[.*\])?\s*)$} $line { 1.0\1} unit]} {
+        error "cannot take the factor out of '$line'"
+    }
+    eval $unit
+}
+write_timing_model -library_name ${design}_$part -cell_name $design $nominal
+
+# The model, with the header and each clock's mean arrival and offsets in comments
+set arguments [list --derated $derated --nominal $nominal --derates $early_derate $late_derate --check $check \
+    --header $header --out $views/${design}_$part.lib]
+set notes {}
+dict for {clock values} $offsets {
+    lassign $values mean late early
+    lappend arguments --offset $clock $late $early
+    lappend notes [format "%s: mean clock arrival %.2f ps; reference register %.2f ps later (setup) and %.2f ps earlier (hold)" \
+        $clock $mean $late $early]
+}
+lappend arguments --note "Read with cell and net derates of $early_derate early and $late_derate late, and with the port\
+budgets counted from the mean clock arrival. The check and clock-to-output arcs carry the reference offsets.\
+[join $notes {. }]."
+puts [exec python3 flow/timing_model.py {*}$arguments]
