@@ -266,10 +266,12 @@ $(VIEW_SDC): $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 # Releases 1.1 and 1.2 keep the writer that made their committed models. Release 1.3 names its
-# corrected writer (eco/spare.mk).
+# corrected writer and that writer's other inputs (eco/spare.mk).
 VIEW_MODEL_WRITER ?= flow/views.tcl
+VIEW_MODEL_INPUTS ?=
 
-$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef &: $(BUILD_DIR)/6_final.odb $(VIEW_SDC) $(VIEW_MODEL_WRITER)
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef &: $(BUILD_DIR)/6_final.odb $(VIEW_SDC) $(VIEW_MODEL_WRITER) \
+                                                          $(VIEW_MODEL_INPUTS)
 	$(call run,VIEW_PART=$* $(PNR_RUN) $(VIEW_MODEL_WRITER),views_$*)
 
 # Each mode's constraints are read against the slow corner's extraction.
@@ -295,7 +297,10 @@ $(VIEW_CHAINS): $(VIEW_DIR)/$(DESIGN).v $(SCAN_STITCHED) scripts/scan_chain_orde
 HANDOFF_DIR  ?= views/release-1.1
 HANDOFF_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.lef _slow.lib _fast.lib _func.sdc _shift.sdc _scan_chains.tsv)
 
-handoff: $(HANDOFF_FILES)
+# HANDOFF_EXTRA names views that a release adds (eco/spare.mk).
+HANDOFF_EXTRA ?=
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
 	mkdir -p $(HANDOFF_DIR)
 	cp $^ $(HANDOFF_DIR)/
 

@@ -37,10 +37,20 @@ SPARE_SETTINGS = SPARE_COLUMNS SPARE_MIN_CHANNEL SPARE_WIDE_CHANNEL SPARE_GROUPS
 # folder. The design is release 1.2's, so its netlist, chains and patched RTL stand for it.
 SPARE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SPARE_BUILD_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
              FINAL_SOURCE=9_spare SCAN_STITCHED=$(ECO_BUILD_DIR)/8_func_eco_scan_chains.tsv \
-             HANDOFF_DIR=$(SPARE_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER)
-SPARE_MODEL_WRITER = flow/timing_model.tcl
+             HANDOFF_DIR=$(SPARE_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER) \
+             VIEW_MODEL_INPUTS="$(SPARE_MODEL_INPUTS)" HANDOFF_EXTRA="$(SPARE_PORT_TABLES)"
 
-.PHONY: spare-layout spare-handoff spare-checks spare-report spare-power spare-pins-check signoff-spare
+# The corrected model writer times the layout flat from its DEF in a session of its own, and
+# writes each corner's flat port table beside the model.
+SPARE_MODEL_WRITER = flow/timing_model.tcl
+SPARE_MODEL_INPUTS = flow/port_timing.tcl flow/timing_model.py $(SPARE_BUILD_DIR)/6_final.def $(FUNC_SDC) \
+                     /opt/signoff/sdc.tcl $(RC_TCL) $(RCX_RULES)
+SPARE_PORT_TABLES  = $(foreach corner,slow fast,$(SPARE_BUILD_DIR)/views/$(DESIGN)_ports_$(corner).tsv)
+
+$(SPARE_BUILD_DIR)/views/$(DESIGN)_ports_%.tsv: $(SPARE_BUILD_DIR)/views/$(DESIGN)_%.lib
+	@test -s $@ || { echo "ERROR: the model writer left no $@"; exit 1; }
+
+.PHONY: spare-layout spare-handoff spare-read-views spare-checks spare-report spare-power spare-pins-check signoff-spare
 
 # The stage, on release 1.2's final database
 SPARE_STAGE_INPUTS = $(SPARE_START_DIR)/6_final.odb flow/spare_cells.tcl flow/common.tcl tools/tools.mk $(SLOW_LIBS)
@@ -78,6 +88,10 @@ $(SPARE_BUILD_DIR)/9_spare.png: $(SPARE_BUILD_DIR)/6_final.def $(SPARE_REPORTS)/
 
 spare-handoff:
 	$(SPARE_MAKE) handoff
+
+# Release 1.3's committed views read afresh, the models against their port tables
+spare-read-views:
+	$(SPARE_MAKE) read-views
 
 # The spare report: counts by kind and group, and a failure for a spare with a load, an untied
 # input, a clock or a chain link, a missing group, or a logic cell too far from every group
@@ -127,5 +141,5 @@ signoff-spare: spare-layout
 	$(MAKE) --no-print-directory spare-checks || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_REPLACEMENTS="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory spare-pins-check || status=1; \
-	$(SPARE_MAKE) read-views || status=1; \
+	$(MAKE) --no-print-directory spare-read-views || status=1; \
 	exit $$status

@@ -165,7 +165,8 @@ modes = ["func"]
 reason = "asynchronous assertion of the core reset through the synchronizer's clear; synchronous release"
 
 # Release 1.3 hand-off views, committed under views/release-1.3/ beside the earlier releases', each
-# equal to the one that make spare-layout builds. The models come from the corrected writer.
+# equal to the one that make spare-layout builds. The models and the port tables come from the
+# corrected writer.
 # abstract of the routed block
 [[rebuilt]]
 committed = "views/release-1.3/pme.lef"
@@ -190,6 +191,16 @@ built = "build/pme_spare/views/pme_func.sdc"
 [[rebuilt]]
 committed = "views/release-1.3/pme_shift.sdc"
 built = "build/pme_spare/views/pme_shift.sdc"
+
+# flat port timing at the slow corner, which the slow model is read against
+[[rebuilt]]
+committed = "views/release-1.3/pme_ports_slow.tsv"
+built = "build/pme_spare/views/pme_ports_slow.tsv"
+
+# flat port timing at the fast corner, which the fast model is read against
+[[rebuilt]]
+committed = "views/release-1.3/pme_ports_fast.tsv"
+built = "build/pme_spare/views/pme_ports_fast.tsv"
 
 # scan chain order for the test program, unchanged by the spares
 [[rebuilt]]
