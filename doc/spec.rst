@@ -32,7 +32,9 @@ level with 18 SRAM macros. Release 1.0 placed 81,806 cells (run r06), and
 release 1.1 shares the coding datapath over the block interval and places
 63,781 (run r12, see *Shared stages*). Release 1.2 adds a register field that
 keeps pattern mode from winning (see *Pattern mode switch*), made as an ECO on
-release 1.1's layout (see *Release 1.2 ECO*). The macros are sixteen
+release 1.1's layout (see *Release 1.2 ECO*). Release 1.3 adds spare cells to
+release 1.2's layout and corrects the timing models of the hand-off (see
+*Release 1.3 spare cells and timing models*). The macros are sixteen
 ``fakeram_256x64`` for the line store and two ``fakeram7_64x256`` for the FIFO.
 The requirements estimated about 48,000 placed cells. The planned size is the
 measured one of the current release, and *Planned size* under *Derived sizes
@@ -1564,6 +1566,252 @@ and on the limit side two inverters of held-cost bits and three repair
 buffers and inverters of the captured flag, whose loads the new gates took
 over. No start cell was moved or resized, and 197 nets were rerouted. Every
 figure is within its goal, and cells removed stand at their goal of 12.
+
+Release 1.3 spare cells and timing models
+=========================================
+
+Release 1.3 adds spare cells to release 1.2's routed layout and writes timing
+models that do not read the inputs better than the sign-off's flat timing. It
+changes nothing else. The design, its RTL (the frozen sources with release
+1.2's patch set) and its synthesis are release 1.2's, and the spares are in
+neither, since they drive nothing. Like release 1.2, it is an all-layer ECO on
+the routed database of the release before it. Release 1.4 will be a
+metal-only functional ECO that uses these spares. Its change is not known
+yet, so the spares are spread over the block by a rule and not placed for any
+particular change.
+
+The stage (``flow/spare_cells.tcl``, ``make spare-layout``) starts from
+release 1.2's ``6_final.odb`` and works in ``build/pme_spare``. It writes
+``9_spare.odb``, from which the flow's own rules make the final database, the
+GDS, the views and the picture, with the models from the corrected writer
+(see *Timing models*). ``make signoff`` runs the sign-off of releases 1.1 and
+1.2 and then release 1.3's (``make signoff-spare``).
+
+Spare cells
+-----------
+
+Why a block of this kind carries spares. Every cell of the design serves its
+function, and the spares are no exception to that rule in spirit. They are the
+block's reserve for a fix after tape-out. A fix that can be built from cells
+already on the wafer changes only metal and via masks, and the base layers
+(wells, implants, diffusion, poly and the contacts) stay as they are. Without
+spares the next functional fix needs every mask again. The spares carry no
+signal, their inputs are tied, and they draw only leakage.
+
+Each group holds twelve gates, two scan flip-flops and two tie cells, chosen
+so that a small change can be built from one group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 52
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - ``inv``
+     - ``INVx2``
+     - 2
+     - inversion, a polarity fix
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - a delay or a split load
+   * - ``nand2``
+     - ``NAND2x1``
+     - 2
+     - gating, with ``nor2`` any two-input function
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2
+     -
+   * - ``and2``
+     - ``AND2x2``
+     - 1
+     - an enable in one cell
+   * - ``or2``
+     - ``OR2x2``
+     - 1
+     - a set term in one cell
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 1
+     - a two-way mux with an inverter
+   * - ``oai22``
+     - ``OAI22x1``
+     - 1
+     -
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - a compare or parity bit
+   * - ``sdfh``
+     - ``SDFHx1``
+     - 2
+     - a new register, the flow's own scan flip-flop
+   * - ``tielo``
+     - ``TIELOx1``
+     - 1
+     - ties every input of the group low
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - 1
+     - a constant one for a change that needs it
+
+Every cell is named ``spare_gNN_KIND_K``, for example ``spare_g07_nand2_2``.
+The name gives the group and the kind, so a metal-only change finds the
+nearest spare of a kind by query, and the project's scripts that count scan
+flip-flops, chains and clocked registers count the spares apart by it and
+still fail on any other unchained or unclocked register. The tie-low cell's
+output net ``spare_gNN_low`` drives every input of its group, the flip-flops'
+clock, data, scan enable and scan input included. The tie-high cell's output
+is on a net of its own, ``spare_gNN_high``, with no load, and every other
+output is left open. The gates and the ties are set
+dont_touch. The flip-flops are not, because a flip-flop that may not be
+touched stops the clock tree builder in any later all-layer stage. A spare
+flip-flop is on no scan chain and no clock.
+
+The flavor of a group follows the logic around it: each group takes the
+threshold that most logic cells within 15 um (Manhattan) of its grid point
+have, and one ``inv``, one ``nand2`` and one ``nor2`` of every group are SLVT,
+so that a fix on a fast path has a fast gate at hand.
+
+Grid. Standard cells stand in two areas. The band under the north row runs
+the whole core, 457.5 um, from the core's bottom edge at 1.08 um up to the
+line store's halo at 48.59 um, so it is 47.5 um high. The only rows above it
+are in the channel between the two FIFO macros, 26.0 um wide (397.3 to
+423.3 um) and from 48.6 to 92.6 um high. The channels between line-store
+macros have no rows. The rule that sets the pitch is that no placed logic
+cell may be more than 30 um (Manhattan) from the centre of the nearest group.
+
+The band has two rows of groups, at a quarter and three quarters of its
+height (12.96 and 36.71 um). No point of the band is farther than a quarter of
+its height, 11.9 um, from the nearer row, which leaves 18.1 um along the row,
+so the pitch along the row may be up to 36.2 um. Thirteen columns (35.2 um)
+would leave only 0.7 um for a group whose legalized cells are centred off its
+grid point, and a trial placed some centres 2.9 um off. We use fifteen
+columns, 30.5 um apart, for a worst case of 15.25 + 11.9 = 27.1 um at a grid
+point. The FIFO channel has two groups on its centre line, at a quarter and
+three quarters of its height (59.6 and 81.6 um), which leaves at most 13.0 +
+11.0 = 24.0 um there.
+
+That makes 32 groups, g01 to g32 numbered from west to east (g27 and g28 in
+the FIFO channel), and 512 cells: 0.80% of release 1.3's 64,345 placed cells
+and 63.9 um2, or 0.73% of its 8,764.5 um2 of standard-cell area.
+
+Placement. Fill within 10 um along the row and five rows up and down of each
+grid point is taken out, the group is created at its grid point, and every
+start cell is locked while the legalizer puts the spares on free sites. A
+spare that lands more than 12 um from its grid point fails the stage. Then
+the 32 tie nets are routed incrementally (the router may move neighbors'
+wires to reach the new pins), fill goes back, and the final stage extracts the
+layout and writes the GDS and the views. Nothing of release 1.2 moves, is
+resized or is removed.
+
+How a metal-only change uses them. A new gate takes the nearest spare of its
+kind and a new register a spare flip-flop. Each input used is cut from the
+group's tie net and wired to its source, and the output is wired to its
+loads. A spare flip-flop gets its clock from a leaf of the tree that clocks
+the registers it joins, chosen by their clock gate and only then by distance,
+since the nearest leaf may belong to another gate. Its scan input and output
+are stitched into the nearest chain of the same clock, and its scan enable
+comes from the nearest net of the ``scan_en`` tree, all in metal. A spare up
+to 30 um away adds up to about 60 um of wire to a path, there and back, and
+that costs more than the worst setup slack at SS (+25.6 ps in release 1.2's
+sign-off). Spares therefore serve changes on paths with tens of picoseconds to
+spare, such as the register file and the control paths, and not on the
+coding datapath's worst paths. The spare report (``scripts/check_spares.py``,
+``make spare-report``) lists the spares by kind and group and fails when a
+spare has an output load, an untied input, a clock or a chain link, when a
+group is missing or short of a kind, or when a placed logic cell is farther
+than 30 um from every group.
+
+Timing models
+-------------
+
+The hand-off models of releases 1.0 to 1.2 read the block's inputs better
+than the sign-off's flat timing of the same layout, up to about 30 ps at
+``fifo_ready``. Release 1.3 finds the cause in the paths and fixes it in the
+model writer, and a parent signed off by the same rules as the block reads
+the new models within a few picoseconds of the flat timing.
+
+How the comparison is made. A parent reads a model as the sign-off reads the
+block: clocks propagated, the constraints' 5% derates on cells and nets, and
+each port budget counted from the mean clock arrival at the block's
+registers. The mean is the sign-off's own figure for that layout and corner
+(``mean_clock_arrival``), and not the midpoint of the model's shortest and
+longest clock tree paths, which moved the inputs by 12.3 ps on release 1.0
+and by 3.5 ps on release 1.2. The model's slack for each port group is then
+set against the flat slack of the same group, setup at SS and hold at FF.
+
+Cause. Run r20 took release 1.2's models apart, port group by port group,
+against the flat sign-off timing of its layout:
+
+* The port budgets count from a reference register, the one that
+  ``at_mean_arrival`` names, and the sign-off takes that register's late
+  clock arrival for a max delay and its early arrival for a min delay. At SS
+  the ``clk`` reference register arrives 18.9 ps after the mean on its late
+  path and 18.9 ps before it on its early path (11.5 ps at FF, 7.8 and 4.4 ps
+  for ``hclk``). That spread is the block's own OCV on its reference clock
+  path, and no derate in the parent reaches it. The flat timing therefore
+  gives every input 18.9 ps less setup slack and every output 18.9 ps more
+  than a parent that counts from the mean. This is the largest part.
+* The models' check arcs already held the derates and their delay arcs did
+  not, so nothing was counted twice. A parent that reads them without
+  derates misses the late derate on the outputs' launch paths (29 to 35 ps
+  at SS).
+* The router's extraction, which the old writer used, has 8.7% more wire
+  capacitance than the sign-off's and moved port groups by up to 13.6 ps.
+
+Fix. ``flow/timing_model.tcl`` writes release 1.3's models. For each corner,
+in a session of its own, it extracts the layout and times it flat as the
+sign-off does (``flow/port_timing.tcl``), and writes each port group's worst
+slack and each clock's mean arrival into a table beside the model
+(``pme_ports_slow.tsv``, ``pme_ports_fast.tsv``). It writes the model twice,
+with and without the derates, and ``flow/timing_model.py`` takes the check
+arcs from the first and every delay arc from the second, since a parent's
+cell derate scales delay arcs and never reaches a setup or hold arc. It then
+adds the reference register's offsets to the check arcs and takes them, less
+the parent's derate, off the clock-to-output arcs. Each file names the writer
+in its header. The frozen writer (``flow/views.tcl``) stays as it is, so
+releases 1.1 and 1.2 rebuild their committed views exactly, and their models
+keep the caution on the inputs in the integration notes.
+
+An output whose early and late clock-to-output times are nearly equal can't
+take both offsets. Each model keeps the offset of its own check, setup in the
+slow model and hold in the fast one, and holds the other time at it, so that
+the other check reads short of the flat timing, never beyond it (on release
+1.2, output hold through the slow model by up to 21 ps).
+
+Bounds. Read as above, no port group's setup slack at SS or hold slack at FF
+may exceed the flat timing by more than 5 ps or fall more than 15 ps below
+it, and none may be negative where the flat timing meets its budget.
+``make read-views`` holds release 1.3's models to these bounds against their
+tables. On release 1.2's layout the new writer's models read every port group
+within 5.0 ps below and 1.4 ps above the flat sign-off timing, and
+``ahb_haddr[7]``, the hold arc with the least flat slack, reads 10.87 ps
+against 11.10 ps (run r20). Release 1.3's own table is in its closing run's
+record.
+
+Sign-off of release 1.3
+-----------------------
+
+Release 1.3 has its own configuration in ``signoff/`` with the same locked
+limits. It names release 1.2's patched copy as the design and release 1.2's
+synthesis as the synthesized netlist. Its ``[frozen]`` table starts from
+release 1.2's final layout and keeps ports, pins, pin order, outline,
+placement, clock tree and netlist, with the spares and their tie nets as the
+one exception (``spare_*``). Its goals are 512 cells added, exactly the plan,
+no start cell moved, removed or resized, at most twice the estimate of nets
+rerouted, and release 1.1's bound of 70,000 placed cells.
+
+A net counts as rerouted when its wires change. The 32 tie-low nets are new
+and routed. The 32 tie-high nets have a driver only and no wires. The other
+rerouted nets are neighbors whose wires the router moves to reach the new
+pins, and their number depends on how crowded each site is, so the estimate
+is taken from a trial of the stage (run r19) that placed and routed the same
+groups: 186 nets rerouted, 32 tie-low nets and 154 neighbors. The goal is
+twice that, 372.
 
 Verification
 ============
