@@ -46,6 +46,7 @@ suppress_message STA 1010
 set clock_table [open $reports/${design}_${part}_clocks.tsv w]
 puts $clock_table [join {clock mean_arrival_ps reference late_offset_ps early_offset_ps} "\t"]
 set means {}
+set references {}
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set mean [mean_clock_arrival $clock]
     set words [at_mean_arrival $clock]
@@ -57,6 +58,7 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set late [expr {[get_property $pin arrival_max_rise] - $mean}]
     set early [expr {$mean - [get_property $pin arrival_min_rise]}]
     dict set means $clock $mean
+    dict set references $clock [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
     puts $clock_table [join [list $clock [format %.2f $mean] [get_full_name $pin] [format %.2f $late] \
         [format %.2f $early]] "\t"]
     puts [format "port_timing: %s %s: mean clock arrival %.2f ps, reference register %s %.2f ps later, %.2f ps earlier" \
@@ -83,10 +85,13 @@ if {![dict size $interfaces]} {
 
 # Worst setup and hold slack of each interface
 # Paths that start at a port are left out of the outputs' figures, so that an input bounded
-# through to an output (rst_n) does not count.
+# through to an output (rst_n) does not count. Each row also gives the clock's mean arrival and
+# the reference register's late and early arrival, which the sign-off counts the max and the min
+# budgets from.
 set table [open $views/${design}_ports_$part.tsv w]
 puts $table "# $::env(VIEW_HEADER)"
-puts $table [join {interface direction clock mean_arrival_ps setup_slack_ps setup_port hold_slack_ps hold_port} "\t"]
+puts $table [join {interface direction clock mean_arrival_ps reference_late_ps reference_early_ps
+                   setup_slack_ps setup_port hold_slack_ps hold_port} "\t"]
 dict for {key ports} $interfaces {
     lassign $key stem direction
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -119,7 +124,9 @@ dict for {key ports} $interfaces {
     if {![dict exists $means $clock]} {
         error "$stem $direction: clock $clock has no mean arrival"
     }
-    puts $table [join [linsert $row 2 $clock [format %.2f [dict get $means $clock]]] "\t"]
+    lassign [dict get $references $clock] late early
+    puts $table [join [linsert $row 2 $clock [format %.2f [dict get $means $clock]] [format %.2f $late] \
+        [format %.2f $early]] "\t"]
     puts "port_timing: $part $stem $direction ($clock): setup [lindex $row 2] ps, hold [lindex $row 4] ps"
 }
 close $table

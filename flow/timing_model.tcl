@@ -25,23 +25,13 @@ foreach lib $libs {
 }
 read_db $build/6_final.odb
 
-# Parasitics and the flat port timing, the clocks' mean arrivals and the reference offsets, as
-# the sign-off gives them
+# Parasitics and the flat port timing, with the clocks' mean arrivals and the reference
+# registers' arrivals, as the sign-off gives them
 set ::env(VIEW_HEADER) $header
-file delete $views/${design}_$part.spef $views/${design}_ports_$part.tsv $reports/${design}_${part}_clocks.tsv
+file delete $views/${design}_$part.spef $views/${design}_ports_$part.tsv
 puts [exec openroad -no_splash -exit -threads $::env(THREADS) flow/port_timing.tcl 2>@1]
-set file [open $reports/${design}_${part}_clocks.tsv]
-set offsets {}
-foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
-    lassign [split $line "\t"] clock mean reference late early
-    if {![string is double -strict $mean] || ![string is double -strict $late] || ![string is double -strict $early]} {
-        error "cannot read the clock line '$line'"
-    }
-    dict set offsets $clock [list $mean $late $early]
-}
-close $file
-if {![dict size $offsets]} {
-    error "flow/port_timing.tcl gave no clock"
+if {![file exists $views/${design}_ports_$part.tsv]} {
+    error "flow/port_timing.tcl wrote no port table"
 }
 read_spef $views/${design}_$part.spef
 
@@ -80,17 +70,9 @@ foreach line $derate_lines {
 }
 write_timing_model -library_name ${design}_$part -cell_name $design $nominal
 
-# The model, with the header and each clock's mean arrival and offsets in comments
-set arguments [list --derated $derated --nominal $nominal --derates $early_derate $late_derate --check $check \
-    --header $header --out $views/${design}_$part.lib]
-set notes {}
-dict for {clock values} $offsets {
-    lassign $values mean late early
-    lappend arguments --offset $clock $late $early
-    lappend notes [format "%s: mean clock arrival %.2f ps; reference register %.2f ps later (setup) and %.2f ps earlier (hold)" \
-        $clock $mean $late $early]
-}
-lappend arguments --note "Read with cell and net derates of $early_derate early and $late_derate late, and with the port\
-budgets counted from the mean clock arrival. The check and clock-to-output arcs carry the reference offsets.\
-[join $notes {. }]."
-puts [exec python3 flow/timing_model.py {*}$arguments]
+# The model, with the header and how a parent reads it in comments
+set note "Read with cell and net derates of $early_derate early and $late_derate late, and with each port\
+budget counted from its reference register's late clock arrival for a max delay and its early arrival\
+for a min delay, as ${design}_ports_$part.tsv gives them."
+puts [exec python3 flow/timing_model.py --derated $derated --nominal $nominal --header $header --note $note \
+    --out $views/${design}_$part.lib]

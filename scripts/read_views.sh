@@ -77,7 +77,7 @@ else
         check=setup
         [ $corner = fast ] && { libs=$FAST_LIBS; check=hold; }
         # A model from flow/timing_model.tcl is read against the flat timing in its table, with
-        # the mean arrival and derates it gives. One from flow/views.tcl has no table.
+        # the reference arrivals and derates it gives. One from flow/views.tcl has no table.
         table=$views/pme_ports_$corner.tsv
         cp "$out/budgets.txt" "$out/budgets_$corner.txt"
         if [ -e "$table" ] || head -1 "$views/pme_$corner.lib" | grep -q flow/timing_model.tcl; then

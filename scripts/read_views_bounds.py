@@ -6,8 +6,9 @@ import sys
 
 PREFIX = "read_views_bounds"
 WRITER = "flow/timing_model.tcl"
-COLUMNS = ["interface", "direction", "clock", "mean_arrival_ps", "setup_slack_ps", "setup_port",
-           "hold_slack_ps", "hold_port"]
+COLUMNS = ["interface", "direction", "clock", "mean_arrival_ps", "reference_late_ps", "reference_early_ps",
+           "setup_slack_ps", "setup_port", "hold_slack_ps", "hold_port"]
+CLOCK_COLUMNS = ["mean_arrival_ps", "reference_late_ps", "reference_early_ps"]
 RESULT_COLUMNS = ["interface", "direction", "clock", "check", "slack_ps", "port"]
 # A model may read a port group at most this much better than the flat timing, or this much worse.
 ABOVE_PS = 5.0
@@ -58,21 +59,25 @@ def rows(path, columns, header_comment):
 
 def flat_table(path):
     table = {}
-    means = {}
+    clocks = {}
     for row in rows(path, COLUMNS, True):
         key = (row["interface"], row["direction"])
         if key in table:
             raise ReadError(f"{row['line']}: {key[0]} {key[1]} is listed twice")
         if row["direction"] not in ("input", "output"):
             raise ReadError(f"{row['line']}: direction '{row['direction']}' is neither input nor output")
-        for column in ("mean_arrival_ps", "setup_slack_ps", "hold_slack_ps"):
+        for column in CLOCK_COLUMNS + ["setup_slack_ps", "hold_slack_ps"]:
             row[column] = number(row[column], row["line"])
-        mean = means.setdefault(row["clock"], row["mean_arrival_ps"])
-        if mean != row["mean_arrival_ps"]:
-            raise ReadError(f"{row['line']}: clock {row['clock']} has two mean arrivals, {mean} and "
-                            f"{row['mean_arrival_ps']} ps")
+        arrivals = tuple(row[column] for column in CLOCK_COLUMNS)
+        known = clocks.setdefault(row["clock"], arrivals)
+        if known != arrivals:
+            raise ReadError(f"{row['line']}: clock {row['clock']} has two sets of arrivals, {known} and {arrivals} ps")
+        mean, late, early = arrivals
+        if not early <= mean <= late:
+            raise ReadError(f"{row['line']}: clock {row['clock']}'s mean arrival {mean} ps is not between the "
+                            f"reference register's early {early} and late {late} ps")
         table[key] = row
-    return table, means
+    return table, clocks
 
 
 def model_derates(path):
@@ -91,10 +96,12 @@ def model_derates(path):
 
 
 def reference(arguments):
-    _, means = flat_table(arguments.table)
+    """Each clock's reference arrivals, late for the max budgets and early for the min ones, and
+    the derates, as budget lines for the reader."""
+    _, clocks = flat_table(arguments.table)
     early, late = model_derates(arguments.liberty)
-    for clock, mean in means.items():
-        print(f"reference {clock} {mean:g}")
+    for clock, (mean, reference_late, reference_early) in clocks.items():
+        print(f"reference {clock} {reference_late:g} {reference_early:g} {mean:g}")
     print(f"derate {early} {late}")
 
 
@@ -147,7 +154,7 @@ def check(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    first = commands.add_parser("reference", help="each clock's mean arrival and the derates, for the reader")
+    first = commands.add_parser("reference", help="each clock's reference arrivals and the derates, for the reader")
     first.add_argument("--table", required=True, help="the writer's flat port timing of the corner")
     first.add_argument("--liberty", required=True, help="the corner's model")
     second = commands.add_parser("check", help="the model's slack per interface against the flat slack")

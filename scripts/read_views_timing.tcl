@@ -86,7 +86,7 @@ foreach line [split [read $file] "\n"] {
     switch [lindex $line 0] {
         clock { lappend clocks [lrange $line 1 end] }
         port { lappend interfaces [lrange $line 1 end] }
-        reference { dict set references [lindex $line 1] [lindex $line 2] }
+        reference { dict set references [lindex $line 1] [lrange $line 2 4] }
         derate { set derates [lrange $line 1 end] }
         "" {}
         default { fail "cannot read the budget line '$line'" }
@@ -100,7 +100,9 @@ close $file
 # is late or early. The budgets count from the mean clock arrival at the block's registers, and
 # the model gives only the shortest and longest paths of its tree, so the arrival is taken
 # midway between them, with the delay of the clock port's driver. A model from
-# flow/timing_model.tcl comes with the mean that the sign-off measures, which is taken instead.
+# flow/timing_model.tcl comes with the arrivals that the sign-off counts the budgets from, which
+# are taken instead: its reference register's late arrival for a max delay and its early arrival
+# for a min delay. The arrival dict holds the late and the early one of each clock.
 set arrival {}
 foreach clock $clocks {
     lassign $clock name period setup hold driver
@@ -116,20 +118,22 @@ foreach clock $clocks {
     }
     if {[dict size $references]} {
         if {![dict exists $references $name]} {
-            fail "the writer's table gives no mean arrival of $name"
+            fail "the writer's table gives no arrivals of $name"
         }
-        dict set arrival $name [dict get $references $name]
-        puts [format "read_views_timing: %s: %s %.0f ps, registers clocked %.1f to %.1f ps after the port, mean %.2f ps from the writer's table" \
-            $corner $name $period $early $late [dict get $arrival $name]]
+        lassign [dict get $references $name] reference_late reference_early mean
+        dict set arrival $name [list $reference_late $reference_early]
+        puts [format "read_views_timing: %s: %s %.0f ps, registers clocked %.1f to %.1f ps after the port, mean %.2f ps, budgets from %.2f ps (max) and %.2f ps (min) as the writer's table gives" \
+            $corner $name $period $early $late $mean $reference_late $reference_early]
         continue
     }
-    dict set arrival $name [expr {($early + $late) / 2.0}]
+    set mean [expr {($early + $late) / 2.0}]
+    dict set arrival $name [list $mean $mean]
     puts [format "read_views_timing: %s: %s %.0f ps, registers clocked %.1f to %.1f ps after the port, mean taken as %.1f ps" \
-        $corner $name $period $early $late [dict get $arrival $name]]
+        $corner $name $period $early $late $mean]
 }
 foreach name [dict keys $references] {
     if {![dict exists $arrival $name]} {
-        fail "the writer's table gives the mean arrival of $name, for which the budgets have no clock"
+        fail "the writer's table gives the arrivals of $name, for which the budgets have no clock"
     }
 }
 
@@ -146,8 +150,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Port delays
-# Each interface's budget is its outside delay, moved by the mean arrival so that it counts
-# from the registers' clock and not from the clock pin.
+# Each interface's budget is its outside delay, moved by the clock's arrival at the registers
+# (late for the max delay, early for the min) so that it counts from there and not from the
+# clock pin.
 set results {}
 foreach interface $interfaces {
     lassign $interface pattern direction low high driver load
@@ -172,14 +177,14 @@ foreach interface $interfaces {
         fail "$label: its ports are timed against [join [dict keys $related] { and }]"
     }
     set clock [lindex [dict keys $related] 0]
-    set shift [dict get $arrival $clock]
+    lassign [dict get $arrival $clock] late early
     if {$direction eq "input"} {
-        set_input_delay -clock $clock -max [expr {$high + $shift}] $timed
-        set_input_delay -clock $clock -min [expr {$low + $shift}] $timed
+        set_input_delay -clock $clock -max [expr {$high + $late}] $timed
+        set_input_delay -clock $clock -min [expr {$low + $early}] $timed
         if {$driver ne "-"} { set_driving_cell -lib_cell $driver -pin Y $timed }
     } else {
-        set_output_delay -clock $clock -max [expr {$high - $shift}] $timed
-        set_output_delay -clock $clock -min [expr {$low - $shift}] $timed
+        set_output_delay -clock $clock -max [expr {$high - $late}] $timed
+        set_output_delay -clock $clock -min [expr {$low - $early}] $timed
         set_load $load $timed
     }
     lappend results [list $label $clock $direction $high $timed [expr {[llength $ports] - [llength $timed]}]]

@@ -1,4 +1,4 @@
-/* expected output of flow/timing_model.py on model_nominal.lib and model_derated.lib, offsets 10 ps, check hold */
+/* expected output of flow/timing_model.py on model_nominal.lib and model_derated.lib */
 library (tiny_slow) {
   /* A small model for the test of flow/timing_model.py: one input with setup and hold, one output
      with early and late clock-to-output groups, written without derates. */
@@ -43,16 +43,16 @@ library (tiny_slow) {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(template_1) {
- values("8.00,6.00",\
- "10.00,8.00");
+ values("-2,-4",\
+ "0,-2");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(template_1) {
- values("70.00,72.00",\
- "68.00,70.00");
+ values("60,62",\
+ "58,60");
         }
       }
     }
@@ -64,16 +64,16 @@ library (tiny_slow) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(template_3) {
- values("235.53,250.53,259.53",\
- "215.53,225.53,235.53");
+ values("225,240,249",\
+ "205,215,225");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_2) {
- values("235.53,259.53",\
- "235.48,255.48");
+ values("240,260",\
+ "245,265");
         }
       }
     }
