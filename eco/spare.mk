@@ -21,16 +21,18 @@ SPARE_FLAVOR_RADIUS = 15
 # Fill is taken out this many um to each side of a grid point, and this many rows above and below.
 SPARE_FILL_WINDOW   = 10
 SPARE_FILL_ROWS     = 5
-# A spare that the legalizer puts farther than this (um, Manhattan) from its grid point fails the stage.
+# A spare that the legalizer puts farther than this (um, Manhattan) from its grid point fails the
+# stage, and so does a group whose centre is farther than SPARE_CENTRE_OFFSET from it.
 SPARE_GROUP_RADIUS  = 12
+SPARE_CENTRE_OFFSET = 2.5
 # No placed logic cell may be farther than this (um, Manhattan) from the nearest group.
 SPARE_MAX_DISTANCE  = 30
 
 export SPARE_COLUMNS SPARE_MIN_CHANNEL SPARE_WIDE_CHANNEL SPARE_GROUPS SPARE_CELLS SPARE_FAST
-export SPARE_FLAVOR_RADIUS SPARE_FILL_WINDOW SPARE_FILL_ROWS SPARE_GROUP_RADIUS
+export SPARE_FLAVOR_RADIUS SPARE_FILL_WINDOW SPARE_FILL_ROWS SPARE_GROUP_RADIUS SPARE_CENTRE_OFFSET
 
 SPARE_SETTINGS = SPARE_COLUMNS SPARE_MIN_CHANNEL SPARE_WIDE_CHANNEL SPARE_GROUPS SPARE_CELLS SPARE_FAST \
-                 SPARE_FLAVOR_RADIUS SPARE_FILL_WINDOW SPARE_FILL_ROWS SPARE_GROUP_RADIUS MACRO_HALO LINE_MACRO FILL_CELLS \
+                 SPARE_FLAVOR_RADIUS SPARE_FILL_WINDOW SPARE_FILL_ROWS SPARE_GROUP_RADIUS SPARE_CENTRE_OFFSET MACRO_HALO LINE_MACRO FILL_CELLS \
                  $(LAYOUT_SETTINGS)
 
 # The final database, GDS, views and picture come from the flow's own rules in the spare build

@@ -207,6 +207,27 @@ if {[llength $strays]} {
     error "[llength $strays] spares were legalized far from their grid points: [join [lrange $strays 0 9] {; }]"
 }
 
+# The grid leaves 2.87 um of the 30 um reach in hand at its worst point, so a group's centre (the
+# mean of its cells' centres) may stand at most SPARE_CENTRE_OFFSET from its grid point.
+set members {}
+foreach entry $spares {
+    lassign $entry group inst
+    dict lappend members $group [center $inst]
+}
+set off_grid {}
+dict for {group centers} $members {
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $centers {lindex $point 0}]] / double([llength $centers])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $centers {lindex $point 1}]] / double([llength $centers])}]
+    lassign [lindex $points [expr {$group - 1}]] px py
+    set offset [expr {abs($cx - $px) + abs($cy - $py)}]
+    if {$offset > $::env(SPARE_CENTRE_OFFSET) * $dbu} {
+        lappend off_grid [format "g%02d %.2f um" $group [microns $offset]]
+    }
+}
+if {[llength $off_grid]} {
+    error "[llength $off_grid] groups are centred too far from their grid points: [join $off_grid {; }]"
+}
+
 # Only the tie nets are new, and the router may move the wires of neighbors that the spares sit under.
 global_route -end_incremental -congestion_report_file $reports/9_spare_congestion.rpt
 detailed_route -output_drc $reports/9_spare_drc.rpt \
