@@ -12,17 +12,19 @@ Views
 =====
 
 The views that the parent builds on are committed in a folder for each
-release, ``views/release-1.1/`` and ``views/release-1.2/``, and each file
-starts with a line that names ``make views`` as its generator. ``make views``
-writes them from the routed database into the build folder's ``views/``
-(``build/pme`` for release 1.1, ``build/pme_eco`` for release 1.2), and
-``make handoff`` and ``make eco-handoff`` copy them into the release's folder.
-Each release's sign-off holds its own folder to the layout that it judges in
-its ``rebuilt`` check. The GDS, the netlist and the SPEF are rebuilt from the
-repository and are not committed. The ECO of release 1.2 keeps every pin, so
-both releases share the pin orders in ``doc/pins/``. In the table below the
-first six files are in each release's folder and the last three in the build
-folder.
+release, ``views/release-1.1/``, ``views/release-1.2/`` and
+``views/release-1.3/``, and each file starts with a line that names ``make
+views`` as its generator. ``make views`` writes them from the routed database
+into the build folder's ``views/`` (``build/pme`` for release 1.1,
+``build/pme_eco`` for release 1.2, ``build/pme_spare`` for release 1.3), and
+``make handoff``, ``make eco-handoff`` and ``make spare-handoff`` copy them
+into the release's folder. Each release's sign-off holds its own folder to
+the layout that it judges in its ``rebuilt`` check. The GDS, the netlist and
+the SPEF are rebuilt from the repository and are not committed. The ECOs of
+releases 1.2 and 1.3 keep every pin, so all three releases share the pin
+orders in ``doc/pins/``. In the table below the first six files are in each
+release's folder, the two port tables in release 1.3's only, and the last
+three in the build folder.
 
 =============================== ===============================================
 view                            use
@@ -33,6 +35,9 @@ view                            use
 ``pme_func.sdc``                functional constraints as the block was timed
 ``pme_shift.sdc``               scan shift constraints, with the tester timing
 ``pme_scan_chains.tsv``         scan chain order for the test program
+``pme_ports_slow.tsv``,         flat port timing of each corner, with each
+``pme_ports_fast.tsv``          clock's mean and reference arrivals (release
+                                1.3)
 ``doc/pins/pme_*_pins.txt``     pin order of each die edge (``make pins``)
 ``6_final.gds``                 layout, merged with the standard cells
 ``views/pme.v``                 final netlist, with the scan chains stitched
@@ -45,30 +50,60 @@ without a driving cell, because a session with several corners loaded gives
 every view the slow clock-to-output. The two SDC files are plain SDC, with
 the port budgets written out as delays on a reference register. Figures that
 pass through the SRAMs rest on their typical-only models and are estimates,
-and the kit's SRAM cells in the GDS are empty. ``make read-views`` reads the
-committed views afresh with the open tools (``views/README.rst`` says what it
-reads and what it does not). Read through the models of releases 1.1 and 1.2,
-the block's inputs show up to about 30 ps more slack than the sign-off's flat
-timing, so the parent should keep that much in hand at them.
+and the kit's SRAM cells in the GDS are empty. ``make read-views`` reads
+release 1.1's folder afresh with the open tools, and ``make signoff-eco`` and
+``make spare-read-views`` read release 1.2's and release 1.3's
+(``views/README.rst`` says what they read and what they do not).
 
-From release 1.3 on, each model comes with a table of the flat port timing,
-``pme_ports_slow.tsv`` or ``pme_ports_fast.tsv``, and the parent reads it the
-way the sign-off reads the block:
+Reading the models
+------------------
 
-* with its clocks propagated, and 5% derates on cells and nets
-  (``set_timing_derate -early -cell_delay -net_delay 0.95`` and ``-late``
-  1.05), which the model's delay arcs expect and its check arcs already hold;
-* with each interface's budget counted from the mean clock arrival that the
-  table gives for its clock at that corner, not from the model's clock tree
-  paths (on release 1.2's layout ``clk`` at 240.38 ps at SS and 159.16 ps at
-  FF, ``hclk`` at 83.58 and 54.44 ps).
+Read through the models of releases 1.1 and 1.2, the block's inputs show up
+to about 30 ps more slack than the sign-off's flat timing, so the parent
+should keep that much in hand at them. Their writer is kept, so that those
+releases rebuild exactly.
 
-Read so, the models that ``flow/timing_model.tcl`` wrote from release 1.2's
-layout put every interface within 5 ps below and 1.4 ps above the flat
-sign-off timing at SS setup and FF hold (run r20), so the caution above does
-not apply to models of this writer. The other check of each
-model reads short, never beyond: output hold through the slow model by up to
-21 ps, and output setup through the fast one by up to 3 ps.
+Release 1.3's models come from a corrected writer (``(model by
+flow/timing_model.tcl)`` in their first line). Each arc is the block's own
+delay or check: the check arcs hold the block's 5% derates, and the delay
+arcs are left for the parent's derates to scale. A parent that times real
+paths through the models, with its clocks propagated and with
+``set_timing_derate -early -cell_delay -net_delay 0.95`` and ``-late`` 1.05
+as the sign-off sets them, gets the block's part of each path.
+
+To compare the models with the block's own sign-off, read them against the
+port budgets as the sign-off does:
+
+* each budget of the port timing table below as the port's outside delay,
+  the figure as the maximum and 0 as the minimum;
+* ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every output;
+* each maximum counted from the clock's ``reference_late_ps`` and each
+  minimum from its ``reference_early_ps`` in the corner's port table, not
+  from the model's clock tree paths.
+
+Read so, release 1.3's models put every port group within 4.95 ps below and
+1.34 ps above the table's flat slack, setup at SS and hold at FF, and every
+group meets its budget (run RCLOSE). ``make spare-read-views`` fails if a
+group is more than 5 ps above or 15 ps below the table, or negative where the
+table is not. Only the worst port of each group is compared. Hold through the
+slow model and setup through the fast one are not compared.
+
+=============== ============= ============= ============= =============
+port group      SS setup,     SS setup,     FF hold,      FF hold,
+                flat (ps)     model less    flat (ps)     model less
+                              flat (ps)                   flat (ps)
+=============== ============= ============= ============= =============
+``pix_*`` in           202.63         -2.16         23.53         +1.34
+``pix_*`` out           83.51         -4.90        136.47         -0.08
+``blk_*`` out          108.90         -4.06         59.29         +0.08
+``nbr_*`` in           169.12         -0.15         13.45         -0.11
+``mode_*`` out         149.71         -4.95         81.31         +0.05
+``fifo_*`` in           62.93         +0.09         67.83         -0.87
+``fifo_*`` out          70.61         -4.74         71.66         +0.06
+``ahb_*`` in           889.30         -0.53         11.10         -0.22
+``ahb_*`` out          658.15         -0.45         55.74         +0.02
+``hresetn`` in         839.02         -0.27         28.51         -2.21
+=============== ============= ============= ============= =============
 
 Clocks and resets
 =================
@@ -80,7 +115,10 @@ time them as related.
 
 ``rst_n`` may be asserted at any time. It drops ``pix_ready``, ``blk_valid``,
 ``mode_valid`` and ``fifo_valid`` in the same cycle and is released inside the
-block on ``clk``. ``hresetn`` must be released synchronously to ``hclk``, as
+block on ``clk``. The block's constraints bound that path from ``rst_n`` to
+the four outputs to one ``clk`` period (943 ps), and the models carry it as a
+combinational arc from ``rst_n`` to each of them, which the parent times from
+its own reset source. ``hresetn`` must be released synchronously to ``hclk``, as
 AMBA requires, and must meet the AHB-Lite input budget.
 
 Registers at bring-up
@@ -112,6 +150,17 @@ Port timing
 The budgets below count from the mean clock arrival at the block's port
 registers, which the block's tree holds within 5% of the period. The parent
 gives each interface the rest of the cycle.
+
+The sign-off counts each budget from the reference register that the
+constraints name, the one nearest the mean, and it takes that register's late
+arrival for a maximum and its early arrival for a minimum, with the derates.
+For ``clk`` these lie 18.9 ps after and before the mean at SS and 11.5 ps at
+FF, and for ``hclk`` 7.8 and 4.4 ps (release 1.3's port tables give them for
+each corner). The block's inputs are therefore met with that much in hand.
+An output is met counted from the reference: at SS its data may reach the
+neighbor up to 18.9 ps (``clk``) or 7.8 ps (``hclk``) later than its budget
+counted from the mean gives, and at FF it may change up to 11.5 ps or 4.4 ps
+earlier. The neighbors must allow for this at their inputs.
 
 ============== ======== =================== ===================
 interface      clock    into the block      out of the block

@@ -1678,7 +1678,8 @@ so that a fix on a fast path has a fast gate at hand.
 
 Grid. Standard cells stand in two areas. The band under the north row runs
 the whole core, 457.5 um, from the core's bottom edge at 1.08 um up to the
-line store's halo at 48.59 um, so it is 47.5 um high. The only rows above it
+line store's halo at 48.59 um, so it is 47.5 um high (under the FIFO macros,
+which are 4.8 um taller, it ends at 43.79 um). The only rows above it
 are in the channel between the two FIFO macros, 26.0 um wide (397.3 to
 423.3 um) and from 48.6 to 92.6 um high. The channels between line-store
 macros have no rows. The rule that sets the pitch is that no placed logic
@@ -1686,41 +1687,65 @@ cell may be more than 30 um (Manhattan) from the centre of the nearest group.
 
 The band has two rows of groups, at a quarter and three quarters of its
 height (12.96 and 36.71 um). No point of the band is farther than a quarter of
-its height, 11.9 um, from the nearer row, which leaves 18.1 um along the row,
-so the pitch along the row may be up to 36.2 um. Thirteen columns (35.2 um)
-would leave only 0.7 um for a group whose legalized cells are centred off its
-grid point, and a trial placed some centres 2.9 um off. We use fifteen
-columns, 30.5 um apart, for a worst case of 15.25 + 11.9 = 27.1 um at a grid
-point. The FIFO channel has two groups on its centre line, at a quarter and
-three quarters of its height (59.6 and 81.6 um), which leaves at most 13.0 +
-11.0 = 24.0 um there.
+its height, 11.88 um, from the nearer row, which leaves 18.12 um along the
+row, so the pitch along the row may be up to 36.2 um. Thirteen columns
+(35.2 um) would leave only 0.52 um for a group whose legalized cells are
+centred off its grid point, and a trial placed some centres 2.9 um off. We
+use fifteen columns, 30.5 um apart, for a worst case of 15.25 + 11.88 =
+27.13 um at a grid point, which leaves 2.87 um. The centre of a group is the
+mean of its cells' centres, and the stage fails when a centre is more than
+2.5 um (Manhattan) from its grid point, or a spare more than 12 um. The FIFO
+channel has two groups on its centre line, at a quarter and three quarters
+of its height (59.6 and 81.6 um), which leaves at most 13.0 + 11.0 = 24.0 um
+there.
 
 That makes 32 groups, g01 to g32 numbered from west to east (g27 and g28 in
 the FIFO channel), and 512 cells: 0.80% of release 1.3's 64,345 placed cells
-and 63.9 um2, or 0.73% of its 8,764.5 um2 of standard-cell area.
+and 63.9 um2, or 0.73% of its 8,764.5 um2 of standard-cell area. Each
+tie-low drives 33 pins of its own group, 25 gate inputs and 8 flip-flop pins,
+all within a few um. The spares put 96 cells into SLVT, and the final DEF's
+SLVT share is 22.1% (22.2% in release 1.2, limit 32%).
 
 Placement. Fill within 10 um along the row and five rows up and down of each
 grid point is taken out, the group is created at its grid point, and every
-start cell is locked while the legalizer puts the spares on free sites. A
-spare that lands more than 12 um from its grid point fails the stage. Then
-the 32 tie nets are routed incrementally (the router may move neighbors'
+start cell is locked while the legalizer puts the spares on free sites. Then
+the 32 tie-low nets are routed incrementally (the router may move neighbors'
 wires to reach the new pins), fill goes back, and the final stage extracts the
-layout and writes the GDS and the views. Nothing of release 1.2 moves, is
-resized or is removed.
+layout and writes the GDS and the views. No cell of release 1.2 moves, is
+resized or is removed. Only fill and decap cells are taken out and put back.
 
-How a metal-only change uses them. A new gate takes the nearest spare of its
-kind and a new register a spare flip-flop. Each input used is cut from the
+How a metal-only change uses them. One group holds enough for a change of a
+few gates and a register or two. Its buffer and inverters also serve the
+repair that the change's wires need, and a larger change, or one that needs
+more hold buffers on a scan link, takes cells from the next group. A new gate
+takes the nearest unused spare of its kind and a new register a spare
+flip-flop. Each input used is cut from the
 group's tie net and wired to its source, and the output is wired to its
 loads. A spare flip-flop gets its clock from a leaf of the tree that clocks
 the registers it joins, chosen by their clock gate and only then by distance,
 since the nearest leaf may belong to another gate. Its scan input and output
 are stitched into the nearest chain of the same clock, and its scan enable
-comes from the nearest net of the ``scan_en`` tree, all in metal. A spare up
-to 30 um away adds up to about 60 um of wire to a path, there and back, and
-that costs more than the worst setup slack at SS (+25.6 ps in release 1.2's
-sign-off). Spares therefore serve changes on paths with tens of picoseconds to
-spare, such as the register file and the control paths, and not on the
-coding datapath's worst paths. The spare report (``scripts/check_spares.py``,
+comes from the nearest net of the ``scan_en`` tree, all in metal. The
+nearest group is at most 30 um from any logic cell, and its cells lie within
+12 um of its grid point, so the first spare of a kind adds up to about 85 um
+of wire to a path, there and back. A kind that a group holds once is
+used up by the first change that needs it, and the next one stands a column
+(30.5 um) or a row (23.75 um) further on, which can double that. Either costs
+more than the worst setup slack at SS (+25.6 ps in release 1.2's sign-off).
+Spares therefore serve changes on paths with tens of picoseconds to spare,
+such as the register file and the control paths, and not on the coding
+datapath's worst paths.
+
+A change that uses spares renames each spare it uses (for example
+``spare_g07_nand2_2`` to ``eco14_nand2_2``), so that the spare report, which
+fails on a spare with a load, a cut tie or a clock, sees only the unused
+ones. The report holds every group to the full plan today, so that change
+also gives it the list of the spares it used, and the report then expects
+each group short of exactly those. A spare flip-flop stitched into a chain
+changes that chain's length and the positions and inversions of every later
+flip-flop in ``pme_scan_chains.tsv``, so the change writes the chain order
+anew for the test program. Its sign-off's ``[frozen]`` table lists the new
+clock sinks and the used spares under ``except``. The spare report (``scripts/check_spares.py``,
 ``make spare-report``) lists the spares by kind and group and fails when a
 spare has an output load, an untied input, a clock or a chain link, when a
 group is missing or short of a kind, or when a placed logic cell is farther
@@ -1731,57 +1756,58 @@ Timing models
 
 The hand-off models of releases 1.0 to 1.2 read the block's inputs better
 than the sign-off's flat timing of the same layout, up to about 30 ps at
-``fifo_ready``. Release 1.3 finds the cause in the paths and fixes it in the
-model writer, and a parent signed off by the same rules as the block reads
-the new models within a few picoseconds of the flat timing.
+``fifo_ready``. Release 1.3 finds the causes in the paths, fixes the model's
+part in the model writer, and says how a parent must read the models so that
+they give the flat timing.
 
-How the comparison is made. A parent reads a model as the sign-off reads the
-block: clocks propagated, the constraints' 5% derates on cells and nets, and
-each port budget counted from the mean clock arrival at the block's
-registers. The mean is the sign-off's own figure for that layout and corner
-(``mean_clock_arrival``), and not the midpoint of the model's shortest and
-longest clock tree paths, which moved the inputs by 12.3 ps on release 1.0
-and by 3.5 ps on release 1.2. The model's slack for each port group is then
-set against the flat slack of the same group, setup at SS and hold at FF.
+How the comparison is made. The parent reads a model as the sign-off reads
+the block: clocks propagated, the constraints' 5% derates on cells and nets,
+every port's budget as its outside delay (the maximum for setup and 0 for
+hold), the ``BUFx2_ASAP7_75t_R`` driving cell on every input and 4 fF on
+every output, and each budget counted from the same clock reference as the
+flat timing. The model's worst slack of each port group is then set against
+the flat worst slack of the same group, setup at SS and hold at FF.
+
+The flat timing's clock reference is not the mean arrival itself. The
+constraints give each budget a reference register (the one that
+``at_mean_arrival`` names, nearest the mean), and the sign-off counts a
+maximum delay from that register's late clock arrival and a minimum delay
+from its early arrival, both with the derates. At SS the ``clk`` reference
+register arrives at 259.31 ps on its late path and 221.47 ps on its early
+path, 18.9 ps either side of the mean of 240.39 ps (11.5 ps at FF, and 7.8
+and 4.4 ps for ``hclk``). The 5% derates on a 240 ps path account for about
+12 ps on each side at SS. The rest was not broken down.
 
 Cause. Run r20 took release 1.2's models apart, port group by port group,
 against the flat sign-off timing of its layout:
 
-* The port budgets count from a reference register, the one that
-  ``at_mean_arrival`` names, and the sign-off takes that register's late
-  clock arrival for a max delay and its early arrival for a min delay. At SS
-  the ``clk`` reference register arrives 18.9 ps after the mean on its late
-  path and 18.9 ps before it on its early path (11.5 ps at FF, 7.8 and 4.4 ps
-  for ``hclk``). That spread is the block's own OCV on its reference clock
-  path, and no derate in the parent reaches it. The flat timing therefore
-  gives every input 18.9 ps less setup slack and every output 18.9 ps more
-  than a parent that counts from the mean. This is the largest part.
-* The models' check arcs already held the derates and their delay arcs did
-  not, so nothing was counted twice. A parent that reads them without
-  derates misses the late derate on the outputs' launch paths (29 to 35 ps
-  at SS).
-* The router's extraction, which the old writer used, has 8.7% more wire
+* The reader counted the budgets from the midpoint of the model's shortest
+  and longest clock tree paths. Against the reference register's late and
+  early arrivals that reads every input better and every output worse, by
+  18.9 ps plus the midpoint's own error (3.5 ps on release 1.2, 12.3 ps on
+  release 1.0). This is the largest part, and it is the reader's.
+* The reader set no derates, so the outputs missed the late derate on their
+  launch paths (29 to 35 ps at SS). The models' check arcs already held the
+  derates and their delay arcs did not, so nothing was counted twice.
+* The old writer used the router's extraction, which has 8.7% more wire
   capacitance than the sign-off's and moved port groups by up to 13.6 ps.
+  This is the model's own error.
 
 Fix. ``flow/timing_model.tcl`` writes release 1.3's models. For each corner,
 in a session of its own, it extracts the layout and times it flat as the
-sign-off does (``flow/port_timing.tcl``), and writes each port group's worst
-slack and each clock's mean arrival into a table beside the model
-(``pme_ports_slow.tsv``, ``pme_ports_fast.tsv``). It writes the model twice,
-with and without the derates, and ``flow/timing_model.py`` takes the check
-arcs from the first and every delay arc from the second, since a parent's
-cell derate scales delay arcs and never reaches a setup or hold arc. It then
-adds the reference register's offsets to the check arcs and takes them, less
-the parent's derate, off the clock-to-output arcs. Each file names the writer
-in its header. The frozen writer (``flow/views.tcl``) stays as it is, so
-releases 1.1 and 1.2 rebuild their committed views exactly, and their models
-keep the caution on the inputs in the integration notes.
-
-An output whose early and late clock-to-output times are nearly equal can't
-take both offsets. Each model keeps the offset of its own check, setup in the
-slow model and hold in the fast one, and holds the other time at it, so that
-the other check reads short of the flat timing, never beyond it (on release
-1.2, output hold through the slow model by up to 21 ps).
+sign-off does (``flow/port_timing.tcl``), and writes a table beside the model
+(``pme_ports_slow.tsv``, ``pme_ports_fast.tsv``) with each port group's worst
+slack and each clock's mean arrival and reference register arrivals. It
+writes the model twice, with and without the derates, and
+``flow/timing_model.py`` takes the check arcs from the first and every delay
+arc from the second, since a parent's cell derate scales delay arcs and never
+reaches a setup or hold arc. The block's OCV is therefore in the check arcs
+once, and the parent's derates add it to the delay arcs. No arc is moved by a
+margin: every arc is the block's own delay or check, so a parent that times a
+real path through the model gets the block's part of it. Each file names the
+writer in its header. The frozen writer (``flow/views.tcl``) stays as it is,
+so releases 1.1 and 1.2 rebuild their committed views exactly, and their
+models keep the caution on the inputs in the integration notes.
 
 Bounds. Read as above, no port group's setup slack at SS or hold slack at FF
 may exceed the flat timing by more than 5 ps or fall more than 15 ps below
@@ -1790,8 +1816,10 @@ it, and none may be negative where the flat timing meets its budget.
 tables. On release 1.2's layout the new writer's models read every port group
 within 5.0 ps below and 1.4 ps above the flat sign-off timing, and
 ``ahb_haddr[7]``, the hold arc with the least flat slack, reads 10.87 ps
-against 11.10 ps (run r20). Release 1.3's own table is in its closing run's
-record.
+against 11.10 ps (run r20). Only each group's worst port is compared, so a
+port that is not the worst of its group could read better than its own flat
+slack without a failure. The other check of each model (hold through the
+slow model, setup through the fast one) is not bounded.
 
 Sign-off of release 1.3
 -----------------------
@@ -1805,8 +1833,11 @@ one exception (``spare_*``). Its goals are 512 cells added, exactly the plan,
 no start cell moved, removed or resized, at most twice the estimate of nets
 rerouted, and release 1.1's bound of 70,000 placed cells.
 
-A net counts as rerouted when its wires change. The 32 tie-low nets are new
-and routed. The 32 tie-high nets have a driver only and no wires. The other
+A net counts as rerouted as the sign-off counts it, when its wires differ
+from the start's. The 32 tie-low nets are new and routed. The 32 tie-high
+nets have a driver only and no wires, and the sign-off does not count them
+(release 1.2's estimate counted nets whose pins changed, the basis that its
+ECO needed). The other
 rerouted nets are neighbors whose wires the router moves to reach the new
 pins, and their number depends on how crowded each site is, so the estimate
 is taken from a trial of the stage (run r19) that placed and routed the same
