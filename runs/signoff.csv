@@ -31,3 +31,19 @@ pme-eco,setup_slack_ns,0.025619
 pme-eco,synth_cells,56005
 pme-eco,timed_endpoints,33317
 pme-eco,wire_length_um,739239
+pme-spare,bench_bus_to_commit_cycles,13
+pme-spare,bench_cycles_per_block,16
+pme-spare,bench_read_to_bus_cycles,3
+pme-spare,cell_area_um2,8764.48
+pme-spare,core_area_um2,41878.8
+pme-spare,die_area_um2,43069.5
+pme-spare,excepted_endpoints,2096
+pme-spare,exceptions,19
+pme-spare,hold_slack_ns,0.008001
+pme-spare,max_delays_ns,0.943
+pme-spare,period_ns,0.943
+pme-spare,power_mw,33.9622
+pme-spare,setup_slack_ns,0.025619
+pme-spare,synth_cells,56005
+pme-spare,timed_endpoints,33317
+pme-spare,wire_length_um,739553
