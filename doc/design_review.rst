@@ -568,3 +568,220 @@ review found F1 to F8. Their fixes are in the same two documents and in the
        cannot show (specification, Release 1.2 runs).
      - ``+test=pattern_off`` and ``+test=pattern_resets`` on the patched
        RTL and the netlists in the ECO's closing sign-off run (r17)
+
+Release 1.3
+===========
+
+Release 1.3 adds spare cells to release 1.2's routed layout and corrects the
+timing models. Its plan was reviewed against the requirements before the
+work, with read access to the project as release 1.2 left it, and S1 to S5
+were fixed in the plan. The cases worked through were the project's own
+scripts on a layout with spares, the model's reading in a parent at both
+corners, the hold arc with the least flat slack, the rebuilding of the
+earlier releases' views and the spares' reach over the floorplan. The
+changed documents (the specification's Release 1.3 section, the integration
+notes and the views README) were then read by a reviewer given only the
+requirements and those documents, who worked cases through them and found T1
+to T17. T1 changed the model writer and the reader, T6 added a check to the
+spare stage, and the rest changed the documents. Every covering check named
+below passed in the closing sign-off run r21, a clean checkout built by
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - S1
+     - Spare flip-flops on no chain and with a tied clock fail the project's
+       own scripts. The floorplan check and the chain-order writer count
+       every ``SDF*`` cell as a scan flip-flop and would fail on the 64
+       unchained ones, so release 1.3's views would never be built, and the
+       constraints' reading fails on ``check_setup``'s unclocked register
+       pins.
+     - high
+     - Spares are named ``spare_*``. Those scripts count them apart by that
+       name and still fail on any other unchained or unclocked register. The
+       spare report fails when a spare flip-flop has a clock or a chain link
+       (specification, Spare cells).
+     - The floorplan check, the chain-order writer and ``make
+       spare-read-views`` on release 1.3's layout; their spare cases and
+       the spare report's bad cases in ``make test``
+   * - S2
+     - The views' reader took the mean clock arrival as the midpoint of the
+       model's shortest and longest tree paths (240.4 ps against the
+       sign-off's 252.7 ps on release 1.0), so even an exact model read the
+       inputs 12.3 ps better and the outputs 12.3 ps worse than flat timing.
+     - medium
+     - The reader takes the clock reference of the flat timing from the
+       writer's port table (specification, Timing models, and T1).
+     - The model against flat table of ``make spare-read-views``
+   * - S3
+     - A parent signed off by the same rules derates every cell arc by 5%,
+       the model's clock-to-output arcs too. A model with the block's OCV in
+       those arcs counts it twice, and one without it read by a parent
+       without derates reads the outputs about 30 ps better than flat.
+     - medium
+     - The model holds the derates in its check arcs only, and the parent
+       reads it with the constraints' derates (specification, Timing
+       models).
+     - The same table, read with the derates
+   * - S4
+     - The lower bound of 15 ps below flat timing would let a hold arc with
+       11.1 ps of flat slack (``ahb_haddr[7]`` at FF) read negative.
+     - medium
+     - A model may never read below zero where flat timing meets the budget,
+       and the reading fails if it does.
+     - ``make spare-read-views``: ``ahb_*`` in reads 10.88 against 11.10 ps,
+       and a bad table case in ``make test``
+   * - S5
+     - Issuing the views of releases 1.1 and 1.2 again would change the
+       frozen flow's view writer and give two different models under one
+       header.
+     - medium
+     - The frozen writer stays, releases 1.1 and 1.2 rebuild their committed
+       views exactly and keep their caution, and the corrected writer serves
+       release 1.3 only and names itself in its files.
+     - The ``rebuilt`` checks of all three configurations in r21
+   * - T1
+     - The first corrected writer moved the check arcs by the reference
+       register's offsets (18.9 ps at SS) and the clock-to-output arcs the
+       other way, so that a reader counting from the mean matched the flat
+       timing. A parent that times a real path through the model then read
+       every output up to 18.9 ps better than the layout gives.
+     - high
+     - The writer moves no arc. The port table gives the reference
+       register's late and early arrivals, and the reader counts the max and
+       min budgets from them, as the sign-off does (specification, Timing
+       models).
+     - ``make spare-read-views``; the composition case of ``make test``
+       that fails when the derated delay arcs are taken
+   * - T2
+     - The integration notes promised budgets counted from the mean, while
+       the sign-off meets the outputs from the reference register's late
+       (SS) and early (FF) arrival, up to 18.9 ps and 11.5 ps away.
+     - medium
+     - The integration notes' Port timing says so, with the figures, and
+       that the neighbors must allow for it at their inputs. The constraints
+       are release 1.1's frozen ones and stay as they are.
+     - Documentation only
+   * - T3
+     - Nothing named release 1.3's views folder, its copy target, its two
+       port tables or the target that reads it.
+     - medium
+     - The integration notes and the views README name
+       ``views/release-1.3``, ``make spare-handoff``, the port tables and
+       ``make spare-read-views``.
+     - The ``rebuilt`` check of ``signoff/pme_spare.toml`` (8 views)
+   * - T4
+     - The parent's reading recipe gave no minimum delay, driving cell or
+       load, so a parent could read hold against a minimum equal to the
+       maximum and miss the flat figures.
+     - medium
+     - The integration notes give the whole recipe: the budget as the
+       maximum and 0 as the minimum, ``BUFx2_ASAP7_75t_R`` on the inputs and
+       4 fF on the outputs, and the table's reference arrivals.
+     - ``make spare-read-views``, which reads with exactly that recipe
+   * - T5
+     - The +5 ps bound and a comparison of each group's worst port alone
+       would let a port read up to 5 ps, or more for a port that is not its
+       group's worst, better than flat, while the notes said the caution no
+       longer applied.
+     - medium
+     - The notes give the measured figures (at most 1.34 ps better) and say
+       that only each group's worst port is compared. A per-port comparison
+       is not made and is listed as open.
+     - Documentation only; open
+   * - T6
+     - Fifteen columns leave 2.87 um of the 30 um reach at the worst point,
+       while a trial had placed group centres up to 2.9 um off their points,
+       and a group's centre was not defined.
+     - medium
+     - The centre is the mean of the group's cells' centres, and the stage
+       fails when one is more than 2.5 um from its grid point (worst 0.74
+       um). The spare report measures every logic cell against the actual
+       centres.
+     - The spare stage and the spare report in r21 (farthest logic cell
+       27.34 um)
+   * - T7
+     - One buffer a group is few for the repair that a change's wires need.
+     - medium
+     - The specification says what one group covers and that a larger change
+       or more hold buffers take cells from the next group.
+     - Documentation only
+   * - T8
+     - Release 1.4's change would fail the spare report and change the chain
+       order, and nothing said how.
+     - medium
+     - The specification says that a change renames the spares it uses,
+       gives the report its list, writes the chain order anew and lists the
+       new clock sinks in its ``[frozen]`` table.
+     - Documentation only, for release 1.4
+   * - T9
+     - "A spare up to 30 um away" understated the wire: a group's cells may
+       lie 12 um from its point, and the second spare of a kind is a pitch
+       further.
+     - low
+     - The specification gives up to about 85 um there and back for the
+       first spare of a kind, and up to twice that for the next.
+     - Documentation only
+   * - T10
+     - The views README said that the chain-order writer fails on any scan
+       flop in no chain, which the spares are.
+     - low
+     - The README names the exception and what ``check_setup`` shows.
+     - ``make spare-read-views`` (64 spare clock pins counted apart)
+   * - T11
+     - The reference register's spread of 18.9 ps at SS is more than the 5%
+       derates give on a 240 ps path.
+     - low
+     - The specification says that the derates account for about 12 ps on
+       each side and that the rest was not broken down.
+     - Documentation only
+   * - T12
+     - The signs of the first writer's offsets could not be followed.
+     - low
+     - Gone with T1.
+     - As T1
+   * - T13
+     - The first writer's other checks (hold through the slow model, setup
+       through the fast one) read short by up to 21 ps.
+     - low
+     - Gone with T1: every arc is the block's own. The other checks are not
+       bounded, which the notes say.
+     - Documentation only
+   * - T14
+     - The port tables come from the project's own flat timing, not from the
+       sign-off's report.
+     - low
+     - The specification and the record say that the table is the project's
+       own flat timing of the layout. It equalled the sign-off's endpoint
+       figures on release 1.2 (r20); on release 1.3 the tables' worst setup
+       and hold equal the sign-off's in r21.
+     - Run records r20 and r21
+   * - T15
+     - Nets rerouted were counted as nets with changed pins for release 1.2
+       and as nets with changed wires for release 1.3, and "nothing is
+       removed" read against the fill that the stage takes out.
+     - low
+     - The specification counts as the sign-off does (wires) and says that
+       only fill and decap cells are taken out and put back.
+     - ``goals`` in r21
+   * - T16
+     - No figure was given for the tie-low nets' fanout or the SLVT share
+       with the spares.
+     - low
+     - 33 pins a tie-low net, and 22.1% SLVT in the final DEF (limit 32%).
+     - The SLVT check in r21
+   * - T17
+     - The band's height under the FIFO macros and the bound of the
+       ``rst_n`` path to the handshake outputs were not given.
+     - low
+     - The specification gives 43.79 um under the FIFO macros, and the
+       integration notes the 943 ps bound and the models' arcs from
+       ``rst_n``.
+     - Documentation only

@@ -3,16 +3,21 @@ pme releases
 ============
 
 ``pme`` is the pattern-mode path of one display-stream encoder lane, signed
-off on ASAP7 at 1.06 GHz. Three releases have been made. Releases 1.0 and 1.1
+off on ASAP7 at 1.06 GHz. Four releases have been made. Releases 1.0 and 1.1
 have the same function, ports, port timing, registers, modes and clocks at
 ``HISTORY_DEPTH`` 16, and the same testbench and cases pass on both. Release
 1.2 adds one register field, CTRL.PATTERN_OFF, as a functional ECO on release
-1.1's routed layout.
+1.1's routed layout. Release 1.3 adds spare cells to release 1.2's routed
+layout and hands off corrected timing models, with release 1.2's function.
 
 =========== ========= ============================================================
 release     commit    what changed
 =========== ========= ============================================================
-1.2         890e5ac     CTRL bit 1, ``PATTERN_OFF``: a slice whose settings hold it
+1.3         774b1d7   512 spare cells in 32 groups on release 1.2's routed layout,
+                      for a metal-only fix later, and timing models from a
+                      corrected writer with their flat port tables. Made as an
+                      all-layer ECO; nothing of release 1.2 moves
+1.2         890e5ac   CTRL bit 1, ``PATTERN_OFF``: a slice whose settings hold it
                       codes every block with ``mode_pattern`` 0. Made as an ECO on
                       release 1.1's routed database, with release 1.1's RTL,
                       constraints and flow frozen and the change held as a patch
@@ -24,6 +29,40 @@ release     commit    what changed
                       synthesis
 1.0         a4c72e1   the first signed-off block
 =========== ========= ============================================================
+
+Release 1.3
+===========
+
+Release 1.3 is the block at commit 774b1d7. Its design is release 1.2's: the
+frozen sources with the patch set in ``eco/``, and release 1.2's synthesis.
+The layout is release 1.2's routed database with the spare stage
+(``flow/spare_cells.tcl``) applied to it, its models come from
+``flow/timing_model.tcl``, and its sign-off configuration is
+``signoff/pme_spare.toml``. Its hand-off views are in ``views/release-1.3``.
+
+A clean checkout was rebuilt by ``make signoff``, which built releases 1.1,
+1.2 and 1.3 and signed all three off, with the project's own checks on each
+layout and the reading of each views folder (run r21; its figures are
+recorded in ``runs/signoff.csv`` as 954f2e5). The release run with
+``--release`` on release 1.3's configuration followed on the same build
+(run r22).
+
+=================================== ================ ================ ==================
+figure                              release 1.1      release 1.2      release 1.3
+=================================== ================ ================ ==================
+placed cells                        63,781           63,833           64,345
+spare cells                         none             none             512 in 32 groups
+die area (um2)                      43,069           43,069           43,069
+workload power, sign-off (mW)       33.95            33.96            33.96
+setup slack at SS                   +25.6 ps         +25.6 ps         +25.6 ps
+hold slack at FF                    +8.0 ps          +8.0 ps          +8.0 ps
+cells added, removed, moved         n/a              64, 12, 0        512, 0, 0
+nets rerouted                       n/a              197              186
+models against flat, worst group    n/a              +27.1 ps (r20)   -4.95 to +1.34 ps
+=================================== ================ ================ ==================
+
+Release 1.3's figures are from r21, release 1.2's from r17 (equal in r21) and
+release 1.1's from r12 (equal in r17 and r21).
 
 Release 1.2
 ===========
@@ -91,16 +130,24 @@ RTL at ``HISTORY_DEPTH`` 16         ``rtl/`` (release 1.1, frozen), with SRAM
 release 1.2 patch set               ``eco/``: patches of the RTL, model, testbench
                                     and a case, make rules, the ECO's design
                                     description; new cases in ``tests/cases/eco``
+release 1.3 make rules              ``eco/spare.mk``; the spare stage in
+                                    ``flow/spare_cells.tcl``, the model writer in
+                                    ``flow/timing_model.tcl``,
+                                    ``flow/timing_model.py`` and
+                                    ``flow/port_timing.tcl``
 testbench and reference model       ``tb/``, ``model/``, ``tests/``
 constraints of both modes           ``constraints/``
 flow from synthesis to GDS          ``flow/``, ``tools/``, ``Makefile``; the ECO
                                     stage in ``flow/func_eco.tcl`` and
                                     ``flow/eco_patch.py``
 sign-off configuration and limits   ``signoff/``: ``pme.toml`` (release 1.1),
-                                    ``pme_eco.toml`` (release 1.2)
-hand-off views                      ``views/release-1.2`` (current) and
+                                    ``pme_eco.toml`` (release 1.2),
+                                    ``pme_spare.toml`` (release 1.3)
+hand-off views                      ``views/release-1.3`` (current),
+                                    ``views/release-1.2`` and
                                     ``views/release-1.1``: LEF, Liberty at SS
-                                    and FF, SDC of both modes, scan chain order
+                                    and FF, SDC of both modes, scan chain order,
+                                    and in release 1.3 the flat port tables
 pin order of every edge             ``doc/pins/``
 specification, interface, review    ``doc/``
 table, integration notes
@@ -108,19 +155,27 @@ run records                         ``runs/``
 =================================== ==============================================
 
 The GDS, the final netlist and the SPEF of each corner are not committed.
-The commands below rebuild them into ``build/pme`` (release 1.1) and
-``build/pme_eco`` (release 1.2), with the views under ``views/`` in each.
+The commands below rebuild them into ``build/pme`` (release 1.1),
+``build/pme_eco`` (release 1.2) and ``build/pme_spare`` (release 1.3), with
+the views under ``views/`` in each.
 
 Rebuilding
 ==========
 
-Release 1.2, from a clean checkout of its commit, with ``build`` empty or a
+Release 1.3, from a clean checkout of its commit, with ``build`` empty or a
 link to an empty folder::
 
     make signoff SIGNOFF_FLAGS=--record
-    signoff run signoff/pme_eco.toml --release --out build/signoff/release-eco
+    signoff run signoff/pme_spare.toml --release --out build/signoff/release-spare
 
-The first command builds release 1.1 into ``build/pme`` and release 1.2 into
+The first command builds release 1.1 into ``build/pme``, release 1.2 into
+``build/pme_eco`` and release 1.3 into ``build/pme_spare``, and signs all
+three off. Release 1.2's release run can follow on the same build with
+``signoff run signoff/pme_eco.toml --release --out build/signoff/release-eco``.
+
+Release 1.2, from a clean checkout of 890e5ac, the same first command and
+``signoff run signoff/pme_eco.toml --release --out build/signoff/release-eco``.
+That command builds release 1.1 into ``build/pme`` and release 1.2 into
 ``build/pme_eco`` and signs both off. Release 1.1's own release run can follow
 on the same build with ``signoff run signoff/pme.toml --release --out
 build/signoff/release``. The ECO stage's patch needs the SAT solver Z3

@@ -29,6 +29,10 @@ r15   6f2aa35  ECO trial sign-off     +25.6        0        +8.0      0         
 r16   890e5ac  clean build, both      +25.6        0        +8.0      0          0     8,701          ``r16-closing-attempt.rst``
 r17   890e5ac  clean build, both      +25.6        0        +8.0      0          0     8,701          ``r17-closing-signoff.rst``
 r18   bcad71c  ECO release run        +25.6        0        +8.0      0          0     8,701          ``r18-release.rst``
+r19   e803bcf  spare trials, sign-off +25.6        0        +8.0      0          0     8,764          ``r19-spare-trial.rst``
+r20   890e5ac  models against flat    +25.6        0        +8.0      n/a        n/a   8,701          ``r20-timing-models.rst``
+r21   774b1d7  clean build, all three +25.6        0        +8.0      0          0     8,764          ``r21-closing-signoff.rst``
+r22   954f2e5  1.3 release run        +25.6        0        +8.0      0          0     8,764          ``r22-release.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
@@ -48,3 +52,11 @@ sign-off of the ECO without ``--record``. r16 and r17 are clean checkouts
 built by ``make signoff``: in r16 release 1.1's sign-off did not run, because
 a stopped earlier start still wrote into its folder, and r17 is the closing
 run of release 1.2. r18 is its release run.
+
+r19 to r22 are release 1.3's runs, with the spare layout's cell area. r19
+tried the spare stage three times and signed its last layout off without its
+views. r20 measured release 1.2's models against the flat sign-off timing of
+their layout (its sign-off ran the timing checks only) and wrote the first
+corrected models. r21 is the closing run of release 1.3, a clean checkout
+built by ``make signoff`` that signed off all three releases, and r22 its
+release run.

@@ -192,3 +192,18 @@ Not checked
 * The models were written by hand with the make settings above, not by a make
   rule. Release 1.3's rules name the writer, and its tables must go into the
   hand-off folder beside the models.
+
+Later change
+------------
+
+The review of the changed documents (row T1 of the design review) showed
+that the fix above, which moves the check arcs by the reference register's
+offsets and the clock-to-output arcs the other way, makes every output read
+up to 18.9 ps better in a parent that times a real path through the model.
+Commit 4510a52 takes the offsets out of the writer: the model keeps the
+derated check arcs and the plain delay arcs and nothing else, and the port
+table gives the reference register's late and early arrivals, from which the
+reader counts the max and the min budgets as the sign-off does. The bounds
+are read the same way, and the figures of the after column above are those
+of the first writer. Release 1.3's models from the final writer are in run
+r21.
