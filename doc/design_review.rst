@@ -580,9 +580,9 @@ scripts on a layout with spares, the model's reading in a parent at both
 corners, the hold arc with the least flat slack, the rebuilding of the
 earlier releases' views and the spares' reach over the floorplan. The
 changed documents (the specification's Release 1.3 section, the integration
-notes and the views README) were then read by a reviewer given only the
-requirements and those documents, who worked cases through them and found T1
-to T17. T1 changed the model writer and the reader, T6 added a check to the
+notes and the views README) were then reviewed again, against the
+requirements and those documents alone, with cases worked through them, and
+that review found T1 to T17. T1 changed the model writer and the reader, T6 added a check to the
 spare stage, and the rest changed the documents. Every covering check named
 below passed in the closing sign-off run r21, a clean checkout built by
 ``make signoff``.

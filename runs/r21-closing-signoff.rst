@@ -79,7 +79,9 @@ placed_cells             at most 70,000    64,345
 die_area_um2             42,500 to 43,500  43,069
 ======================== ================= ===============================
 
-The spares by kind are inv 64, buf 32, nand2 64, nor2 64, and2 32, or2 32,
+The picture of the layout with the 32 groups ringed,
+``doc/images/pme_spare_layout.png``, is this run's
+``build/pme_spare/9_spare.png``. The spares by kind are inv 64, buf 32, nand2 64, nor2 64, and2 32, or2 32,
 aoi22 32, oai22 32, xor2 32, sdfh 64, tielo 32 and tiehi 32, by flavor RVT
 325, LVT 91 and SLVT 96. The stage took out 7,057 fill and decap cells and
 put fill back. The worst group centre stood 0.74 um from its grid point.
