@@ -12,7 +12,8 @@ ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch
 ECO_CASES = tests/cases/eco
 ECO_RUNS  = pattern_off pattern_resets
 
-ECO_SRC_INPUTS = $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | LC_ALL=C sort) \
+ECO_SRC_INPUTS = $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' -not -path 'tests/cases/eco/metal/*' \
+                   | LC_ALL=C sort) \
                  $(ECO_PATCHES) eco/eco.mk
 
 .PHONY: eco-src eco-cases eco-cases-check eco-bench
@@ -31,10 +32,9 @@ $(ECO_SRC)/.patched: $(ECO_STAMP_DIR)/eco_src.md5
 	rsync -a --exclude=__pycache__ rtl tb model $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	rm -rf $(ECO_SRC)/$(ECO_CASES)
-	for run in $(ECO_CASES)/*/; do \
-	    name=$$(basename $$run); \
-	    if [ -e $(ECO_SRC)/tests/cases/$$name ]; then echo "ERROR: $$run has the name of a frozen case folder"; exit 1; fi; \
-	    cp -r $$run $(ECO_SRC)/tests/cases/$$name; \
+	for name in $(ECO_RUNS); do \
+	    if [ -e $(ECO_SRC)/tests/cases/$$name ]; then echo "ERROR: $(ECO_CASES)/$$name has the name of a frozen case folder"; exit 1; fi; \
+	    cp -r $(ECO_CASES)/$$name $(ECO_SRC)/tests/cases/$$name; \
 	done
 	for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
