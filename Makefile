@@ -338,8 +338,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 # Release 1.2 is a functional ECO on this build's routed database, and release 1.3 adds spare
-# cells to release 1.2's. Their sign-offs follow (signoff-eco in eco/eco.mk, signoff-spare in
-# eco/spare.mk).
+# cells to release 1.2's, and release 1.4 changes release 1.3's metal. Their sign-offs follow
+# (signoff-eco in eco/eco.mk, signoff-spare in eco/spare.mk, signoff-metal in eco/metal.mk).
 signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPORT_DIR)/4_cts_clock_tree.txt
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -348,6 +348,7 @@ signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPOR
 	$(MAKE) --no-print-directory read-views || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	exit $$status
 
 # Early sign-off of the placed layout
@@ -409,7 +410,7 @@ ci-flow: $(BUILD_DIR)/3_place.odb early equiv checks
 # Tests and flow together, for make -j. The bench run is named ahead of the other tests so that
 # it starts at once beside the flow, since the two take about as long.
 .PHONY: ci
-ci: ci-flow bench test eco-bench
+ci: ci-flow bench test eco-bench metal-bench
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -463,5 +464,6 @@ $(REPORT_DIR)/power_groups.txt: $(STAMP_DIR)/power_groups.md5
 include tools/size.mk
 include eco/eco.mk
 include eco/spare.mk
+include eco/metal.mk
 
 FORCE:

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--width", type=int, required=True, help="picture width in pixels")
     parser.add_argument("--radius", type=int, default=9)
+    parser.add_argument("--section", default="New cells", help="heading of the report's list of cells to ring")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
@@ -29,8 +30,8 @@ def main():
     listing = False
     with open(args.report) as handle:
         for line in handle:
-            if line.startswith("New cells"):
-                listing = True
+            if not line.startswith(" "):
+                listing = line.startswith(args.section)
                 continue
             fields = line.split()
             if listing and len(fields) == 4:
