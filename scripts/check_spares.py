@@ -24,6 +24,7 @@ def arguments():
     parser.add_argument("--cells", nargs="+", required=True, help="cells of a group, each as kind:cell:count")
     parser.add_argument("--max-distance", type=float, required=True,
                         help="um, Manhattan, from a logic cell's centre to the nearest group's centre")
+    parser.add_argument("--used", help="list of the spares that a change has used, one name a line ('#' starts a comment)")
     parser.add_argument("--out", help="copy of the report, with the failures")
     return parser.parse_args()
 
@@ -41,6 +42,26 @@ def group_plan(entries):
     if plan.get(TIE_LOW, ("", 0))[1] != 1:
         raise CheckError(f"a group needs exactly one {TIE_LOW} cell, which ties its inputs")
     return plan
+
+
+def read_used(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read the list of used spares: {error}")
+    used = []
+    for number, line in enumerate(lines, 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        name = text.split()[0]
+        if not SPARE.fullmatch(name):
+            raise CheckError(f"{path} line {number}: '{name}' is not a spare's name")
+        if name in used:
+            raise CheckError(f"{path} line {number}: {name} is listed twice")
+        used.append(name)
+    return used
 
 
 def centre(component, macro, units):
@@ -97,6 +118,13 @@ def main(check):
         if absent:
             check.violation(f"group g{group:02d} is incomplete: {len(names)} of {size} cells, no {', '.join(absent)}")
 
+    # A used spare is one that the list names. It must have left its tie net on every input and
+    # drive a load, and no other spare may do either.
+    used = read_used(args.used) if args.used else []
+    for name in used:
+        if name not in spares:
+            check.violation(f"the list of used spares names {name}, which is no spare of the plan in the layout")
+
     # Ties and loads
     # Every input must be on the group's tie-low net, which the tie-low drives. The tie-high's
     # output is open or on a net of its own without a load, and every other output is open. The
@@ -111,6 +139,9 @@ def main(check):
         low = f"spare_g{group:02d}_low"
         high = f"spare_g{group:02d}_high"
         flop = any(pin.use == "CLOCK" for pin in macro.pins.values())
+        if name in used:
+            check_used(check, design, macro, name, low, high, pin_net)
+            continue
         for pin_name, pin in sorted(macro.pins.items()):
             if pin.use in {"POWER", "GROUND"}:
                 continue
@@ -137,7 +168,8 @@ def main(check):
                 chained = flop and any(other == "SI" or (inst == "PIN" and other.startswith("scan_out"))
                                        for inst, other in design.nets[net])
                 check.violation(f"spare {'flop ' if flop else ''}{name} "
-                                f"{'sits on a chain' if chained else 'has an output load'}: {pin_name} drives {net}")
+                                f"{'sits on a chain' if chained else 'has an output load'}: {pin_name} drives {net}"
+                                f"{', and the list of used spares does not name it' if args.used else ''}")
 
     # A tie net may reach only spares. A spare on the wrong group's net, or one that is not in the
     # plan, is named above.
@@ -201,6 +233,8 @@ def main(check):
     counts = [sum(1 for entry in spares.values() if entry[2] == flavor) for flavor in FLAVORS]
     lines.append(f"{'all':<18}" + "".join(f"{count:>6}" for count in counts) + f"{len(spares):>7}")
 
+    if args.used:
+        lines += ["", f"used       {len(used)} listed in {args.used}: {', '.join(used) if used else 'none'}"]
     lines += ["", f"{'group':<7}{'x (um)':>10}{'y (um)':>10}{'cells':>7}"]
     for group, names in members.items():
         x, y = (f"{value:.2f}" for value in centres[group]) if group in centres else ("-", "-")
@@ -221,8 +255,30 @@ def main(check):
                 handle.writelines(f"FAIL: {message}\n" for message in check.violations)
         except OSError as error:
             raise CheckError(f"cannot write {args.out}: {error}")
-    check.finish(f"{len(spares)} spares in {len(centres)} groups of {size}, every input on its group's tie-low, "
-                 f"no output load, every logic cell within {args.max_distance:g} um of a group")
+    if args.used:
+        check.finish(f"{len(spares)} spares in {len(centres)} groups of {size}, {len(used)} used as listed and "
+                     f"wired with a load, every other input on its group's tie-low and no other output load, "
+                     f"every logic cell within {args.max_distance:g} um of a group")
+    else:
+        check.finish(f"{len(spares)} spares in {len(centres)} groups of {size}, every input on its group's tie-low, "
+                     f"no output load, every logic cell within {args.max_distance:g} um of a group")
+
+
+def check_used(check, design, macro, name, low, high, pin_net):
+    """A listed spare: no pin on a tie net, every input on a net, and an output with a load"""
+    loaded = False
+    for pin_name, pin in sorted(macro.pins.items()):
+        if pin.use in {"POWER", "GROUND"}:
+            continue
+        net = pin_net.get((name, pin_name))
+        if net in {low, high}:
+            check.violation(f"listed spare {name} is still tied: {pin_name} is on {net}")
+        elif pin.direction == "INPUT" and not net:
+            check.violation(f"listed spare {name} input {pin_name} is unconnected")
+        elif pin.direction == "OUTPUT" and net:
+            loaded = loaded or any((inst, other) != (name, pin_name) for inst, other in design.nets[net])
+    if not loaded:
+        check.violation(f"listed spare {name} drives no load")
 
 
 if __name__ == "__main__":

@@ -179,6 +179,16 @@ expect fail "spare spare_g02_xor2_1 is not placed" spares $spare_cases/unplaced.
 expect fail "ERROR: .*cannot parse the connections of net" spares $spare_cases/unparsed.def
 expect fail "ERROR: TIEHIx1_ASAP7_75t_SL pin H has direction INOUT" spares $spare_cases/good.def \
     --lef $lefs $spare_cases/inout_pin.lef
+# With the list of used spares that a metal-only change writes
+expect pass "PASS: 48 spares in 3 groups of 16, 1 used as listed" spares $spare_cases/used.def \
+    --used $spare_cases/used.txt
+expect fail "spare spare_g01_nand2_1 has an output load: Y drives eco_fix, and the list of used spares does not name it" \
+    spares $spare_cases/used.def --used $spare_cases/used_none.txt
+expect fail "listed spare spare_g02_and2_1 is still tied: A is on spare_g02_low" spares $spare_cases/used.def \
+    --used $spare_cases/used_tied.txt
+expect fail "the list of used spares names spare_g09_and2_1, which is no spare of the plan" spares $spare_cases/good.def \
+    --used $spare_cases/used_unknown.txt
+expect fail "ERROR: .*cannot read the list of used spares" spares $spare_cases/good.def --used $spare_cases/absent.txt
 expect fail "ERROR: .*truncated.def has no END DESIGN" spares $cases/truncated.def
 expect fail "ERROR: .*clean.def has no PINS section" spares $cases/clean.def
 expect fail "ERROR: cannot parse the group cell 'inv:INVx2'" python3 scripts/check_spares.py --def $spare_cases/good.def \

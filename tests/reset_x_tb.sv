@@ -12,6 +12,8 @@ module pme_reset_x_tb;
     localparam int SLICE_HEIGHT = 4;
     localparam int BLOCKS = (SLICE_WIDTH / 8) * (SLICE_HEIGHT / 2);
     localparam int NEIGHBOR_EDGE = 2;
+    localparam int STRAY_EDGE = 10;
+    localparam logic [31:0] ERRORS_NBR_EXTRA = 32'h8;
     localparam int MAX_REPORTS = 12;
     localparam real WATCHDOG_NS = 20000.0;
 
@@ -348,6 +350,29 @@ module pme_reset_x_tb;
                 rst_n = 1'b1;
             end
         join
+
+        // A stray neighbor cost before the first block belongs to no window, so it must raise
+        // NBR_EXTRA and nothing unknown, whatever the block settings hold from power-up.
+        // It is driven off the quarter period, where the neighbor driver below would take it back.
+        repeat (STRAY_EDGE) @(posedge clk);
+        #(CLK_PERIOD * 0.4);
+        nbr_valid = 1'b1;
+        nbr_cost = 20'd0;
+        @(posedge clk);
+        #(CLK_PERIOD * 0.4);
+        nbr_valid = 1'b0;
+        nbr_cost = 'x;
+        repeat (40) @(posedge hclk);
+        ahb_transfer(1'b0, ADDR_ERRORS, '0, status);
+        if (status !== ERRORS_NBR_EXTRA) begin
+            fail($sformatf("ERRORS reads %h after a stray nbr_valid, expected %h", status, ERRORS_NBR_EXTRA));
+        end
+        ahb_write(ADDR_ERRORS, ERRORS_NBR_EXTRA);
+        repeat (40) @(posedge hclk);
+        ahb_transfer(1'b0, ADDR_ERRORS, '0, status);
+        if (status !== 32'd0) begin
+            fail($sformatf("ERRORS reads %h after NBR_EXTRA was cleared, expected 0", status));
+        end
 
         // configuration
         ahb_write(ADDR_SLICE_W, SLICE_WIDTH / 8 - 1);
