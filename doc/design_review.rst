@@ -785,3 +785,140 @@ below passed in the closing sign-off run r21, a clean checkout built by
        integration notes the 943 ps bound and the models' arcs from
        ``rst_n``.
      - Documentation only
+
+Release 1.4
+===========
+
+Release 1.4 turns off the neighbor checks of a block whose slice has
+``PATTERN_OFF`` set, as a metal-only change on release 1.3's routed layout
+with release 1.3's spares. Its plan was reviewed against the requirements
+before the work, with read access to the project as release 1.3 left it and
+to the sign-off command's help, and M1 to M4 were fixed in the plan. The
+changed documents (the specification's Release 1.4 section and the corrected
+spare text, the interface description's neighbor rules and the integration
+notes) were then reviewed against the requirements and those documents alone,
+with the cases in each row below worked cycle by cycle. That review found no
+fault in the function: the rule and the gate-level change agreed in every
+case worked. It found N1 to N7 in the documents, and all seven changed the
+documents, N2 the spare report too. Every covering check named below passed
+in the closing sign-off run r24, a clean checkout built by ``make signoff``,
+and those in ``make test`` passed in CI on the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - M1
+     - ``[frozen] layers`` names the layers that must stay unchanged. Listing
+       M1 to M7 there, the very layers that the change and the router's moved
+       neighbors alter, fails on every moved wire and leaves M8 and M9
+       unchecked.
+     - high
+     - ``layers`` is M8, M9, V7 and V8. The signal layers are bounded by the
+       ``nets_rerouted`` goal, and ``except`` holds only the cells that the
+       netlist comparison names.
+     - ``frozen`` of the 1.4 configuration: layers M8, M9, V7 and V8 with 0
+       changes
+   * - M2
+     - The sign-off counts cells added and removed by instance name, so a
+       renamed spare counts as one added and one removed cell and fails goals
+       of 0, as release 1.3's text had planned.
+     - high
+     - Used spares keep their names. The stage writes the list of used spares
+       and the spare report expects exactly those used. Release 1.3's
+       specification is corrected.
+     - ``goals`` (cells added and removed 0); the spare report with the list,
+       and its bad cases (a used spare not listed, a listed spare still tied)
+       in ``make test``
+   * - M3
+     - Release 1.2's patch method cuts cones only at nets read from new
+       registers. This change adds none, so it would copy both error
+       registers' cones from the new synthesis, in cells that are not spare
+       kinds, and sweep the start gates that drove them.
+     - medium
+     - The stage cuts each changed register at its D net and builds the new
+       D from existing nets with a pin move or a few spare-kind gates, each
+       proved by SAT, and sweeps nothing.
+     - The patch's proofs, ``frozen`` (``base_layers``, goals of 0) and
+       ``equiv``
+   * - M4
+     - ``blk_pattern_off`` loads at each block's edge -2 and has no reset. A
+       rule that also judged costs outside the windows by it would change
+       ``PATTERN_OFF`` = 0 blocks at a slice boundary, keep a stale value
+       after ``rst_n`` alone, and make ERRORS unknown from power-up on a stray
+       ``nbr_valid`` before the first block.
+     - medium
+     - A ``PATTERN_OFF`` block mutes only its own window, where the setting is
+       exactly its own. Costs outside every window raise NBR_EXTRA as before.
+     - window_off (both boundary directions, costs at edges 7, 14, 15 and
+       16), window_resets (each reset alone, a stray cost before the first
+       block), and the four-state reset simulation with its stray cost,
+       which fails on the faulty rule (``make metal-reset-x-fault``)
+   * - N1
+     - Fourteen runs share twelve simulations, and the documents did not say
+       which two pairs share one. Had window_resets run second, its
+       power-up case would start with a known setting, and the two-state
+       bench cannot see an unknown one anyway.
+     - medium
+     - The specification names the pairs, window_resets runs first from
+       power-up, and the four-state reset simulation runs on release 1.4's
+       copy in ``make signoff-metal``.
+     - The bench's twelve simulations and the four-state reset simulation on
+       release 1.4's RTL
+   * - N2
+     - The spare report's rule that a group must hold every kind was not
+       defined once spares are used. Group g19 has no free AND2 or OR2 after
+       the change, and the 30 um reach no longer holds for those kinds there.
+     - medium
+     - A group counts every placed cell of the plan, used or not. The report
+       lists each group's free and used spares, and the specification says
+       that the reach holds for groups, not for each kind.
+     - The spare report on release 1.4 (g19: 14 free, 2 used)
+   * - N3
+     - The estimate of rerouted nets said neighbors move near the pin and the
+       spares, while the stage destroys each touched net whole and the one
+       neighbor that moved lay about 70 um away, by ``_017529_``'s far load.
+     - low
+     - The specification bases the estimate on the whole routes of the eight
+       nets and names where the neighbor lay.
+     - ``goals`` (``nets_rerouted`` at most 18)
+   * - N4
+     - The ``[frozen]`` text did not say that a change of threshold flavor at
+       the same size is caught, nor whether the new nets need an exception,
+       and called M2 to M7 the signal layers where the floorplan says M1 to
+       M7.
+     - low
+     - The specification says that ``base_layers`` holds every cell's master
+       and place and the netlist check every other cell's master and
+       connections, that the comparison names cells only, and that detailed
+       routing runs between M2 and M7 with M1 for pin access.
+     - Documentation only
+   * - N5
+     - The interface exempted only "a second" cost in a ``PATTERN_OFF``
+       window (a third at edge 3 would read as an error), the ERRORS row
+       named only costs between two windows, and the "never" row did not say
+       ``PATTERN_OFF`` clear.
+     - low
+     - "Every one after the first", "outside every window" (between windows,
+       before the first block after a reset and after the last one), and the
+       row qualified.
+     - Documentation only
+   * - N6
+     - The interface gave no edge for NBR_MISSING, and the late row said the
+       block "already" had it at edge 7, five edges before it is raised.
+     - low
+     - NBR_MISSING is raised at edge 12 and NBR_EXTRA at the edge after its
+       sample. The late row says so.
+     - Documentation only
+   * - N7
+     - The documents disagreed on which target holds which release's models
+       to the bounds, and gave no bound or figures for release 1.4's.
+     - low
+     - One target per release is named, and release 1.4's models are held to
+       the same bounds, with their figures in the integration notes.
+     - ``make metal-read-views``

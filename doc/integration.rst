@@ -11,19 +11,19 @@ margins).
 Views
 =====
 
-The views that the parent builds on are committed in a folder for each
-release, ``views/release-1.1/``, ``views/release-1.2/`` and
-``views/release-1.3/``, and each file starts with a line that names ``make
-views`` as its generator. ``make views`` writes them from the routed database
-into the build folder's ``views/`` (``build/pme`` for release 1.1,
-``build/pme_eco`` for release 1.2, ``build/pme_spare`` for release 1.3), and
-``make handoff``, ``make eco-handoff`` and ``make spare-handoff`` copy them
-into the release's folder. Each release's sign-off holds its own folder to
-the layout that it judges in its ``rebuilt`` check. The GDS, the netlist and
-the SPEF are rebuilt from the repository and are not committed. The ECOs of
-releases 1.2 and 1.3 keep every pin, so all three releases share the pin
-orders in ``doc/pins/``. In the table below the first six files are in each
-release's folder, the two port tables in release 1.3's only, and the last
+The views that the parent builds on are committed in a folder for each release,
+``views/release-1.1/`` to ``views/release-1.4/``, and each file starts with a
+line that names ``make views`` as its generator. ``make views`` writes them
+from the routed database into the build folder's ``views/`` (``build/pme`` for
+release 1.1, ``build/pme_eco`` for release 1.2, ``build/pme_spare`` for release
+1.3, ``build/pme_metal`` for release 1.4), and ``make handoff``, ``make
+eco-handoff``, ``make spare-handoff`` and ``make metal-handoff`` copy them into
+the release's folder. Each release's sign-off holds its own folder to the
+layout that it judges in its ``rebuilt`` check. The GDS, the netlist and the
+SPEF are rebuilt from the repository and are not committed. The ECOs of
+releases 1.2 to 1.4 keep every pin, so all four releases share the pin orders
+in ``doc/pins/``. In the table below the first six files are in each release's
+folder, the two port tables in those of releases 1.3 and 1.4 only, and the last
 three in the build folder.
 
 =============================== ===============================================
@@ -36,8 +36,8 @@ view                            use
 ``pme_shift.sdc``               scan shift constraints, with the tester timing
 ``pme_scan_chains.tsv``         scan chain order for the test program
 ``pme_ports_slow.tsv``,         flat port timing of each corner, with each
-``pme_ports_fast.tsv``          clock's mean and reference arrivals (release
-                                1.3)
+``pme_ports_fast.tsv``          clock's mean and reference arrivals (releases
+                                1.3 and 1.4)
 ``doc/pins/pme_*_pins.txt``     pin order of each die edge (``make pins``)
 ``6_final.gds``                 layout, merged with the standard cells
 ``views/pme.v``                 final netlist, with the scan chains stitched
@@ -51,9 +51,10 @@ every view the slow clock-to-output. The two SDC files are plain SDC, with
 the port budgets written out as delays on a reference register. Figures that
 pass through the SRAMs rest on their typical-only models and are estimates,
 and the kit's SRAM cells in the GDS are empty. ``make read-views`` reads
-release 1.1's folder afresh with the open tools, and ``make signoff-eco`` and
-``make spare-read-views`` read release 1.2's and release 1.3's
-(``views/README.rst`` says what they read and what they do not).
+release 1.1's folder afresh with the open tools, and ``make signoff-eco``,
+``make spare-read-views`` and ``make metal-read-views`` read release 1.2's,
+release 1.3's and release 1.4's (``views/README.rst`` says what they read and
+what they do not).
 
 Reading the models
 ------------------
@@ -63,11 +64,11 @@ to about 30 ps more slack than the sign-off's flat timing, so the parent
 should keep that much in hand at them. Their writer is kept, so that those
 releases rebuild exactly.
 
-Release 1.3's models come from a corrected writer (``(model by
-flow/timing_model.tcl)`` in their first line). Each arc is the block's own
-delay or check: the check arcs hold the block's 5% derates, and the delay
-arcs are left for the parent's derates to scale. A parent that times real
-paths through the models, with its clocks propagated and with
+Release 1.3's and release 1.4's models come from a corrected writer
+(``(model by flow/timing_model.tcl)`` in their first line). Each arc is the
+block's own delay or check: the check arcs hold the block's 5% derates, and
+the delay arcs are left for the parent's derates to scale. A parent that times
+real paths through the models, with its clocks propagated and with
 ``set_timing_derate -early -cell_delay -net_delay 0.95`` and ``-late`` 1.05
 as the sign-off sets them, gets the block's part of each path.
 
@@ -83,9 +84,11 @@ port budgets as the sign-off does:
 
 Read so, release 1.3's models put every port group within 4.95 ps below and
 1.34 ps above the table's flat slack, setup at SS and hold at FF, and every
-group meets its budget (run RCLOSE). ``make spare-read-views`` fails if a
-group is more than 5 ps above or 15 ps below the table, or negative where the
-table is not. Only the worst port of each group is compared. Hold through the
+group meets its budget (run r21). Release 1.4's models, from the same writer
+on the metal-only layout, read within 4.93 ps below and 1.34 ps above their
+table (run r23). ``make spare-read-views`` and ``make metal-read-views`` fail
+if a group is more than 5 ps above or 15 ps below the table, or negative where
+the table is not. Only the worst port of each group is compared. Hold through the
 slow model and setup through the fast one are not compared.
 
 =============== ============= ============= ============= =============
@@ -189,13 +192,14 @@ best mode.
 
 They must code every block for which ``mode_pattern`` is 0, whether or not
 their cost arrived in the window (``nbr_valid`` sampled at edges 1 to 6, see
-*pme interface*, Neighbor cost and mode). A block that gets ``mode_pattern`` 0
-with NBR_MISSING is one whose slice has ``PATTERN_OFF`` set and whose cost did
-not arrive in its window. Pattern mode has not coded it and it has no FIFO
-entry, so it is still theirs to code. With ``PATTERN_OFF`` set, every block of
-the slice gets ``mode_pattern`` 0 and is theirs, and the FIFO gets no entry
-from that slice. With ``PATTERN_OFF`` clear, a block whose cost is missing or
-comes after the window is won by pattern mode, with NBR_MISSING.
+*pme interface*, Neighbor cost and mode). With ``PATTERN_OFF`` set, every
+block of the slice gets ``mode_pattern`` 0 and is theirs, and the FIFO gets no
+entry from that slice. In release 1.4 such a block raises no NBR_MISSING when
+their cost does not arrive (releases 1.2 and 1.3 raise it), so the neighbor
+paths can stop sending costs for the slice without an error, as long as no
+cost comes between two windows. With ``PATTERN_OFF`` clear, a block whose
+cost is missing or comes after the window is won by pattern mode, with
+NBR_MISSING.
 
 Neighbors and pins
 ==================

@@ -275,9 +275,15 @@ Neighbor cost and mode
 ``nbr_valid`` and ``nbr_cost`` are registered at the port. An ``nbr_valid``
 sampled at edges 1 to 6 of a block is in that block's window. The first one in
 the window is captured. If none is captured, the neighbor cost is taken as
-2^20 - 1 and NBR_MISSING is raised. Any other ``nbr_valid`` is ignored and raises
-NBR_EXTRA, except one sampled while the core is in reset, which is ignored
-without an error.
+2^20 - 1 and NBR_MISSING is raised at edge 12 of the block. Any other
+``nbr_valid`` is ignored and raises NBR_EXTRA at the edge after it is sampled,
+with two exceptions that are ignored without an error: one sampled while the
+core is in reset, and every one after the first in the window of a block whose
+slice has ``PATTERN_OFF`` set (see below). An ``nbr_valid`` outside every
+window (between two windows, before the first block after a reset or after the
+last one) belongs to no block, and it raises NBR_EXTRA whatever
+``PATTERN_OFF`` is, because it shows that the neighbor is out of step with the
+block bus.
 
 ``mode_valid`` pulses at edge 13 of every block. ``mode_pattern`` gives the
 decision at the same edge, holds until the next pulse and is 0 after a core
@@ -290,12 +296,17 @@ value of their own slice. A block of a slice with ``PATTERN_OFF`` = 1 gets
 ``mode_pattern`` 0 at its edge 13, whatever its cost and the neighbor cost. It
 is not pushed into the FIFO, so it changes nothing on ``fifo_*`` or in
 FIFO_LEVEL, and it neither updates the history nor counts in WINS. The block
-still goes out on the block bus and counts in BLOCKS, and ``nbr_valid`` is
-captured and checked in its window as above, with NBR_MISSING and NBR_EXTRA
-raised by the same rules. A block with no neighbor cost therefore gets
-``mode_pattern`` 0 and NBR_MISSING. Every slice starts with an empty history,
-so the FIFO entries of a slice with ``PATTERN_OFF`` = 0 do not depend on the
-setting of the slice before it.
+still goes out on the block bus and counts in BLOCKS. The first ``nbr_valid``
+in its window is still captured, but the window is not checked. The block never
+raises NBR_MISSING, and every later ``nbr_valid`` in its window is ignored
+without an error. Software that turns pattern mode off for a slice may therefore stop
+the neighbor paths' costs for that slice and ERRORS stays clear, but a cost
+that still comes between two windows raises NBR_EXTRA as in any slice. At a
+slice boundary each block's window is judged by its own slice's setting.
+Releases 1.2 and 1.3 checked the window of such a block like any other, so
+there it raised NBR_MISSING and NBR_EXTRA by the rules above. Every slice
+starts with an empty history, so the FIFO entries of a slice with
+``PATTERN_OFF`` = 0 do not depend on the setting of the slice before it.
 
 FIFO
 ====
@@ -430,8 +441,11 @@ bits   field       access reset meaning
 0      SOS_LATE    RW1C   0     A ``pix_sos`` pixel arrived inside a slice.
 1      SOS_MISSING RW1C   0     A pixel was discarded while waiting for
                                 ``pix_sos``.
-2      NBR_MISSING RW1C   0     A block had no ``nbr_valid`` in its window.
-3      NBR_EXTRA   RW1C   0     An ``nbr_valid`` was ignored.
+2      NBR_MISSING RW1C   0     A block of a slice with ``PATTERN_OFF`` = 0
+                                had no ``nbr_valid`` in its window.
+3      NBR_EXTRA   RW1C   0     An ``nbr_valid`` came outside every window,
+                                or a second one came in the window of a
+                                block of a slice with ``PATTERN_OFF`` = 0.
 ====== =========== ====== ===== =============================================
 
 0x28 BLOCKS
@@ -556,19 +570,37 @@ When requests meet
    * - AHB write or APPLY while the core is in reset
      - Written normally. The transfer waits until the core leaves reset.
    * - ``nbr_valid`` early (sampled at edge 0 of a block or before it)
-     - Ignored with NBR_EXTRA. The block gets NBR_MISSING unless another one
-       comes in its window.
+     - Ignored with NBR_EXTRA, whatever ``PATTERN_OFF`` is. The block gets
+       NBR_MISSING unless another one comes in its window or its slice has
+       ``PATTERN_OFF`` set.
    * - ``nbr_valid`` late (sampled at edge 7 or later)
-     - Ignored with NBR_EXTRA. The block already has NBR_MISSING unless one
-       came in its window.
-   * - ``nbr_valid`` twice in a window
-     - The first is captured and the second raises NBR_EXTRA.
-   * - ``nbr_valid`` never
-     - NBR_MISSING, and the neighbor cost is 2^20 - 1, so pattern mode wins
-       unless the block's slice has ``PATTERN_OFF`` set.
+     - Ignored with NBR_EXTRA, whatever ``PATTERN_OFF`` is. The block gets
+       NBR_MISSING at its edge 12 unless one came in its window or its slice
+       has ``PATTERN_OFF`` set.
+   * - ``nbr_valid`` twice or more in a window
+     - The first is captured. Each later one raises NBR_EXTRA, or nothing
+       when the block's slice has ``PATTERN_OFF`` set.
+   * - ``nbr_valid`` never, with ``PATTERN_OFF`` clear in the block's slice
+     - NBR_MISSING, and the neighbor cost is 2^20 - 1, so pattern mode wins.
    * - ``nbr_valid`` never, with ``PATTERN_OFF`` set in the block's slice
-     - NBR_MISSING, and ``mode_pattern`` 0 at edge 13. No FIFO push, no
-       history update and no WINS count.
+     - No error. ``mode_pattern`` 0 at edge 13, no FIFO push, no history
+       update and no WINS count.
+   * - Slice with ``PATTERN_OFF`` 0 followed by one with ``PATTERN_OFF`` 1
+     - The last block of the first slice raises NBR_MISSING when its cost
+       is missing and NBR_EXTRA for a second cost in its window. The first
+       block of the second slice raises neither. An ``nbr_valid`` between
+       the two windows (the last block's edge 7 to the first block's edge 0)
+       raises NBR_EXTRA.
+   * - Slice with ``PATTERN_OFF`` 1 followed by one with ``PATTERN_OFF`` 0
+     - The last block of the first slice raises neither error. The first
+       block of the second slice raises NBR_MISSING when its cost is missing
+       and NBR_EXTRA for a second cost in its window. An ``nbr_valid``
+       between the two windows raises NBR_EXTRA.
+   * - ``nbr_valid`` after the core leaves reset and before the first
+       block's window
+     - Ignored with NBR_EXTRA, whatever ``PATTERN_OFF`` the core holds or
+       the last block before the reset had. The same holds after the first
+       reset from power-up.
    * - ``rst_n`` alone in mid-traffic
      - ``pix_ready``, ``blk_valid``, ``mode_valid`` and ``fifo_valid`` fall in
        the same cycle as ``rst_n``, and no ``clk`` transfer happens at an edge

@@ -34,15 +34,18 @@ release 1.1 shares the coding datapath over the block interval and places
 keeps pattern mode from winning (see *Pattern mode switch*), made as an ECO on
 release 1.1's layout (see *Release 1.2 ECO*). Release 1.3 adds spare cells to
 release 1.2's layout and corrects the timing models of the hand-off (see
-*Release 1.3 spare cells and timing models*). The macros are sixteen
-``fakeram_256x64`` for the line store and two ``fakeram7_64x256`` for the FIFO.
-The requirements estimated about 48,000 placed cells. The planned size is the
-measured one of the current release, and *Planned size* under *Derived sizes
-and margins* breaks it down by unit. The current memory release has no
-256 x 128 macro, and the build removes ``fakeram_256x128`` from its copy of the
-platform so that no netlist, DEF or GDS can contain it. Registers are on
-AHB-Lite, on their own asynchronous fabric clock (``hclk``, 400 MHz). Ports and
-registers are specified in the interface description (*pme interface*).
+*Release 1.3 spare cells and timing models*). Release 1.4 stops a block of a
+``PATTERN_OFF`` slice from checking its own neighbor window, as a change in
+metal and vias only on release 1.3's layout (see *Release 1.4 metal-only
+functional ECO*). The macros are sixteen ``fakeram_256x64`` for the line store
+and two ``fakeram7_64x256`` for the FIFO. The requirements estimated about
+48,000 placed cells. The planned size is the measured one of the current
+release, and *Planned size* under *Derived sizes and margins* breaks it down by
+unit. The current memory release has no 256 x 128 macro, and the build removes
+``fakeram_256x128`` from its copy of the platform so that no netlist, DEF or
+GDS can contain it. Registers are on AHB-Lite, on their own asynchronous fabric
+clock (``hclk``, 400 MHz). Ports and registers are specified in the interface
+description (*pme interface*).
 
 The parameter ``HISTORY_DEPTH`` sets the number of history entries. It moves
 the area more than anything else because the matcher compares every color with
@@ -384,9 +387,11 @@ that release 1.1 already has (the captured flag or a held-cost bit, or its
 complement), so the ECO can cut the change there and leave release 1.1's mux
 and compare in place (see *Release 1.2 ECO*). That costs one gate per
 held-cost bit and one on the captured flag, ahead of the mux. The coding
-pipeline still runs for such a block, and its result is dropped. The capture
-and the checks of ``nbr_valid`` do not change, so NBR_MISSING and NBR_EXTRA
-are raised as without the bit.
+pipeline still runs for such a block, and its result is dropped. In release
+1.2 the capture and the checks of ``nbr_valid`` do not change, so NBR_MISSING
+and NBR_EXTRA are raised as without the bit. Release 1.4 keeps the capture and
+drops the checks of such a block's own window (see *Release 1.4 metal-only
+functional ECO*).
 
 No timing exception is declared for the new paths. The paths from
 ``blk_pattern_off`` through its buffers to the 21 gates, and from each
@@ -494,9 +499,11 @@ Decision
 the interface description gives the outcome of an early, late, repeated or
 missing one. A missing neighbor cost counts as 2^20 - 1, so pattern mode wins
 then, unless the block's slice has ``PATTERN_OFF`` set. With it set the limit
-of the compare is 0 and pattern mode never wins (see *Pattern mode switch*).
-Pattern mode wins when our cost is strictly lower than the neighbor cost, and a
-tie goes to the neighbor. At edge 13 ``mode_valid`` pulses with
+of the compare is 0 and pattern mode never wins (see *Pattern mode switch*),
+and since release 1.4 the block raises neither NBR_MISSING nor NBR_EXTRA for
+its own window. An ``nbr_valid`` between two windows raises NBR_EXTRA in every
+slice. Pattern mode wins when our cost is strictly lower than the neighbor
+cost, and a tie goes to the neighbor. At edge 13 ``mode_valid`` pulses with
 ``mode_pattern`` set to the result. A win updates the history and pushes the
 coded block at the same edge. A loss leaves both unchanged.
 
@@ -1575,10 +1582,10 @@ models that do not read the inputs better than the sign-off's flat timing. It
 changes nothing else. The design, its RTL (the frozen sources with release
 1.2's patch set) and its synthesis are release 1.2's, and the spares are in
 neither, since they drive nothing. Like release 1.2, it is an all-layer ECO on
-the routed database of the release before it. Release 1.4 will be a
-metal-only functional ECO that uses these spares. Its change is not known
-yet, so the spares are spread over the block by a rule and not placed for any
-particular change.
+the routed database of the release before it. The spares were placed for a
+metal-only functional ECO whose change was not known yet, so they are spread
+over the block by a rule and not placed for any particular change. Release
+1.4 is that ECO.
 
 The stage (``flow/spare_cells.tcl``, ``make spare-layout``) starts from
 release 1.2's ``6_final.odb`` and works in ``build/pme_spare``. It writes
@@ -1736,20 +1743,30 @@ Spares therefore serve changes on paths with tens of picoseconds to spare,
 such as the register file and the control paths, and not on the coding
 datapath's worst paths.
 
-A change that uses spares renames each spare it uses (for example
-``spare_g07_nand2_2`` to ``eco14_nand2_2``), so that the spare report, which
-fails on a spare with a load, a cut tie or a clock, sees only the unused
-ones. The report holds every group to the full plan today, so that change
-also gives it the list of the spares it used, and the report then expects
-each group short of exactly those. A spare flip-flop stitched into a chain
-changes that chain's length and the positions and inversions of every later
-flip-flop in ``pme_scan_chains.tsv``, so the change writes the chain order
-anew for the test program. Its sign-off's ``[frozen]`` table lists the new
-clock sinks and the used spares under ``except``. The spare report (``scripts/check_spares.py``,
-``make spare-report``) lists the spares by kind and group and fails when a
-spare has an output load, an untied input, a clock or a chain link, when a
-group is missing or short of a kind, or when a placed logic cell is farther
-than 30 um from every group.
+A spare keeps its name when a change uses it. The sign-off counts cells
+added and removed by instance name, so a renamed spare would count as one cell
+removed and one added, against a metal-only change's goal of none. The change
+gives the spare report the list of the spares that it used instead, and the
+report expects exactly those to be wired, with no input on a tie net and a
+load on the output, and every other spare of the plan to be tied with no load.
+A spare flip-flop stitched into a chain changes that chain's length and the
+positions and inversions of every later flip-flop in ``pme_scan_chains.tsv``,
+so the change writes the chain order anew for the test program. Its
+sign-off's ``[frozen]`` table lists under ``except`` the cells whose
+connections the change alters, which include the used spares and any new
+clock sinks.
+
+The spare report (``scripts/check_spares.py``, ``make spare-report``) lists
+the spares by kind and group, with each group's free and used spares, and
+fails when a group is missing or short of a kind, when a placed logic cell is
+farther than 30 um from every group, or when
+a spare that is not on the list of used spares has an output load, an untied
+input, a clock or a chain link. Without a list, as on release 1.3, every spare
+is held to that. A group counts every cell of the plan that is placed, used or
+not, so it stays complete when a change takes its spares, and the reach of 30
+um holds for the groups and not for each kind. Once a change has used a
+group's only AND2 or OR2, as release 1.4 does in g19, the next one of that
+kind stands a column or a row further on, as above.
 
 Timing models
 -------------
@@ -1812,8 +1829,9 @@ models keep the caution on the inputs in the integration notes.
 Bounds. Read as above, no port group's setup slack at SS or hold slack at FF
 may exceed the flat timing by more than 5 ps or fall more than 15 ps below
 it, and none may be negative where the flat timing meets its budget.
-``make read-views`` holds release 1.3's models to these bounds against their
-tables. On release 1.2's layout the new writer's models read every port group
+``make spare-read-views`` holds release 1.3's models to these bounds against
+their tables, and ``make metal-read-views`` release 1.4's (``make read-views``
+reads release 1.1's folder, whose models have no table). On release 1.2's layout the new writer's models read every port group
 within 5.0 ps below and 1.4 ps above the flat sign-off timing, and
 ``ahb_haddr[7]``, the hold arc with the least flat slack, reads 10.87 ps
 against 11.10 ps (run r20). Only each group's worst port is compared, so a
@@ -1843,6 +1861,233 @@ pins, and their number depends on how crowded each site is, so the estimate
 is taken from a trial of the stage (run r19) that placed and routed the same
 groups: 186 nets rerouted, 32 tie-low nets and 154 neighbors. The goal is
 twice that, 372.
+
+Release 1.4 metal-only functional ECO
+=====================================
+
+Release 1.4 changes how a block of a ``PATTERN_OFF`` slice treats the
+neighbor port. It is the block's first change after tape-out that keeps the
+base layers. It starts from release 1.3's final database (commit 774b1d7,
+signed off in runs r21 and r22), changes only metal and vias, and takes
+release 1.3's spares where a new gate is needed. Only M1 to M7 and the vias
+V1 to V6 between them may change. M8, M9, V7 and V8 carry only power and stay
+as they are.
+
+The change to the RTL, the reference model, the testbench and the cases is a
+second patch set in ``eco/`` (``metal_rtl.patch``, ``metal_model.patch``,
+``metal_bench.patch`` and ``metal_cases.patch``). ``make metal-src`` applies
+it after release 1.2's locked set, to a copy of its own in
+``build/pme_metal/src``, so release 1.2's set and its copy stay as they are.
+``make metal-layout`` runs the stage (``flow/metal_eco.tcl``) on release 1.3's
+``6_final.odb`` in ``build/pme_metal`` and writes ``10_metal.odb``, from which
+the flow's own rules make the final database, the GDS, the views (with release
+1.3's corrected model writer) and the picture. ``make signoff`` runs release
+1.4's sign-off after release 1.3's (``make signoff-metal``).
+
+Neighbor checks under PATTERN_OFF
+---------------------------------
+
+In releases 1.2 and 1.3 a block of a ``PATTERN_OFF`` slice never takes the
+neighbor's cost into account, yet it still checks the neighbor port. With no
+``nbr_valid`` in its window it raises NBR_MISSING, and a second ``nbr_valid``
+in its window raises NBR_EXTRA. Software that turns pattern mode off for a
+slice may also stop the neighbor paths' costs for it, or leave them out of
+step, and then every block of the slice sets NBR_MISSING. Software has to
+clear the bit after each such slice, and until it does, the bit hides a real
+fault in the next slice.
+
+In release 1.4 a block whose slice has ``PATTERN_OFF`` set does not check its
+own window. It never raises NBR_MISSING, and an ``nbr_valid`` in its window
+(sampled at its edges 1 to 6) never raises NBR_EXTRA. An ``nbr_valid`` outside
+every window belongs to no block and raises NBR_EXTRA as before, whatever the
+setting, because it shows a neighbor that is out of step. The port still
+registers and captures ``nbr_valid`` and ``nbr_cost``, the window is the same,
+and the block still gets ``mode_pattern`` 0 and no push. Blocks of slices with
+``PATTERN_OFF`` clear behave exactly as in release 1.3. The interface
+description gives the outcomes (*pme interface*, Neighbor cost and mode and
+When requests meet).
+
+In the decision unit (``pme_decision.v``) the two error registers become:
+
+.. code-block:: verilog
+
+   err_nbr_extra   <= nbr_valid_port & ~take & ~(window & pattern_off);
+   err_nbr_missing <= decide_stage[11] & ~limit_captured;
+
+``limit_captured`` is release 1.2's kept net, ``captured | pattern_off``, and
+``pattern_off`` is the block's ``blk_pattern_off``. The rule is exact because
+of when that flip-flop loads. It loads at edge -2 of a block, and the next
+block's value loads at this block's edge 14 at the earliest, since blocks
+issue at least 16 cycles apart. It therefore holds the block's own setting
+through the window and at edge 12, where ``err_nbr_missing`` loads. Both
+terms mask it everywhere else, ``window`` outside the window and
+``decide_stage[11]`` outside the cycle before edge 12, so neither its value
+across a slice boundary nor its value after a core reset alone can reach
+ERRORS. The flip-flop has no reset and is unknown from power-up until the
+first block loads it, and a stray ``nbr_valid`` before that block still gives
+a known NBR_EXTRA.
+
+A rule that also judged the costs between the windows by the setting would
+read ``blk_pattern_off`` where it may belong to the next slice or the last
+one. It would change blocks of ``PATTERN_OFF`` = 0 slices at a slice boundary
+(a late cost at the last block's edge 14 or 15, or an early one before the
+first block's window), keep a stale value after ``rst_n`` alone, and make
+ERRORS unknown from power-up on a stray ``nbr_valid`` before the first block.
+
+Metal-only patch
+----------------
+
+Release 1.2's method (``flow/eco_patch.py``, see *Release 1.2 ECO*) does not
+serve here. It cuts cones at nets that read new registers, copies the new
+synthesis' gates and removes start gates left without loads. This change adds
+no register, so that method would copy gates of kinds that are not among the
+spares and sweep start gates away, and a metal-only change can do neither.
+
+``flow/metal_patch.py`` compares the syntheses of release 1.2's and release
+1.4's patched copies. Exactly two registers change their next state,
+``u_coder.u_decision.err_nbr_missing`` and ``err_nbr_extra``. Each is cut at
+its D net in release 1.3's final netlist, and its new D is built from that
+net and nets that already exist. The patch first tries to move one input pin
+of the D gate onto an existing net, and otherwise uses one or two spare gates
+(``and2``, ``or2``, ``nand2`` or ``nor2``) that take the old D net and
+existing nets. Candidate nets come from simulating the netlists on random
+values in functional mode, among nets whose whole fan-in lies on the sources
+of the new next state. A net that only scan inputs read is not used, because
+it is there for a chain's hold repair. The nearest candidate is tried first,
+and a SAT solver proves each substitution equal to the patched synthesis
+before it is used. The whole patched netlist is then simulated again (8,295
+endpoints, of which only the two changed) and both registers are proved
+again. Nothing is swept and no gate is removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - register
+     - new D
+     - change
+   * - ``err_nbr_missing``
+     - ``decide_stage[11] & ~captured & ~pattern_off``, 0 in reset
+     - Pin B of its D gate (``_070520_``, an AND3 of decide stage 11,
+       ``~captured`` and ``~reset``) moves from ``net50941`` (``~captured``)
+       to ``eco_net_10``, 60.5 um away. That net is the output of release
+       1.2's AND2 that already computes ``~captured & ~pattern_off``, the
+       complement of ``limit_captured``.
+   * - ``err_nbr_extra``
+     - old D ``& (~window | ~pattern_off)``
+     - The old D net ``_016761_`` feeds ``spare_g19_and2_1``, whose other
+       input is ``spare_g19_or2_1``, the OR of ``_017529_`` (``~window``, a
+       NOR of the window stages 1 to 6) and ``eco_net_1`` (the QN of
+       ``blk_pattern_off``). The AND2 drives the register's D.
+
+So the change moves one pin, uses two spares and adds two nets,
+``metal_net_1`` (the OR2's output) and ``metal_net_2`` (the AND2's output).
+Both spares are RVT gates of group g19 (``AND2x2`` and ``OR2x2``), whose grid
+point is at (290.9, 13.0) um, about 21 um from the register.
+
+The stage works on release 1.3's ``6_final.odb`` as follows:
+
+#. It times the start layout on release 1.3's extraction.
+#. It starts incremental global routing and moves the pin.
+#. For each spare it clears dont_touch, cuts the inputs from the group's tie
+   net (``spare_g19_low``), wires the inputs, the output and the load, and
+   sets dont_touch again.
+#. It destroys the wires of every net whose pins changed, eight in all
+   (``_016761_``, ``_017529_``, ``eco_net_1``, ``eco_net_10``,
+   ``net50941``, ``spare_g19_low``, ``metal_net_1`` and ``metal_net_2``),
+   and fails if any other net changed.
+#. It ends incremental global routing and routes in detail between M2 and
+   M7, with M1 for pin access only, as everywhere in the block. Fill and taps are not touched, and the stage fails if any
+   start cell (fill and taps included) changed master, place, orientation or
+   status, or if a cell was added or removed.
+#. It extracts and times the layout again, and fails if a changed register
+   misses hold at the fast corner (a spare ``buf`` would be the delay for
+   such a miss).
+#. It writes the list of used spares (``10_metal_spares.txt``) and its
+   report.
+
+The floorplan check, the chain-order writer and the reading of the
+constraints treat only the spare flip-flops apart. This change uses none of
+them, so those scripts stay as they are, and the scan chain order is release
+1.3's. The way a spare
+flip-flop is wired in (its clock from a leaf chosen by its clock gate, its
+chain link in metal and a new chain order, see *Spare cells*) is therefore
+still shown by no run.
+
+A trial of the stage (run r23), on the stage's own extraction, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - path
+     - check
+     - before (ps)
+     - after (ps)
+   * - into ``err_nbr_extra`` D
+     - setup SS
+     - 528.5
+     - 485.6
+   * - into ``err_nbr_extra`` D
+     - hold FF
+     - 59.1
+     - 27.4
+   * - through ``eco_net_1``
+     - setup SS
+     - 81.4
+     - 48.5
+   * - through ``eco_net_1``
+     - hold FF
+     - 35.4
+     - 27.4
+   * - through ``eco_net_10``
+     - setup SS
+     - 281.0
+     - 189.9
+   * - worst ``clk`` path
+     - setup SS
+     - 17.1
+     - 17.1
+   * - worst ``clk`` path
+     - hold FF
+     - 8.2
+     - 8.2
+
+No hold buffer was needed. The eight nets took 49 um of M2, 26 um of M3,
+81 um of M4, 30 um of M5, 182 um of M6 and 6 um of M7 in that trial.
+
+Sign-off of release 1.4
+-----------------------
+
+Release 1.4 has its own configuration in ``signoff/`` with the same locked
+limits. It names release 1.4's patched copy as the design and its synthesis
+as the synthesized netlist. Its ``[frozen]`` table starts from release 1.3's
+final layout and keeps the base layers, ports, pins, pin order, outline,
+placement, clock tree and netlist. ``base_layers`` holds every cell's master,
+place and orientation, fill and taps included, so a change of threshold
+flavor would fail it even at the same size, and the netlist check holds every
+other cell's master and connections. The exception holds exactly the cells that
+the netlist comparison names for the change, with its reason: the D gate
+``_070520_``, the register ``err_nbr_extra`` (its D pin moves to the new
+AND2), ``spare_g19_and2_1`` and ``spare_g19_or2_1``. The comparison names
+cells, not nets, so the two new nets need no entry of their own. The table's
+layers are M8, M9, V7 and V8, the ones that must not change. Listing M1 to M7
+there would fail on every moved wire and leave M8 and M9 unchecked. The goals
+are no cell added, removed, moved or resized, at most twice the estimate of
+nets rerouted below, and release 1.1's bound of 70,000 placed cells. The
+hand-off views are in ``views/release-1.4``, and their pins and pin orders
+must equal release 1.3's. ``make metal-report`` runs the spare report with
+the stage's list of used spares.
+
+A net counts as rerouted as the sign-off counts it, when its wires differ
+from the start's. The estimate counts the eight nets whose pins change, two of
+them new, and the neighbors' wires that the router moves. The stage destroys
+each touched net's wires whole, so a neighbor can move anywhere along those
+eight routes (374 um of wire in trial run r23), not only near the moved pin
+and the spares. In r23 the router moved one neighbor, a branch of the
+``scan_en`` tree (``net39502``) beside the far load of ``_017529_``, about 70 um
+from group g19. The estimate is therefore 9 nets, and the goal is twice that,
+18.
 
 Verification
 ============
@@ -1881,7 +2126,13 @@ Two more simulations stand beside it. The four-state reset simulation
 (``tests/reset_x_tb.sv``, ``make reset-x``) starts the RTL with every register
 and input unknown, asserts both resets, and from the second clock edge in
 reset on checks that no handshake output is unknown and that no data output is
-unknown while its valid is high. The scan shift check
+unknown while its valid is high. After both resets it sends a stray
+``nbr_valid`` before the first block and expects ERRORS to read exactly
+NBR_EXTRA, and 0 once that is cleared, so a block setting that is still
+unknown from power-up must not reach ERRORS. ``make metal-reset-x-fault``
+runs it on release 1.4's copy with a decision unit that also judges costs
+outside the windows by that setting, and passes only when the check fails
+there with ERRORS unknown. The scan shift check
 (``tests/scan_shift_tb.sv``, ``make scan-shift``) runs on the stitched netlist
 with ``test_mode`` and ``scan_en`` high, shifts a pseudo-random stream into all
 sixteen chains and compares every ``scan_out`` bit with the bit that went in
@@ -2012,6 +2263,73 @@ Three parts of the change are not shown by any run:
 
 The results are in the run record of the ECO's closing run (r17): all twelve
 runs passed on the patched RTL, the patched synthesis and the ECO netlist.
+
+Release 1.4 runs
+----------------
+
+Release 1.4 is tested with its own patched copy in ``build/pme_metal/src``.
+Its testbench reads its cases there, can drive an ``nbr_valid`` at edge 16 of
+a block (edge 0 of the next one), and runs a second case folder after the
+first, with both resets in between, so that the sign-off's twelve simulations
+hold all fourteen runs. Two simulations hold two runs each: pattern_off then
+pattern_resets, and window_resets then window_off. window_resets runs first in
+its simulation, so its first case comes straight after power-up. The
+testbench simulator has two states and starts every register at 0, so
+``blk_pattern_off`` is known there even before the first block; the
+four-state reset simulation below covers the unknown value, on release 1.4's
+copy as on the others (``make signoff-metal`` runs it). The two new runs, window_off and window_resets, have
+their cases in ``tests/cases/eco/metal``, written by the generator as
+``eco/metal_model.patch`` changes it (``make metal-cases``), and ``make
+metal-cases-check`` fails when that generator's output differs from any case
+folder of the copy. In the copy, the pattern_off case reads ERRORS as 0x8
+after its ``PATTERN_OFF`` slice with missing, late and doubled costs, where
+release 1.2 reads 0xC, because only the late costs lie outside every window.
+Release 1.2's own case folder stays as it is.
+
+window_off (``+test=window_off``) works through the checks in normal traffic:
+
+* A ``PATTERN_OFF`` slice with no ``nbr_valid`` at all, and one with a second
+  ``nbr_valid`` in every window, leave ERRORS clear.
+* An ``nbr_valid`` between two windows of a ``PATTERN_OFF`` slice (edge 7 of
+  a block, or edge -1 or 0 of the next one) still raises NBR_EXTRA.
+* The same pictures and costs with ``PATTERN_OFF`` clear raise NBR_MISSING
+  and NBR_EXTRA as in release 1.3.
+* Slice boundaries in both directions, each with a cost missing, a second
+  cost in a window, or a cost between the windows next to the boundary (the
+  last block's edges 7 and 14 and the first block's edges -1 and 0). The
+  second slice is applied while the first is written, so that its first
+  block follows the last one 16 cycles later and its ``blk_pattern_off``
+  loads at the last block's edge 14.
+
+window_resets (``+test=window_resets``) covers the resets:
+
+* A stray ``nbr_valid`` after the first ``rst_n`` from power-up, before any
+  block, raises NBR_EXTRA.
+* ``rst_n`` alone in mid-traffic of a ``PATTERN_OFF`` slice with costs in its
+  windows only, with ERRORS read in the first cycle after it, and then a
+  stray ``nbr_valid`` before the first block after another ``rst_n``, while
+  ``blk_pattern_off`` still holds 1 from the last block.
+* ``hresetn`` alone in mid-traffic of a ``PATTERN_OFF`` slice, with ERRORS and
+  CTRL read in the first cycle after it.
+* ``PATTERN_OFF`` slices with a cost between two windows, which raise
+  NBR_EXTRA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case in *When requests meet*
+     - run
+   * - ``nbr_valid`` early, late, or twice or more in a window
+     - window_off, with ``PATTERN_OFF`` set and clear
+   * - ``nbr_valid`` never, with ``PATTERN_OFF`` set in the block's slice
+     - window_off, and the copy's pattern_off case
+   * - Slice with ``PATTERN_OFF`` 0 followed by one with ``PATTERN_OFF`` 1,
+       and the reverse
+     - window_off, the slice boundaries
+   * - ``nbr_valid`` after the core leaves reset and before the first
+       block's window
+     - window_resets, after power-up and after ``rst_n`` alone
 
 Surviving mutants
 -----------------

@@ -33,6 +33,7 @@ r19   e803bcf  spare trials, sign-off +25.6        0        +8.0      0         
 r20   890e5ac  models against flat    +25.6        0        +8.0      n/a        n/a   8,701          ``r20-timing-models.rst``
 r21   774b1d7  clean build, all three +25.6        0        +8.0      0          0     8,764          ``r21-closing-signoff.rst``
 r22   954f2e5  1.3 release run        +25.6        0        +8.0      0          0     8,764          ``r22-release.rst``
+r23   5e20c5a  metal trial, sign-off  +25.6        0        +8.0      0          0     8,764          ``r23-metal-trial.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
@@ -60,3 +61,7 @@ their layout (its sign-off ran the timing checks only) and wrote the first
 corrected models. r21 is the closing run of release 1.3, a clean checkout
 built by ``make signoff`` that signed off all three releases, and r22 its
 release run.
+
+r23 on is release 1.4's, with the metal-only layout's cell area, which is
+release 1.3's. r23 ran the metal-only stage on release 1.3's layout and
+signed it off without the testbench checks, which ran apart.

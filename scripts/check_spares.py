@@ -235,10 +235,12 @@ def main(check):
 
     if args.used:
         lines += ["", f"used       {len(used)} listed in {args.used}: {', '.join(used) if used else 'none'}"]
-    lines += ["", f"{'group':<7}{'x (um)':>10}{'y (um)':>10}{'cells':>7}"]
+    lines += ["", f"{'group':<7}{'x (um)':>10}{'y (um)':>10}{'cells':>7}{'free':>6}  used"]
     for group, names in members.items():
         x, y = (f"{value:.2f}" for value in centres[group]) if group in centres else ("-", "-")
-        lines.append(f"g{group:02d}    {x:>10}{y:>10}{len(names):>7}")
+        taken = [name for name in names if name in used]
+        lines.append(f"g{group:02d}    {x:>10}{y:>10}{len(names):>7}{len(names) - len(taken):>6}  "
+                     f"{', '.join(sorted(taken)) if taken else '-'}")
 
     cells = len(logic) + len(spares)
     area = logic_area + spare_area
