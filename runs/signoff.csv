@@ -31,6 +31,22 @@ pme-eco,setup_slack_ns,0.025619
 pme-eco,synth_cells,56005
 pme-eco,timed_endpoints,33317
 pme-eco,wire_length_um,739239
+pme-metal,bench_bus_to_commit_cycles,13
+pme-metal,bench_cycles_per_block,16
+pme-metal,bench_read_to_bus_cycles,3
+pme-metal,cell_area_um2,8764.48
+pme-metal,core_area_um2,41878.8
+pme-metal,die_area_um2,43069.5
+pme-metal,excepted_endpoints,2096
+pme-metal,exceptions,19
+pme-metal,hold_slack_ns,0.008001
+pme-metal,max_delays_ns,0.943
+pme-metal,period_ns,0.943
+pme-metal,power_mw,33.9626
+pme-metal,setup_slack_ns,0.025617
+pme-metal,synth_cells,55762
+pme-metal,timed_endpoints,33317
+pme-metal,wire_length_um,739653
 pme-spare,bench_bus_to_commit_cycles,13
 pme-spare,bench_cycles_per_block,16
 pme-spare,bench_read_to_bus_cycles,3
