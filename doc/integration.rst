@@ -86,7 +86,7 @@ Read so, release 1.3's models put every port group within 4.95 ps below and
 1.34 ps above the table's flat slack, setup at SS and hold at FF, and every
 group meets its budget (run r21). Release 1.4's models, from the same writer
 on the metal-only layout, read within 4.93 ps below and 1.34 ps above their
-table (run r23). ``make spare-read-views`` and ``make metal-read-views`` fail
+table (runs r23 and r24). ``make spare-read-views`` and ``make metal-read-views`` fail
 if a group is more than 5 ps above or 15 ps below the table, or negative where
 the table is not. Only the worst port of each group is compared. Hold through the
 slow model and setup through the fast one are not compared.

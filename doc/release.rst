@@ -3,16 +3,24 @@ pme releases
 ============
 
 ``pme`` is the pattern-mode path of one display-stream encoder lane, signed
-off on ASAP7 at 1.06 GHz. Four releases have been made. Releases 1.0 and 1.1
+off on ASAP7 at 1.06 GHz. Five releases have been made. Releases 1.0 and 1.1
 have the same function, ports, port timing, registers, modes and clocks at
 ``HISTORY_DEPTH`` 16, and the same testbench and cases pass on both. Release
 1.2 adds one register field, CTRL.PATTERN_OFF, as a functional ECO on release
 1.1's routed layout. Release 1.3 adds spare cells to release 1.2's routed
 layout and hands off corrected timing models, with release 1.2's function.
+Release 1.4 turns off the neighbor checks of a ``PATTERN_OFF`` block's own
+window, as a change in metal only on release 1.3's routed layout.
 
 =========== ========= ============================================================
 release     commit    what changed
 =========== ========= ============================================================
+1.4         592ba58   a block of a ``PATTERN_OFF`` slice checks nothing in its own
+                      neighbor-cost window (no NBR_MISSING, no NBR_EXTRA inside
+                      it). Made in metal only: one pin moved and two of release
+                      1.3's spares wired in, with release 1.3's RTL patch set and
+                      layout frozen and the change held as a second patch set in
+                      ``eco/``
 1.3         774b1d7   512 spare cells in 32 groups on release 1.2's routed layout,
                       for a metal-only fix later, and timing models from a
                       corrected writer with their flat port tables. Made as an
@@ -29,6 +37,45 @@ release     commit    what changed
                       synthesis
 1.0         a4c72e1   the first signed-off block
 =========== ========= ============================================================
+
+Release 1.4
+===========
+
+Release 1.4 is the block at commit 592ba58. Its sources are release 1.2's (the
+frozen sources with the patch set in ``eco/``) with the second patch set,
+``metal_rtl.patch``, ``metal_model.patch``, ``metal_bench.patch`` and
+``metal_cases.patch``, applied in that order to a copy in
+``build/pme_metal/src``, and the new runs' cases in ``tests/cases/eco/metal``.
+The layout is release 1.3's routed database with the metal-only stage
+(``flow/metal_patch.py``, ``flow/metal_eco.tcl``) applied to it, its models
+come from release 1.3's writer, and its sign-off configuration is
+``signoff/pme_metal.toml``. Its hand-off views are in ``views/release-1.4``.
+
+A clean checkout was rebuilt by ``make signoff``, which built releases 1.1 to
+1.4 and signed all four off, with the project's own checks on each layout and
+the reading of each views folder (run r24; its figures are recorded in
+``runs/signoff.csv`` as 32b3dfb). That build was lost before the release
+run ended, so a clean checkout of 32b3dfb was built and signed off again
+with the same figures (run r25), and the release run with ``--release`` on
+release 1.4's configuration followed on r25's build (run r26). To rebuild
+release 1.4 alone from a checkout, ``make signoff-metal`` builds what it needs
+of releases 1.1 to 1.3 first.
+
+=================================== ================ ================
+figure                              release 1.3      release 1.4
+=================================== ================ ================
+placed cells                        64,345           64,345
+cells added, removed, moved,        512, 0, 0, 0     0, 0, 0, 0
+resized
+nets rerouted                       186              9
+pins moved, spares used             n/a              1, 2 (g19)
+setup slack at SS                   +25.6 ps         +25.6 ps
+hold slack at FF                    +8.0 ps          +8.0 ps
+workload power, sign-off (mW)       33.96            33.96
+models against flat, worst group    -4.95 to +1.34   -4.93 to +1.34
+=================================== ================ ================
+
+Release 1.4's figures are from r24 and release 1.3's from r21 (equal in r24).
 
 Release 1.3
 ===========
@@ -130,6 +177,11 @@ RTL at ``HISTORY_DEPTH`` 16         ``rtl/`` (release 1.1, frozen), with SRAM
 release 1.2 patch set               ``eco/``: patches of the RTL, model, testbench
                                     and a case, make rules, the ECO's design
                                     description; new cases in ``tests/cases/eco``
+release 1.4 patch set               ``eco/metal_*.patch``, ``eco/metal.mk``,
+                                    ``eco/metal_design.json``; new cases in
+                                    ``tests/cases/eco/metal``; the stage in
+                                    ``flow/metal_patch.py`` and
+                                    ``flow/metal_eco.tcl``
 release 1.3 make rules              ``eco/spare.mk``; the spare stage in
                                     ``flow/spare_cells.tcl``, the model writer in
                                     ``flow/timing_model.tcl``,
@@ -142,8 +194,10 @@ flow from synthesis to GDS          ``flow/``, ``tools/``, ``Makefile``; the ECO
                                     ``flow/eco_patch.py``
 sign-off configuration and limits   ``signoff/``: ``pme.toml`` (release 1.1),
                                     ``pme_eco.toml`` (release 1.2),
-                                    ``pme_spare.toml`` (release 1.3)
-hand-off views                      ``views/release-1.3`` (current),
+                                    ``pme_spare.toml`` (release 1.3),
+                                    ``pme_metal.toml`` (release 1.4)
+hand-off views                      ``views/release-1.4`` (current),
+                                    ``views/release-1.3``,
                                     ``views/release-1.2`` and
                                     ``views/release-1.1``: LEF, Liberty at SS
                                     and FF, SDC of both modes, scan chain order,
@@ -162,16 +216,25 @@ the views under ``views/`` in each.
 Rebuilding
 ==========
 
-Release 1.3, from a clean checkout of its commit, with ``build`` empty or a
+Release 1.4, from a clean checkout of its commit, with ``build`` empty or a
 link to an empty folder::
 
     make signoff SIGNOFF_FLAGS=--record
-    signoff run signoff/pme_spare.toml --release --out build/signoff/release-spare
+    signoff run signoff/pme_metal.toml --release --out build/signoff/release-metal
 
 The first command builds release 1.1 into ``build/pme``, release 1.2 into
-``build/pme_eco`` and release 1.3 into ``build/pme_spare``, and signs all
-three off. Release 1.2's release run can follow on the same build with
-``signoff run signoff/pme_eco.toml --release --out build/signoff/release-eco``.
+``build/pme_eco``, release 1.3 into ``build/pme_spare`` and release 1.4 into
+``build/pme_metal``, and signs all four off. The release runs of releases 1.2
+and 1.3 can follow on the same build with ``signoff run
+signoff/pme_eco.toml --release --out build/signoff/release-eco`` and
+``signoff run signoff/pme_spare.toml --release --out
+build/signoff/release-spare``. Both patch stages need the SAT solver Z3
+(``z3`` on the path).
+
+Release 1.3, from a clean checkout of 774b1d7, the same first command and
+``signoff run signoff/pme_spare.toml --release --out
+build/signoff/release-spare``. That checkout builds and signs off releases
+1.1 to 1.3.
 
 Release 1.2, from a clean checkout of 890e5ac, the same first command and
 ``signoff run signoff/pme_eco.toml --release --out build/signoff/release-eco``.

@@ -34,6 +34,9 @@ r20   890e5ac  models against flat    +25.6        0        +8.0      n/a       
 r21   774b1d7  clean build, all three +25.6        0        +8.0      0          0     8,764          ``r21-closing-signoff.rst``
 r22   954f2e5  1.3 release run        +25.6        0        +8.0      0          0     8,764          ``r22-release.rst``
 r23   5e20c5a  metal trial, sign-off  +25.6        0        +8.0      0          0     8,764          ``r23-metal-trial.rst``
+r24   592ba58  clean build, all four  +25.6        0        +8.0      0          0     8,764          ``r24-closing-signoff.rst``
+r25   32b3dfb  clean build, repeated  +25.6        0        +8.0      0          0     8,764          ``r25-closing-repeat.rst``
+r26   32b3dfb  1.4 release run        +25.6        0        +8.0      0          0     8,764          ``r26-release.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
@@ -62,6 +65,11 @@ corrected models. r21 is the closing run of release 1.3, a clean checkout
 built by ``make signoff`` that signed off all three releases, and r22 its
 release run.
 
-r23 on is release 1.4's, with the metal-only layout's cell area, which is
-release 1.3's. r23 ran the metal-only stage on release 1.3's layout and
-signed it off without the testbench checks, which ran apart.
+r23 to r26 are release 1.4's runs, with the metal-only layout's cell area,
+which is release 1.3's. r23 ran the metal-only stage on release 1.3's layout
+and signed it off without the testbench checks, which ran apart. r24 is the
+closing run of release 1.4, a clean checkout built by ``make signoff`` that
+signed off all four releases. A release run started on r24's build was
+stopped by a machine shutdown before any verdict, and the build was lost, so
+r25 repeated the closing run on a clean checkout of 32b3dfb with the same
+figures, and r26 is the release run on r25's build.
