@@ -84,12 +84,17 @@ PLATFORM_STAMP = $(PLATFORM_DIR)/.copied
 
 platform: $(PLATFORM_STAMP)
 
+# WITHDRAWN_MACROS may name more macros that a build's copy leaves out (the wide-word derivative's).
+WITHDRAWN_MACROS ?= $(WITHDRAWN_MACRO)
+
 $(PLATFORM_STAMP):
 	rm -rf $(PLATFORM_DIR)
 	mkdir -p $(PLATFORM_DIR)
-	rsync -a --chmod=u+w --exclude='*$(WITHDRAWN_MACRO)*' $(FLOW_HOME)/platforms/asap7/ $(PLATFORM_DIR)/
-	@if find $(PLATFORM_DIR) -name '*$(WITHDRAWN_MACRO)*' | grep -q . || grep -rlI $(WITHDRAWN_MACRO) $(PLATFORM_DIR); then \
-	    echo "ERROR: $(WITHDRAWN_MACRO) is still in $(PLATFORM_DIR)"; exit 1; fi
+	rsync -a --chmod=u+w $(foreach macro,$(WITHDRAWN_MACROS),--exclude='*$(macro)*') $(FLOW_HOME)/platforms/asap7/ $(PLATFORM_DIR)/
+	@for macro in $(WITHDRAWN_MACROS); do \
+	    if find $(PLATFORM_DIR) -name "*$$macro*" | grep -q . || grep -rlI $$macro $(PLATFORM_DIR); then \
+	        echo "ERROR: $$macro is still in $(PLATFORM_DIR)"; exit 1; fi; \
+	done
 	touch $@
 
 # Synthesis
@@ -111,11 +116,16 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.md5
 LAYOUT_COMMON = flow/common.tcl tools/tools.mk $(FUNC_SDC) /opt/signoff/sdc.tcl $(SLOW_LIBS) $(RC_TCL)
 LAYOUT_SETTINGS = THREADS LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER UNCLOCKED_SPARES
 
-FLOORPLAN_INPUTS   = $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_COMMON) \
+# FLOORPLAN_SCRIPT may name a floorplan of another build (the wide-word derivative's), and
+# FLOORPLAN_EXTRA_SETTINGS the settings that it reads.
+FLOORPLAN_SCRIPT         ?= flow/floorplan.tcl
+FLOORPLAN_EXTRA_SETTINGS ?=
+
+FLOORPLAN_INPUTS   = $(BUILD_DIR)/1_synth.v $(FLOORPLAN_SCRIPT) $(LAYOUT_COMMON) \
                      $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TRACKS_TCL) $(PIN_TABLE)
 FLOORPLAN_SETTINGS = ASPECT_RATIO CORE_UTILIZATION DIE_MARGIN MACRO_HALO TAP_DISTANCE TAP_CELL \
                      FLOORPLAN_DIE PIN_TABLE CHANNEL_LAYERS LINE_CHANNEL_SHARE FIFO_CHANNEL_SHARE \
-                     PIN_HOR_LAYER PIN_VER_LAYER $(LAYOUT_SETTINGS)
+                     PIN_HOR_LAYER PIN_VER_LAYER $(LAYOUT_SETTINGS) $(FLOORPLAN_EXTRA_SETTINGS)
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
@@ -123,7 +133,7 @@ $(STAMP_DIR)/2_floorplan.md5: $(BUILD_DIR)/1_synth.v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.md5
-	$(call run,$(PNR_RUN) flow/floorplan.tcl,2_floorplan)
+	$(call run,$(PNR_RUN) $(FLOORPLAN_SCRIPT),2_floorplan)
 
 PDN_INPUTS   = $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
 PDN_SETTINGS = PDN_TOP_LAYER $(LAYOUT_SETTINGS)
@@ -477,5 +487,6 @@ include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk
 include grade/grade.mk
+include wide/wide.mk
 
 FORCE:

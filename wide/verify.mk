@@ -1,0 +1,1 @@
+# Verification of the wide-word derivative against release 1.4

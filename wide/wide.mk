@@ -1,0 +1,111 @@
+# Release 3.0: the wide-word derivative. The whole flow runs on a copy of release 1.4's sources with
+# the derivative's RTL patch set, on release 1.1's die with release 1.4's pins, and its line store
+# is four fakeram7_256x256.
+
+WIDE_BUILD_DIR = build/pme_wide
+WIDE_SRC       = $(WIDE_BUILD_DIR)/src
+WIDE_STAMP_DIR = $(WIDE_BUILD_DIR)/stamps
+WIDE_REPORTS   = $(WIDE_BUILD_DIR)/reports
+
+# RTL only, applied after release 1.2's and release 1.4's patch sets. The set adds the 256x256
+# wrapper and removes the 256x64 one.
+WIDE_PATCHES     = wide/rtl.patch
+WIDE_NEW_RTL     = pme_line_ram_wide.v
+WIDE_REMOVED_RTL = pme_line_ram.v
+
+# The derivative's own runs, in a case folder of their own, copied beside release 1.4's
+WIDE_CASES = tests/cases/wide
+WIDE_RUNS  =
+
+WIDE_SRC_INPUTS = $(if $(WIDE_RUNS),$(shell find $(addprefix $(WIDE_CASES)/,$(WIDE_RUNS)) -type f \
+                      -not -path '*/__pycache__/*' | LC_ALL=C sort)) $(WIDE_PATCHES) wide/wide.mk
+
+.PHONY: wide-src wide-synth wide-floorplan wide-gplace wide-place wide-final
+
+wide-src: $(WIDE_SRC)/.patched
+
+$(WIDE_STAMP_DIR)/wide_src.md5: private STAMP_DIR = $(WIDE_STAMP_DIR)
+$(WIDE_STAMP_DIR)/wide_src.md5: $(METAL_SRC)/.patched FORCE
+	$(call stamp,$(METAL_SRC)/.patched $(WIDE_SRC_INPUTS) $(METAL_SRC_INPUTS) $(ECO_SRC_INPUTS),WIDE_PATCHES WIDE_NEW_RTL WIDE_REMOVED_RTL WIDE_RUNS)
+
+# A patch whose hunk does not apply exactly, with no fuzz, stops the recipe and leaves no
+# .patched mark. The patch set empties the file that it removes, and -E deletes it.
+$(WIDE_SRC)/.patched: $(WIDE_STAMP_DIR)/wide_src.md5
+	rm -rf $(WIDE_SRC)
+	mkdir -p $(WIDE_SRC)
+	rsync -a --exclude=__pycache__ --exclude=.patched $(METAL_SRC)/ $(WIDE_SRC)/
+	for run in $(WIDE_RUNS); do \
+	    if [ ! -f $(WIDE_CASES)/$$run/script.mem ]; then echo "ERROR: $(WIDE_CASES)/$$run has no cases"; exit 1; fi; \
+	    if [ -e $(WIDE_SRC)/tests/cases/$$run ]; then echo "ERROR: $(WIDE_CASES)/$$run has the name of a case folder"; exit 1; fi; \
+	    cp -r $(WIDE_CASES)/$$run $(WIDE_SRC)/tests/cases/$$run; \
+	done
+	for patch in $(WIDE_PATCHES); do \
+	    echo "applying $$patch"; \
+	    if ! patch -p1 -E --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE_SRC) < $$patch; then \
+	        echo "ERROR: $$patch does not apply to $(WIDE_SRC)"; exit 1; \
+	    fi; \
+	done
+	for file in $(WIDE_NEW_RTL); do \
+	    if [ ! -f $(WIDE_SRC)/rtl/$$file ]; then echo "ERROR: the patch set adds no rtl/$$file"; exit 1; fi; \
+	done
+	for file in $(WIDE_REMOVED_RTL); do \
+	    if [ -e $(WIDE_SRC)/rtl/$$file ]; then echo "ERROR: the patch set leaves rtl/$$file"; exit 1; fi; \
+	done
+	touch $@
+
+# The derivative's flow settings: its constraints, release 1.1's die, release 1.4's pins, its own
+# copy of the platform without either withdrawn line-store macro, and its own floorplan
+WIDE_DIE          = 459.702 93.690
+WIDE_PIN_TABLE    = grade/pins.tsv
+WIDE_PLATFORM_DIR = $(WIDE_BUILD_DIR)/platform/asap7
+WIDE_WITHDRAWN    = fakeram_256x128 fakeram_256x64
+WIDE_LINE_MACRO   = fakeram7_256x256
+WIDE_RTL_FILES    = $(addprefix $(WIDE_SRC)/,$(filter-out $(addprefix rtl/,$(WIDE_REMOVED_RTL)),$(sort $(wildcard rtl/*.v)))) \
+                    $(addprefix $(WIDE_SRC)/rtl/,$(WIDE_NEW_RTL))
+WIDE_FUNC_SDC     = constraints/pme_wide_func.sdc
+WIDE_SHIFT_SDC    = constraints/pme_wide_shift.sdc
+WIDE_HANDOFF      = views/release-3.0
+
+# Floorplan of the derivative (flow/floorplan_wide.tcl). The lower pair's channel is centred on
+# the pixel pins, the upper pair stands west of it, and the hclk logic has a band of its own at the
+# west end. Channel widths come from the used pins, as for release 1.1.
+WIDE_FLOORPLAN_SETTINGS = WIDE_LINE_CHANNEL_SHARE WIDE_WEST_BAND WIDE_PAIR_CENTRE
+WIDE_LINE_CHANNEL_SHARE = 0.56
+WIDE_WEST_BAND          =
+WIDE_PAIR_CENTRE        = pix
+export $(WIDE_FLOORPLAN_SETTINGS)
+
+WIDE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(WIDE_BUILD_DIR) RTL_FILES="$(WIDE_RTL_FILES)" \
+            PLATFORM_DIR=$(WIDE_PLATFORM_DIR) WITHDRAWN_MACROS="$(WIDE_WITHDRAWN)" LINE_MACRO=$(WIDE_LINE_MACRO) \
+            FUNC_SDC=$(WIDE_FUNC_SDC) SHIFT_SDC=$(WIDE_SHIFT_SDC) \
+            FLOORPLAN_DIE="$(WIDE_DIE)" PIN_TABLE=$(WIDE_PIN_TABLE) FLOORPLAN_SCRIPT=flow/floorplan_wide.tcl \
+            FLOORPLAN_EXTRA_SETTINGS="$(WIDE_FLOORPLAN_SETTINGS)" LATE_REPAIR_OPTIONS=$(REPAIR_FAILING_PATHS) \
+            SPARE_ROUTED=0 SPARE_STAGE=3_3_spare CTS_START=3_3_spare UNCLOCKED_SPARES='spare_g*_sdfh_*/CLK' \
+            HANDOFF_DIR=$(WIDE_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER) \
+            VIEW_MODEL_INPUTS="$(WIDE_MODEL_INPUTS)" HANDOFF_EXTRA="$(WIDE_PORT_TABLES)" \
+            PORT_TABLE_DETAIL=port
+
+# Views by release 1.3's model writer, with flat port tables of every port
+WIDE_MODEL_INPUTS = flow/port_timing.tcl flow/timing_model.py $(WIDE_BUILD_DIR)/6_final.def $(WIDE_FUNC_SDC) \
+                    /opt/signoff/sdc.tcl $(RC_TCL) $(RCX_RULES)
+WIDE_PORT_TABLES  = $(foreach corner,slow fast,$(WIDE_BUILD_DIR)/views/$(DESIGN)_ports_$(corner).tsv)
+
+$(WIDE_BUILD_DIR)/views/$(DESIGN)_ports_%.tsv: $(WIDE_BUILD_DIR)/views/$(DESIGN)_%.lib
+	@test -s $@ || { echo "ERROR: the model writer left no $@"; exit 1; }
+
+wide-synth: wide-src
+	$(WIDE_MAKE) synth
+
+wide-floorplan: wide-synth
+	$(WIDE_MAKE) floorplan
+
+wide-gplace: wide-synth
+	$(WIDE_MAKE) gplace
+
+wide-place: wide-synth
+	$(WIDE_MAKE) place
+
+wide-final: wide-synth
+	$(WIDE_MAKE) final
+
+include wide/verify.mk
