@@ -157,8 +157,14 @@ $(STAMP_DIR)/3_1_scan.md5: $(BUILD_DIR)/2_pdn.odb FORCE
 $(BUILD_DIR)/3_1_scan.odb: $(STAMP_DIR)/3_1_scan.md5
 	$(call run,$(PNR_RUN) flow/scan_swap.tcl,3_1_scan)
 
-GPLACE_INPUTS   = $(BUILD_DIR)/3_1_scan.odb flow/global_place.tcl $(LAYOUT_COMMON)
-GPLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS $(LAYOUT_SETTINGS)
+# GLOBAL_PLACE_HOOK may name a script that adds placement regions before global placement, and
+# GPLACE_EXTRA_SETTINGS the settings that it reads.
+GLOBAL_PLACE_HOOK     ?=
+GPLACE_EXTRA_SETTINGS ?=
+export GLOBAL_PLACE_HOOK
+
+GPLACE_INPUTS   = $(BUILD_DIR)/3_1_scan.odb flow/global_place.tcl $(LAYOUT_COMMON) $(GLOBAL_PLACE_HOOK)
+GPLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS $(LAYOUT_SETTINGS) $(GPLACE_EXTRA_SETTINGS)
 
 gplace: $(BUILD_DIR)/3_2_gplace.odb
 

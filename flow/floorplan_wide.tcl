@@ -194,8 +194,10 @@ set fifo_width [um [$fifo_master getWidth]]
 set fifo_height [um [$fifo_master getHeight]]
 set halo $::env(MACRO_HALO)
 
-# The lower pair's channel is centred on the pixel pins, so that the pixel wires drop straight
-# into it, or on a given x (WIDE_PAIR_CENTRE in um).
+# WIDE_PAIR_CENTRE places the pairs. With pix, the lower pair's channel is centred on the pixel
+# pins, so that the pixel wires drop straight into it, and the upper pair stands beside it to the
+# west. With split, the upper pair stands east of the west band and the lower pair west of the FIFO
+# pair, with the logic region between them, so that each pair's reads and writes cross one macro.
 set centre $::env(WIDE_PAIR_CENTRE)
 if {$centre eq "pix"} {
     set sum 0.0
@@ -214,10 +216,20 @@ if {$centre eq "pix"} {
 # Each pair: buffer 0 mirrored (FN) to the west, buffer 1 upright (N) to the east, both pin edges
 # facing the channel. The upper pair stands a halo west of the lower pair, whose backs then face.
 set line_y [flush_north $line_height]
-set lower_west [on_site [expr {$centre - $line_channel / 2 - $line_width}]]
-set lower_east [on_site [expr {$centre + $line_channel / 2}]]
-set upper_east [on_site [expr {$lower_west - $halo - $line_width}]]
-set upper_west [on_site [expr {$upper_east - $line_channel - $line_width}]]
+set fifo_east [on_site [expr {$core_right - $fifo_width}]]
+set fifo_west [on_site [expr {$fifo_east - $fifo_channel - $fifo_width}]]
+if {$centre eq "split"} {
+    if {$::env(WIDE_WEST_BAND) eq ""} { fail "a split floorplan needs WIDE_WEST_BAND" }
+    set upper_west [expr {ceil(($core_left + $::env(WIDE_WEST_BAND) + $halo) / $site_width) * $site_width}]
+    set upper_east [on_site [expr {$upper_west + $line_width + $line_channel}]]
+    set lower_east [on_site [expr {$fifo_west - $halo - $line_width}]]
+    set lower_west [on_site [expr {$lower_east - $line_channel - $line_width}]]
+} else {
+    set lower_west [on_site [expr {$centre - $line_channel / 2 - $line_width}]]
+    set lower_east [on_site [expr {$centre + $line_channel / 2}]]
+    set upper_east [on_site [expr {$lower_west - $halo - $line_width}]]
+    set upper_west [on_site [expr {$upper_east - $line_channel - $line_width}]]
+}
 set places {}
 dict set places 0 0 [list $upper_west MY]
 dict set places 0 1 [list $upper_east R0]
@@ -233,8 +245,6 @@ foreach line {0 1} {
 
 # FIFO macros face each other at the east end, flush with the core's east edge, as in release 1.1.
 set fifo_y [flush_north $fifo_height]
-set fifo_east [on_site [expr {$core_right - $fifo_width}]]
-set fifo_west [on_site [expr {$fifo_east - $fifo_channel - $fifo_width}]]
 place_macro -macro_name [[dict get $fifo_macros 0] getName] -location [list $fifo_west $fifo_y] -orientation MY -exact
 place_macro -macro_name [[dict get $fifo_macros 1] getName] -location [list $fifo_east $fifo_y] -orientation R0 -exact
 
@@ -244,8 +254,13 @@ foreach inst [$block getInsts] {
 check_macros
 
 set west_band [expr {$upper_west - $halo - $core_left}]
-set logic_west [expr {$lower_east + $line_width + $halo}]
-set logic_east [expr {$fifo_west - $halo}]
+if {$centre eq "split"} {
+    set logic_west [expr {$upper_east + $line_width + $halo}]
+    set logic_east [expr {$lower_west - $halo}]
+} else {
+    set logic_west [expr {$lower_east + $line_width + $halo}]
+    set logic_east [expr {$fifo_west - $halo}]
+}
 note "Macros as placed (x in um)"
 note [format "  west band        %8.2f to %8.2f  %6.2f um wide" $core_left [expr {$upper_west - $halo}] $west_band]
 note [format "  upper pair       %8.2f to %8.2f  channel %.2f to %.2f" \
@@ -259,8 +274,25 @@ note [format "  strip under the line macros %.2f um high (%.2f to %.2f), under t
     [expr {$line_y - $halo - $core_bottom}] $core_bottom [expr {$line_y - $halo}] [expr {$fifo_y - $halo - $core_bottom}]]
 if {$upper_west < $core_left - 0.001} { fail "the line pairs do not fit west of the pixel pins" }
 if {$logic_east - $logic_west < $halo} { fail "the lower pair overlaps the FIFO pair" }
-if {$::env(WIDE_WEST_BAND) ne "" && $west_band < $::env(WIDE_WEST_BAND)} {
+if {$::env(WIDE_WEST_BAND) ne "" && $west_band < $::env(WIDE_WEST_BAND) - 0.001} {
     fail [format "the west band is %.2f um, less than WIDE_WEST_BAND (%s um)" $west_band $::env(WIDE_WEST_BAND)]
+}
+
+# Channel blockages
+# Soft blockages keep global placement out of the line pairs' channels, which then carry the
+# macros' pins down to the strip and hold only the cells that legalization and repair put there.
+if {$::env(WIDE_CHANNEL_BLOCKAGE) eq "soft"} {
+    foreach span [list [list [expr {$upper_west + $line_width}] $upper_east] \
+                       [list [expr {$lower_west + $line_width}] $lower_east]] {
+        lassign $span x0 x1
+        set blockage [odb::dbBlockage_create $block [expr {round(($x0 + $halo) * $dbu)}] \
+            [expr {round(($line_y - $halo) * $dbu)}] [expr {round(($x1 - $halo) * $dbu)}] [$core yMax]]
+        $blockage setSoft
+        note [format "  soft placement blockage over the channel %.2f to %.2f um, north of %.2f um" \
+            [expr {$x0 + $halo}] [expr {$x1 - $halo}] [expr {$line_y - $halo}]]
+    }
+} elseif {$::env(WIDE_CHANNEL_BLOCKAGE) ne "none"} {
+    fail "WIDE_CHANNEL_BLOCKAGE is '$::env(WIDE_CHANNEL_BLOCKAGE)', not soft or none"
 }
 
 # Taps

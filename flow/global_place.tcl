@@ -5,6 +5,11 @@ open_stage $build/3_1_scan.odb
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# A build may add placement regions of its own here (the wide-word derivative's hclk band).
+if {$::env(GLOBAL_PLACE_HOOK) ne ""} {
+    source $::env(GLOBAL_PLACE_HOOK)
+}
+
 # The timing-driven passes repair the netlist only virtually, to weight the nets. Kept, the
 # buffers of the first pass were sized for its rough placement, most of them on data nets of 17
 # to 64 loads that end with slack to spare, and placement could not take them out again.

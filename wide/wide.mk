@@ -69,17 +69,22 @@ WIDE_HANDOFF      = views/release-3.0
 # Floorplan of the derivative (flow/floorplan_wide.tcl). The lower pair's channel is centred on
 # the pixel pins, the upper pair stands west of it, and the hclk logic has a band of its own at the
 # west end. Channel widths come from the used pins, as for release 1.1.
-WIDE_FLOORPLAN_SETTINGS = WIDE_LINE_CHANNEL_SHARE WIDE_WEST_BAND WIDE_PAIR_CENTRE
+WIDE_FLOORPLAN_SETTINGS = WIDE_LINE_CHANNEL_SHARE WIDE_WEST_BAND WIDE_PAIR_CENTRE WIDE_CHANNEL_BLOCKAGE
 WIDE_LINE_CHANNEL_SHARE = 0.56
-WIDE_WEST_BAND          =
+WIDE_WEST_BAND          = 27
 WIDE_PAIR_CENTRE        = pix
-export $(WIDE_FLOORPLAN_SETTINGS)
+# Global placement stays out of the channels, which carry the macros' pins (soft or none), and the
+# registers on hclk stay in the west band (on or off).
+WIDE_CHANNEL_BLOCKAGE   = soft
+WIDE_HCLK_REGION        = on
+export $(WIDE_FLOORPLAN_SETTINGS) WIDE_HCLK_REGION
 
 WIDE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(WIDE_BUILD_DIR) RTL_FILES="$(WIDE_RTL_FILES)" \
             PLATFORM_DIR=$(WIDE_PLATFORM_DIR) WITHDRAWN_MACROS="$(WIDE_WITHDRAWN)" LINE_MACRO=$(WIDE_LINE_MACRO) \
             FUNC_SDC=$(WIDE_FUNC_SDC) SHIFT_SDC=$(WIDE_SHIFT_SDC) \
             FLOORPLAN_DIE="$(WIDE_DIE)" PIN_TABLE=$(WIDE_PIN_TABLE) FLOORPLAN_SCRIPT=flow/floorplan_wide.tcl \
             FLOORPLAN_EXTRA_SETTINGS="$(WIDE_FLOORPLAN_SETTINGS)" LATE_REPAIR_OPTIONS=$(REPAIR_FAILING_PATHS) \
+            GLOBAL_PLACE_HOOK=flow/wide_hclk_region.tcl GPLACE_EXTRA_SETTINGS="WIDE_HCLK_REGION MACRO_HALO" \
             SPARE_ROUTED=0 SPARE_STAGE=3_3_spare CTS_START=3_3_spare UNCLOCKED_SPARES='spare_g*_sdfh_*/CLK' \
             HANDOFF_DIR=$(WIDE_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER) \
             VIEW_MODEL_INPUTS="$(WIDE_MODEL_INPUTS)" HANDOFF_EXTRA="$(WIDE_PORT_TABLES)" \
@@ -109,3 +114,21 @@ wide-final: wide-synth
 	$(WIDE_MAKE) final
 
 include wide/verify.mk
+
+# Global route of the placed layout, to judge a floorplan before the clock tree. The lines are the
+# middles of the line macros, where nets between the pairs and the logic region cross them.
+PROBE_STAGE     ?= 3_place
+PROBE_CROSSINGS ?= 51.6 121.0 156.2 225.6
+
+.PHONY: wide-probe route-probe
+
+wide-probe: wide-place
+	$(WIDE_MAKE) route-probe
+
+route-probe: $(BUILD_DIR)/$(PROBE_STAGE).odb flow/global_route_probe.tcl
+	@mkdir -p $(LOG_DIR)
+	PROBE_DB=$< PROBE_OUT=$(REPORT_DIR)/probe_$(PROBE_STAGE) PROBE_CROSSINGS="$(PROBE_CROSSINGS)" \
+	    $(PNR_RUN) flow/global_route_probe.tcl 2>&1 | tee $(LOG_DIR)/probe_$(PROBE_STAGE).log
+
+wide-picture: wide-place
+	$(WIDE_MAKE) picture
