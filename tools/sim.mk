@@ -32,7 +32,9 @@ LOCKSTEP_TIMEOUT = 600
 
 # Scan shift check on a netlist, which the runner adds to the list
 SCAN_SHIFT_TOP   = pme_scan_shift_tb
-SCAN_SHIFT_FILES = $(SIM_MACRO_MODELS) $(SIM_CELL_MODELS) tests/scan_shift_tb.sv
+# SIM_EXTRA_MODELS may add macro models that a build's netlist needs (the wide-word derivative's).
+SIM_EXTRA_MODELS ?=
+SCAN_SHIFT_FILES = $(SIM_MACRO_MODELS) $(SIM_EXTRA_MODELS) $(SIM_CELL_MODELS) tests/scan_shift_tb.sv
 
 # Workload activity of a netlist for the power report, which the runner adds to the list. The run
 # takes 11 to 14 minutes on one thread. Synthesized nets and cells have names that start with an
