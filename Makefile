@@ -496,3 +496,4 @@ include grade/grade.mk
 include wide/wide.mk
 
 FORCE:
+include wide/checks.mk

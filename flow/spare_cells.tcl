@@ -29,60 +29,142 @@ foreach inst [$block getInsts] {
 }
 
 # Grid
-# The band under the north row is as high as the core below the line store. It gets two rows of
-# groups, at a quarter and three quarters of its height, so no point of it is more than a quarter
-# of the band from a row, and SPARE_COLUMNS columns across the core.
+# SPARE_GRID gives the rule: band (release 1.3) or regions (the wide-word derivative).
+set grid_rule band
+if {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""} { set grid_rule $::env(SPARE_GRID) }
+if {$grid_rule ni {band regions}} { error "SPARE_GRID is '$grid_rule', not band or regions" }
 set core [$block getCoreArea]
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set line_bottom ""
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(LINE_MACRO)} continue
-    set bottom [[$inst getBBox] yMin]
-    if {$line_bottom eq "" || $bottom < $line_bottom} { set line_bottom $bottom }
-}
-if {$line_bottom eq ""} { error "no $::env(LINE_MACRO) is placed" }
-set band_bottom [$core yMin]
-set band_top [expr {$line_bottom - $halo}]
-set band_height [expr {$band_top - $band_bottom}]
-set columns $::env(SPARE_COLUMNS)
-set pitch [expr {double([$core dx]) / $columns}]
-set points {}
-foreach share {0.25 0.75} {
-    for {set column 0} {$column < $columns} {incr column} {
-        lappend points [list [expr {round([$core xMin] + $pitch * ($column + 0.5))}] \
-                             [expr {round($band_bottom + $share * $band_height)}]]
+if {$grid_rule eq "band"} {
+    # The band under the north row is as high as the core below the line store. It gets two rows of
+    # groups, at a quarter and three quarters of its height, so no point of it is more than a quarter
+    # of the band from a row, and SPARE_COLUMNS columns across the core.
+    set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+    set line_bottom ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(LINE_MACRO)} continue
+        set bottom [[$inst getBBox] yMin]
+        if {$line_bottom eq "" || $bottom < $line_bottom} { set line_bottom $bottom }
     }
-}
+    if {$line_bottom eq ""} { error "no $::env(LINE_MACRO) is placed" }
+    set band_bottom [$core yMin]
+    set band_top [expr {$line_bottom - $halo}]
+    set band_height [expr {$band_top - $band_bottom}]
+    set columns $::env(SPARE_COLUMNS)
+    set pitch [expr {double([$core dx]) / $columns}]
+    set points {}
+    foreach share {0.25 0.75} {
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend points [list [expr {round([$core xMin] + $pitch * ($column + 0.5))}] \
+                                 [expr {round($band_bottom + $share * $band_height)}]]
+        }
+    }
 
-# Above the band, standard cells stand only in channels between macros that have rows of their
-# own. Each such channel that has room for a flop gets a group at half its height, or two at a
-# quarter and three quarters if it is wider than SPARE_WIDE_CHANNEL.
-set channel_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $band_top} continue
-    set span [list [$box xMin] [$box xMax]]
-    if {![dict exists $channel_rows $span]} {
-        dict set channel_rows $span [list [$box yMin] [$box yMax]]
+    # Above the band, standard cells stand only in channels between macros that have rows of their
+    # own. Each such channel that has room for a flop gets a group at half its height, or two at a
+    # quarter and three quarters if it is wider than SPARE_WIDE_CHANNEL.
+    set channel_rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $band_top} continue
+        set span [list [$box xMin] [$box xMax]]
+        if {![dict exists $channel_rows $span]} {
+            dict set channel_rows $span [list [$box yMin] [$box yMax]]
+        }
+        lassign [dict get $channel_rows $span] y0 y1
+        dict set channel_rows $span [list [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
     }
-    lassign [dict get $channel_rows $span] y0 y1
-    dict set channel_rows $span [list [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
-}
-set channels 0
-dict for {span heights} $channel_rows {
-    lassign $span x0 x1
-    lassign $heights y0 y1
-    if {$x1 - $x0 < $::env(SPARE_MIN_CHANNEL) * $dbu} continue
-    set x [expr {($x0 + $x1) / 2}]
-    set shares [expr {$x1 - $x0 > $::env(SPARE_WIDE_CHANNEL) * $dbu ? {0.25 0.75} : {0.5}}]
-    foreach share $shares {
-        lappend points [list $x [expr {round($y0 + $share * ($y1 - $y0))}]]
+    set channels 0
+    dict for {span heights} $channel_rows {
+        lassign $span x0 x1
+        lassign $heights y0 y1
+        if {$x1 - $x0 < $::env(SPARE_MIN_CHANNEL) * $dbu} continue
+        set x [expr {($x0 + $x1) / 2}]
+        set shares [expr {$x1 - $x0 > $::env(SPARE_WIDE_CHANNEL) * $dbu ? {0.25 0.75} : {0.5}}]
+        foreach share $shares {
+            lappend points [list $x [expr {round($y0 + $share * ($y1 - $y0))}]]
+        }
+        incr channels
     }
-    incr channels
+    set points [lsort -integer -index 0 [lsort -integer -index 1 $points]]
+    puts [format "spare grid: band %.2f to %.2f um, %d columns at %.2f um, %d channels above it, %d groups" \
+        [microns $band_bottom] [microns $band_top] $columns [microns $pitch] $channels [llength $points]]
+} else {
+    # Regions of the rows: the row area is cut into slabs at every end of a row piece, and a slab's
+    # rows are joined into runs of abutting rows. Slabs side by side with the same runs merge.
+    set row_boxes {}
+    set edges {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend edges [$box xMin] [$box xMax]
+    }
+    set edges [lsort -integer -unique $edges]
+    set slabs {}
+    foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+        set spans {}
+        foreach box $row_boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx0 <= $x0 && $bx1 >= $x1} { lappend spans [list $by0 $by1] }
+        }
+        set runs {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y0 y1
+            if {[llength $runs] && [lindex $runs end 1] >= $y0} {
+                lset runs end 1 [expr {max([lindex $runs end 1], $y1)}]
+            } else {
+                lappend runs [list $y0 $y1]
+            }
+        }
+        if {![llength $runs]} continue
+        if {[llength $slabs] && [lindex $slabs end 1] == $x0 && [lindex $slabs end 2] eq $runs} {
+            lset slabs end 1 $x1
+        } else {
+            lappend slabs [list $x0 $x1 $runs]
+        }
+    }
+
+    # Each region gets the fewest groups on a grid of columns and rows for which no point of it is
+    # farther than the reach from its grid point. A group may stand SPARE_CENTRE_OFFSET from its
+    # point, so the reach is SPARE_MAX_DISTANCE less that. A region one column wide (a channel) has
+    # its groups at most SPARE_CHANNEL_PITCH apart.
+    set reach [expr {($::env(SPARE_MAX_DISTANCE) - $::env(SPARE_CENTRE_OFFSET)) * $dbu}]
+    if {$reach <= 0} { error "SPARE_CENTRE_OFFSET leaves no reach within SPARE_MAX_DISTANCE" }
+    set channel_pitch [expr {$::env(SPARE_CHANNEL_PITCH) * $dbu}]
+    set points {}
+    set regions {}
+    foreach slab $slabs {
+        lassign $slab x0 x1 runs
+        set width [expr {double($x1 - $x0)}]
+        foreach run $runs {
+            lassign $run y0 y1
+            set height [expr {double($y1 - $y0)}]
+            set best {}
+            for {set columns 1} {![llength $best] || $columns < [lindex $best 0] * [lindex $best 1]} {incr columns} {
+                set left [expr {$reach - $width / (2 * $columns)}]
+                if {$left <= 0} continue
+                set rows [expr {int(ceil($height / (2 * $left)))}]
+                if {$columns == 1} { set rows [expr {max($rows, int(ceil($height / $channel_pitch)))}] }
+                if {![llength $best] || $columns * $rows < [lindex $best 0] * [lindex $best 1]} {
+                    set best [list $columns $rows]
+                }
+            }
+            lassign $best columns rows
+            for {set row 0} {$row < $rows} {incr row} {
+                for {set column 0} {$column < $columns} {incr column} {
+                    lappend points [list [expr {round($x0 + $width * ($column + 0.5) / $columns)}] \
+                                         [expr {round($y0 + $height * ($row + 0.5) / $rows)}]]
+                }
+            }
+            set farthest [expr {$width / (2 * $columns) + $height / (2 * $rows)}]
+            lappend regions [list $x0 $x1 $y0 $y1 $columns $rows $farthest]
+            puts [format "spare grid: region %.2f to %.2f by %.2f to %.2f um, %d x %d groups, farthest point %.2f um" \
+                [microns $x0] [microns $x1] [microns $y0] [microns $y1] $columns $rows [microns $farthest]]
+        }
+    }
+    set points [lsort -integer -index 0 [lsort -integer -index 1 $points]]
+    puts [format "spare grid: %d regions from the rows, reach %.2f um, %d groups" \
+        [llength $regions] [microns $reach] [llength $points]]
 }
-set points [lsort -integer -index 0 [lsort -integer -index 1 $points]]
-puts [format "spare grid: band %.2f to %.2f um, %d columns at %.2f um, %d channels above it, %d groups" \
-    [microns $band_bottom] [microns $band_top] $columns [microns $pitch] $channels [llength $points]]
 if {[llength $points] != $::env(SPARE_GROUPS)} {
     error "the grid gives [llength $points] groups, and the plan has $::env(SPARE_GROUPS)"
 }
@@ -185,6 +267,28 @@ foreach point $points flavor $flavors {
 }
 global_connect
 check_supplies
+
+# Legalization keeps every cell that is not in a placement region's group out of the region, so a
+# group whose grid point lies in one joins that region's group. Only the regions rule does this.
+if {$grid_rule eq "regions"} {
+    foreach region_group [$block getGroups] {
+        set region [$region_group getRegion]
+        if {$region eq "NULL"} continue
+        set joined 0
+        foreach entry $spares {
+            lassign $entry group inst
+            lassign [lindex $points [expr {$group - 1}]] px py
+            foreach box [$region getBoundaries] {
+                if {$px >= [$box xMin] && $px < [$box xMax] && $py >= [$box yMin] && $py < [$box yMax]} {
+                    $region_group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "spare grid: $joined spares join the group of placement region [$region getName]"
+    }
+}
 
 # Placement with every start cell locked, so that only the spares move onto legal sites
 set locked {}
@@ -292,8 +396,13 @@ foreach entry $spares {
 }
 set report [open $reports/$stage.txt w]
 puts $report "Spare cells on $::env(SPARE_START_DB)"
-puts $report [format "  groups               %d (band %d, channels %d)" [llength $points] [expr {2 * $columns}] \
-    [expr {[llength $points] - 2 * $columns}]]
+if {$grid_rule eq "band"} {
+    puts $report [format "  groups               %d (band %d, channels %d)" [llength $points] [expr {2 * $columns}] \
+        [expr {[llength $points] - 2 * $columns}]]
+} else {
+    puts $report [format "  groups               %d (%d regions of the rows, reach %.2f um)" [llength $points] \
+        [llength $regions] [microns $reach]]
+}
 puts $report [format "  cells added          %d (%.1f um2)" [llength $spares] $area]
 puts $report "  by kind              [join [lmap {kind count} $by_kind {format %s=%d $kind $count}] {, }]"
 puts $report "  by flavor            [join [lmap {flavor count} $by_flavor {format %s=%d $flavor $count}] {, }]"
@@ -302,6 +411,14 @@ puts $report [format "  start cells resized  %d" $resized]
 puts $report [format "  start cells moved    %d" $moved]
 if {$routed} {
     puts $report [format "  fill removed         %d (refilled after placement)" $fill_removed]
+}
+if {$grid_rule eq "regions"} {
+    puts $report "Regions (x and y in um, columns and rows of groups, farthest point from a grid point in um)"
+    foreach region $regions {
+        lassign $region x0 x1 y0 y1 columns rows farthest
+        puts $report [format "  %8.3f %8.3f  %7.3f %7.3f  %d x %d  %6.2f" [microns $x0] [microns $x1] \
+            [microns $y0] [microns $y1] $columns $rows [microns $farthest]]
+    }
 }
 puts $report "Groups (group, flavor, grid point and centre of its cells in um)"
 set group 0

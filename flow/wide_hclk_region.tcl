@@ -1,6 +1,6 @@
 # The wide-word derivative's hclk band
-# Every register on hclk goes into the band west of the line pairs, beside the AHB-Lite pins. Other
-# cells may stand there too. Left free, the placer put the register file and the synchronizers into
+# Every register on hclk goes into the band west of the line pairs, beside the AHB-Lite pins.
+# Legalization keeps every other cell out of the band. Left free, the placer put the register file and the synchronizers into
 # the line pairs' channels, among the macros' pins.
 
 set block [ord::get_db_block]

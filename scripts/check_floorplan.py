@@ -22,6 +22,12 @@ LINE_MACRO = "fakeram_256x64"
 FIFO_MACRO = "fakeram7_64x256"
 LINE_MACROS = 16
 FIFO_MACROS = 2
+# The wide-word derivative's line store: one macro for each line of each buffer, buffer 0 mirrored
+# west of buffer 1, so that both pin edges face the channel between them
+WIDE_LINE_MACRO = "fakeram7_256x256"
+WIDE_LINE_MACROS = 4
+WIDE_ORIENTATIONS = {0: "FN", 1: "N"}
+WIDE_PIN_EDGES = {0: "east", 1: "west"}
 ORIENTATIONS = {"N", "FN"}
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYER = "M9"
@@ -55,6 +61,11 @@ def arguments():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="a given die in um, in place of the outline derived from the synthesized area")
+    parser.add_argument("--variant", choices=("banked", "wide"), default="banked",
+                        help="line store: sixteen banked 256x64 macros, or the derivative's four 256x256 (needs --die)")
+    parser.add_argument("--utilization-reason", metavar="TEXT",
+                        help=f"written reason for a starting utilization over {GIVEN_DIE_UTILIZATION_MAX_PCT:g}%% "
+                             "on a given die")
     return parser.parse_args()
 
 
@@ -132,8 +143,53 @@ def pin_edge(master, orient):
     return "west" if west else "east"
 
 
+def wide_line_pairs(check, blocks, library, units, halo):
+    """The derivative's line macros u_ram_l<line>_p<buffer>, as each line's pair of boxes, west first"""
+    pairs = {}
+    for name, component in sorted(blocks.items()):
+        if component.master != WIDE_LINE_MACRO:
+            continue
+        match = re.search(r"u_ram_l(\d)_p(\d)\b", name)
+        if not match:
+            check.violation(f"line-store macro {name} does not name its line and buffer")
+            continue
+        line, buffer = (int(value) for value in match.groups())
+        if buffer not in WIDE_ORIENTATIONS:
+            check.violation(f"line-store macro {name} names buffer {buffer}, the store has buffers 0 and 1")
+            continue
+        pairs.setdefault(line, {})[buffer] = component
+    spans = {}
+    for line, members in sorted(pairs.items()):
+        if sorted(members) != [0, 1]:
+            check.violation(f"line {line} has line-store macros of buffers {sorted(members)}, not 0 and 1")
+            continue
+        for buffer, component in sorted(members.items()):
+            if component.orient != WIDE_ORIENTATIONS[buffer]:
+                check.violation(f"line-store macro {component.name} (line {line}, buffer {buffer}) is in "
+                                f"{component.orient}, buffer {buffer} belongs in {WIDE_ORIENTATIONS[buffer]}")
+            edge = pin_edge(library.macros[component.master], component.orient)
+            if edge != WIDE_PIN_EDGES[buffer]:
+                check.violation(f"line-store macro {component.name} has its pins on its {edge} edge, "
+                                f"buffer {buffer}'s belong on the {WIDE_PIN_EDGES[buffer]}, facing the channel")
+        west = macro_box(members[0], library, units)
+        east = macro_box(members[1], library, units)
+        if west[2] > east[0]:
+            check.violation(f"line {line}: buffer 0 ({members[0].name}) is not west of buffer 1 "
+                            f"({members[1].name}), so their pin edges share no channel")
+        elif east[0] - west[2] < round(halo * units):
+            check.violation(f"line {line}'s channel is {(east[0] - west[2]) / units:.3f} um wide, less than the "
+                            f"{halo:g} um halo")
+        spans[line] = (west, east)
+    return spans
+
+
 def main(check):
     args = arguments()
+    wide = args.variant == "wide"
+    if wide and not args.die:
+        raise CheckError("the wide line store is checked on a given die, and no --die is given")
+    line_macro = WIDE_LINE_MACRO if wide else LINE_MACRO
+    line_macros = WIDE_LINE_MACROS if wide else LINE_MACROS
     settings = read_settings(args.config, SETTINGS)
     library = read_lefs(args.lef)
     design = read_def(args.def_file)
@@ -149,7 +205,11 @@ def main(check):
         check.violation(f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']}, the target is {UTILIZATION_PCT:g}")
     if float(settings["ASPECT_RATIO"]) != ASPECT_RATIO:
         check.violation(f"ASPECT_RATIO is {settings['ASPECT_RATIO']}, the target is {ASPECT_RATIO:g}")
-    if settings["LINE_MACRO"] != LINE_MACRO or settings["FIFO_MACRO"] != FIFO_MACRO:
+    # The derivative's make sets its own LINE_MACRO, so the settings file holds only its FIFO macro.
+    if wide:
+        if settings["FIFO_MACRO"] != FIFO_MACRO:
+            check.violation(f"FIFO_MACRO is {settings['FIFO_MACRO']}, the floorplan has {FIFO_MACRO}")
+    elif settings["LINE_MACRO"] != LINE_MACRO or settings["FIFO_MACRO"] != FIFO_MACRO:
         check.violation(f"LINE_MACRO and FIFO_MACRO are {settings['LINE_MACRO']} and {settings['FIFO_MACRO']}")
     halo = float(settings["MACRO_HALO"])
     if halo <= 0:
@@ -192,10 +252,10 @@ def main(check):
 
     # Macros
     rtl = rtl_modules(args.rtl)
-    expected = dict(instance_paths(rtl, "pme", {LINE_MACRO, FIFO_MACRO}))
+    expected = dict(instance_paths(rtl, "pme", {line_macro, FIFO_MACRO}))
     blocks = {name: component for name, component in design.components.items()
               if library.macros[component.master].cell_class == "BLOCK"}
-    counts = {LINE_MACRO: 0, FIFO_MACRO: 0}
+    counts = {line_macro: 0, FIFO_MACRO: 0}
     for name, component in sorted(blocks.items()):
         if component.master not in counts:
             check.violation(f"macro {name} is a {component.master}, which the floorplan has no place for")
@@ -213,9 +273,9 @@ def main(check):
     for name, master in sorted(expected.items()):
         if name not in blocks:
             check.violation(f"RTL macro {name} ({master}) is not in the DEF")
-    if counts[LINE_MACRO] != LINE_MACROS or counts[FIFO_MACRO] != FIFO_MACROS:
-        check.violation(f"{counts[LINE_MACRO]} {LINE_MACRO} and {counts[FIFO_MACRO]} {FIFO_MACRO}, "
-                        f"the floorplan has {LINE_MACROS} and {FIFO_MACROS}")
+    if counts[line_macro] != line_macros or counts[FIFO_MACRO] != FIFO_MACROS:
+        check.violation(f"{counts[line_macro]} {line_macro} and {counts[FIFO_MACRO]} {FIFO_MACRO}, "
+                        f"the floorplan has {line_macros} and {FIFO_MACROS}")
 
     # Line-store pairs in bus order, each face to face
     pairs = {}
@@ -237,6 +297,9 @@ def main(check):
             check.violation(f"line-store pair {pair} ({west.name} {west.orient}, {east.name} {east.orient}) "
                             "is not face to face")
         spans[pair] = (macro_box(west, library, units), macro_box(east, library, units))
+    # The derivative holds no 256x64, so the banked pairs above are empty for it.
+    if wide:
+        spans = wide_line_pairs(check, blocks, library, units, halo)
     order = sorted(spans, key=lambda pair: spans[pair][0][0])
     if order != sorted(spans):
         check.violation(f"line-store pairs run {order} west to east, not in bus order")
@@ -293,7 +356,7 @@ def main(check):
         if abs(die_width - args.die[0]) > 0.5 / units or abs(die_height - args.die[1]) > 0.5 / units:
             check.violation(f"die is {die_width:.3f} x {die_height:.3f} um, the given die is "
                             f"{args.die[0]:.3f} x {args.die[1]:.3f} um")
-        if start_utilization > GIVEN_DIE_UTILIZATION_MAX_PCT:
+        if start_utilization > GIVEN_DIE_UTILIZATION_MAX_PCT and not args.utilization_reason:
             check.violation(f"starting utilization is {start_utilization:.1f}% on the given die, over "
                             f"{GIVEN_DIE_UTILIZATION_MAX_PCT:g}%")
     elif row_sets_width:
@@ -365,13 +428,13 @@ def main(check):
         if next_x <= x:
             check.violation(f"blk_data[{next_bit}] is not east of blk_data[{bit}]")
     astray = [f"blk_data[{bit}] at x {x / units:.2f} um" for bit, x in bus
-              if bit // 60 in spans and not spans[bit // 60][0][0] <= x <= spans[bit // 60][1][2]]
+              if not wide and bit // 60 in spans and not spans[bit // 60][0][0] <= x <= spans[bit // 60][1][2]]
     if astray:
         check.violation(f"{len(astray)} blk_data pins are not under the line-store pair that holds their "
                         f"pixels, such as {astray[0]}")
     if len(bus) != 480:
         check.violation(f"{len(bus)} placed blk_data pins, the bus has 480")
-    if 4 in spans:
+    if 4 in spans and not wide:
         channel = (spans[4][0][2], spans[4][1][0])
         for name, pin in design.pins.items():
             if name.startswith("pix_") and pin.x is not None and not channel[0] <= pin.x <= channel[1]:
@@ -433,6 +496,19 @@ def main(check):
         if 0 in chains and len(chains[0]) > max(core_lengths):
             check.violation(f"the hclk chain has {len(chains[0])} flops, longer than every clk chain")
 
+    # The pixel pins over the lower pair's channel are a preference of the derivative, reported only.
+    notes = ""
+    if wide and 1 in spans:
+        channel = (spans[1][0][2], spans[1][1][0])
+        pixel = [pin.x for name, pin in design.pins.items() if name.startswith("pix_") and pin.x is not None]
+        over = sum(1 for x in pixel if channel[0] <= x <= channel[1])
+        widths = ", ".join(f"line {line} {(spans[line][1][0] - spans[line][0][2]) / units:.2f} um"
+                           for line in sorted(spans))
+        notes = (f"channels {widths}, {over} of {len(pixel)} pix_ pins over the lower pair's channel "
+                 f"({channel[0] / units:.2f} to {channel[1] / units:.2f} um), ")
+    if args.utilization_reason and start_utilization > GIVEN_DIE_UTILIZATION_MAX_PCT:
+        notes += f"over {GIVEN_DIE_UTILIZATION_MAX_PCT:g}% for the written reason: {args.utilization_reason}, "
+
     check.finish(
         f"starting utilization {start_utilization:.1f}% (placed {placed_utilization:.1f}%), "
         f"core {core_width:.2f} x {core_height:.2f} um = {ratio:.3f}:1, "
@@ -440,7 +516,8 @@ def main(check):
            f"start), " if args.die else
            f"width set by {'the north row' if row_sets_width else 'the area'} (row {row_width:.2f} um, "
            f"from the area {derived_width:.2f} um), ")
-        + f"{counts[LINE_MACRO]}+{counts[FIFO_MACRO]} macros N/FN flush north in bus order, "
+        + notes
+        + f"{counts[line_macro]}+{counts[FIFO_MACRO]} macros N/FN flush north in {'line' if wide else 'bus'} order, "
         f"halo {halo:g} um clear, {len(design.pins)} pins on their sides, "
         f"{len(chains)} chains ({len(chains.get(0, []))} hclk, clk {min(core_lengths, default=0)}"
         f"-{max(core_lengths, default=0)} flops)"

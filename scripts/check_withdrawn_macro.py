@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails if a netlist, DEF or GDS holds the withdrawn fakeram_256x128 in any form."""
+"""Fails if a netlist, DEF or GDS holds a withdrawn macro (fakeram_256x128 unless named) in any form."""
 
 import gzip
 import re
@@ -9,7 +9,7 @@ import sys
 from design_files import Check, CheckError
 
 WITHDRAWN = "fakeram_256x128"
-MENTION = re.compile(re.escape(WITHDRAWN), re.IGNORECASE)
+USAGE = "usage: check_withdrawn_macro.py [--macro NAME]... FILE... (netlists, DEFs or GDS files)"
 
 # GDS record types
 HEADER = 0x00
@@ -38,29 +38,36 @@ def read_lines(path):
         raise CheckError(f"cannot read {path}: {error}")
 
 
-def netlist_findings(path):
+def mentions(withdrawn):
+    return [(name, re.compile(re.escape(name), re.IGNORECASE)) for name in withdrawn]
+
+
+def netlist_findings(path, withdrawn):
     lines = read_lines(path)
     if not any(re.match(r"\s*module\s", line) for line in lines):
         raise CheckError(f"{path} defines no module, so it is no netlist")
     findings = []
+    patterns = mentions(withdrawn)
     for number, line in enumerate(lines, 1):
-        if not MENTION.search(line):
-            continue
-        if re.match(r"\s*module\s+\\?" + WITHDRAWN, line, re.IGNORECASE):
-            what = "module definition"
-        elif re.match(r"\s*\\?" + WITHDRAWN + r"\s+\S+\s*\(", line, re.IGNORECASE):
-            what = "instance"
-        else:
-            what = "mention"
-        findings.append(f"{path}:{number}: {what}: {line.strip()[:100]}")
+        for name, mention in patterns:
+            if not mention.search(line):
+                continue
+            if re.match(r"\s*module\s+\\?" + name, line, re.IGNORECASE):
+                what = "module definition"
+            elif re.match(r"\s*\\?" + name + r"\s+\S+\s*\(", line, re.IGNORECASE):
+                what = "instance"
+            else:
+                what = "mention"
+            findings.append((name, f"{path}:{number}: {what}: {line.strip()[:100]}"))
     return findings
 
 
-def def_findings(path):
+def def_findings(path, withdrawn):
     lines = read_lines(path)
     if not any(line.startswith("DESIGN ") for line in lines) or not any(line.startswith("END DESIGN") for line in lines):
         raise CheckError(f"{path} has no DESIGN or no END DESIGN, so it is no whole DEF")
     findings = []
+    patterns = mentions(withdrawn)
     section = None
     for number, line in enumerate(lines, 1):
         head = line.split(" ", 1)[0]
@@ -68,14 +75,16 @@ def def_findings(path):
             section = head
         elif head == "END":
             section = None
-        if MENTION.search(line):
-            what = "component" if section == "COMPONENTS" else "mention"
-            findings.append(f"{path}:{number}: {what}: {line.strip()[:100]}")
+        for name, mention in patterns:
+            if mention.search(line):
+                what = "component" if section == "COMPONENTS" else "mention"
+                findings.append((name, f"{path}:{number}: {what}: {line.strip()[:100]}"))
     return findings
 
 
-def gds_findings(path):
+def gds_findings(path, withdrawn):
     findings = []
+    patterns = mentions(withdrawn)
     try:
         with opener(path)(path, "rb") as handle:
             first = True
@@ -96,10 +105,11 @@ def gds_findings(path):
                     raise CheckError(f"{path} does not start with a GDS header")
                 first = False
                 if record in (STRNAME, SNAME):
-                    name = body.rstrip(b"\0").decode("ascii", errors="replace")
-                    if MENTION.search(name):
-                        what = "cell" if record == STRNAME else "reference"
-                        findings.append(f"{path}: {what} {name}")
+                    cell = body.rstrip(b"\0").decode("ascii", errors="replace")
+                    for name, mention in patterns:
+                        if mention.search(cell):
+                            what = "cell" if record == STRNAME else "reference"
+                            findings.append((name, f"{path}: {what} {cell}"))
                 if record == ENDLIB:
                     ended = True
                     break
@@ -112,18 +122,34 @@ def gds_findings(path):
     return findings
 
 
+def arguments(words):
+    macros = []
+    paths = []
+    while words:
+        word = words.pop(0)
+        if word == "--macro":
+            if not words or not re.fullmatch(r"\w+", words[0]):
+                raise CheckError(USAGE)
+            macros.append(words.pop(0))
+        elif word.startswith("-"):
+            raise CheckError(USAGE)
+        else:
+            paths.append(word)
+    if not paths:
+        raise CheckError(USAGE)
+    return macros or [WITHDRAWN], paths
+
+
 def main(check):
-    paths = sys.argv[1:]
-    if not paths or any(path.startswith("-") for path in paths):
-        raise CheckError("usage: check_withdrawn_macro.py FILE... (netlists, DEFs or GDS files)")
+    macros, paths = arguments(sys.argv[1:])
     readers = {"netlist": netlist_findings, "DEF": def_findings, "GDS": gds_findings}
     kinds = []
     for path in paths:
         kind = kind_of(path)
         kinds.append(kind)
-        for finding in readers[kind](path):
-            check.violation(f"{WITHDRAWN} found, {finding}")
-    check.finish(f"no {WITHDRAWN} in {len(paths)} file(s) ({', '.join(sorted(set(kinds)))})")
+        for name, finding in readers[kind](path, macros):
+            check.violation(f"{name} found, {finding}")
+    check.finish(f"no {' or '.join(macros)} in {len(paths)} file(s) ({', '.join(sorted(set(kinds)))})")
 
 
 if __name__ == "__main__":

@@ -13,6 +13,8 @@ tech_lef=${TECH_LEF:-$lef_dir/asap7_tech_1x_201209.lef}
 cell_lefs=${CELL_LEFS:-$(echo $lef_dir/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef)}
 macro_lefs=${MACRO_LEFS:-$lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_64x256.lef}
 lefs="$tech_lef $cell_lefs $macro_lefs"
+wide_macro_lefs=${WIDE_MACRO_LEFS:-$lef_dir/fakeram7_256x256.lef $lef_dir/fakeram7_64x256.lef}
+wide_lefs="$tech_lef $cell_lefs $wide_macro_lefs"
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -42,7 +44,7 @@ expect() {
     fi
 }
 
-for file in $lefs; do
+for file in $lefs $wide_macro_lefs; do
     if [ ! -r "$file" ]; then
         echo "selftest_checks: ERROR: cannot read $file (make platform builds the platform copy)"
         exit 2
@@ -52,6 +54,8 @@ done
 # Generated inputs
 python3 $cases/floorplan_cases.py $out/floorplan $lefs || { echo "selftest_checks: ERROR: floorplan cases"; exit 2; }
 python3 $cases/gds_cases.py $out/gds || { echo "selftest_checks: ERROR: GDS cases"; exit 2; }
+python3 $cases/wide_floorplan_cases.py $out/floorplan_wide $wide_lefs || \
+    { echo "selftest_checks: ERROR: wide floorplan cases"; exit 2; }
 
 # Floorplan and scan
 floorplan() {
@@ -91,6 +95,32 @@ expect fail "1 scan flops are in no chain, such as u_core.loose[$]_DFF_P_" floor
 expect fail "chain 5 holds spare flop spare_g01_sdfh_1" floorplan spare_chained
 expect fail "ERROR: cannot read" floorplan no_such_case
 
+# Floorplan of the wide-word derivative, on its die and macro places
+wide_floorplan() {
+    local folder=$out/floorplan_wide/$1
+    shift
+    python3 scripts/check_floorplan.py --variant wide --def $folder/layout.def --synth $folder/synth.v \
+        --chains $folder/chains.tsv --config $folder/config.mk --rtl $cases/floorplan_rtl_wide --lef $wide_lefs "$@"
+}
+wide_die="--die 459.702 93.690"
+expect pass "PASS: starting utilization 52.0% .*given die 459.702 x 93.690 um.* 4\+2 macros N/FN flush north in line order" \
+    wide_floorplan good $wide_die
+expect fail "u_ram_l1_p1.u_macro \(line 1, buffer 1\) is in FN, buffer 1 belongs in N" wide_floorplan line_flipped $wide_die
+expect fail "u_ram_l1_p1.u_macro has its pins on its east edge, buffer 1's belong on the west" \
+    wide_floorplan line_flipped $wide_die
+expect fail "u_ram_l0_p1.u_macro top is 5.018 um below the core's north edge, not flush" wide_floorplan line_moved $wide_die
+expect fail "line 0: buffer 0 \(u_line_store.u_ram_l0_p0.u_macro\) is not west of buffer 1" \
+    wide_floorplan line_swapped $wide_die
+expect fail "1 standard cells lie within the 2 um halo of a macro, such as intruder" wide_floorplan halo $wide_die
+expect fail "starting utilization is 57.0% on the given die, over 56%" wide_floorplan utilization $wide_die
+expect pass "over 56% for the written reason: a test reason" wide_floorplan utilization $wide_die \
+    --utilization-reason "a test reason"
+expect fail "ERROR: the wide line store is checked on a given die" wide_floorplan good
+expect fail "macro u_line_store.u_ram_l0_p0.u_macro is a fakeram7_256x256, which the floorplan has no place for" \
+    python3 scripts/check_floorplan.py --def $out/floorplan_wide/good/layout.def --synth $out/floorplan_wide/good/synth.v \
+    --chains $out/floorplan_wide/good/chains.tsv --config $out/floorplan_wide/good/config.mk \
+    --rtl $cases/floorplan_rtl_wide --lef $wide_lefs $wide_die
+
 # Withdrawn macro
 withdrawn=scripts/check_withdrawn_macro.py
 expect pass "PASS: no fakeram_256x128 in 3 file" python3 $withdrawn $cases/clean.v $cases/clean.def $out/gds/clean.gds
@@ -105,6 +135,18 @@ expect fail "ERROR: .*not_a_netlist.v defines no module" python3 $withdrawn $cas
 expect fail "ERROR: cannot read" python3 $withdrawn $cases/no_such_file.v
 expect fail "ERROR: .*is not a netlist" python3 $withdrawn $cases/clock_tree.sdc
 expect fail "ERROR: usage" python3 $withdrawn
+# Both line-store macros that the wide-word derivative leaves out
+both="--macro fakeram_256x128 --macro fakeram_256x64"
+expect pass "PASS: no fakeram_256x128 or fakeram_256x64 in 3 file" \
+    python3 $withdrawn $both $cases/clean_wide.v $cases/clean_wide.def $out/gds/clean_wide.gds
+expect fail "fakeram_256x64 found, .*withdrawn_line_bank.v:29: instance" \
+    python3 $withdrawn $both $cases/clean_wide.v $cases/withdrawn_line_bank.v
+expect pass "PASS: no fakeram_256x128 in 1 file" python3 $withdrawn $cases/withdrawn_line_bank.v
+expect fail "fakeram_256x64 found, .*clean.def:8: component" python3 $withdrawn $both $cases/clean.def
+expect fail "fakeram_256x64 found, .*clean.gds: reference fakeram_256x64" python3 $withdrawn $both $out/gds/clean.gds
+expect fail "fakeram_256x128 found, .*withdrawn_module.v:3: module definition" \
+    python3 $withdrawn $both $cases/withdrawn_module.v
+expect fail "ERROR: usage" python3 $withdrawn --macro
 
 # SLVT share
 vt=scripts/check_vt_share.py

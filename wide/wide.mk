@@ -79,6 +79,12 @@ WIDE_CHANNEL_BLOCKAGE   = soft
 WIDE_HCLK_REGION        = on
 export $(WIDE_FLOORPLAN_SETTINGS) WIDE_HCLK_REGION
 
+# Spares on the derivative's own grid (SPARE_GRID regions): a grid in each full-height region and a
+# column in each channel, 46 groups on this floorplan. A group may stand up to 4 um from its grid
+# point, because the logic region's grid points fall among large cells.
+WIDE_SPARE_GROUPS        = 46
+WIDE_SPARE_CENTRE_OFFSET = 4
+
 WIDE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(WIDE_BUILD_DIR) RTL_FILES="$(WIDE_RTL_FILES)" \
             PLATFORM_DIR=$(WIDE_PLATFORM_DIR) WITHDRAWN_MACROS="$(WIDE_WITHDRAWN)" LINE_MACRO=$(WIDE_LINE_MACRO) \
             FUNC_SDC=$(WIDE_FUNC_SDC) SHIFT_SDC=$(WIDE_SHIFT_SDC) \
@@ -86,6 +92,7 @@ WIDE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(WIDE_BUILD_DIR) RTL_FILES="
             FLOORPLAN_EXTRA_SETTINGS="$(WIDE_FLOORPLAN_SETTINGS)" LATE_REPAIR_OPTIONS=$(REPAIR_FAILING_PATHS) \
             GLOBAL_PLACE_HOOK=flow/wide_hclk_region.tcl GPLACE_EXTRA_SETTINGS="WIDE_HCLK_REGION MACRO_HALO" \
             SPARE_ROUTED=0 SPARE_STAGE=3_3_spare CTS_START=3_3_spare UNCLOCKED_SPARES='spare_g*_sdfh_*/CLK' \
+            SPARE_GRID=regions SPARE_GROUPS=$(WIDE_SPARE_GROUPS) SPARE_CENTRE_OFFSET=$(WIDE_SPARE_CENTRE_OFFSET) \
             HANDOFF_DIR=$(WIDE_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER) \
             VIEW_MODEL_INPUTS="$(WIDE_MODEL_INPUTS)" HANDOFF_EXTRA="$(WIDE_PORT_TABLES)" \
             PORT_TABLE_DETAIL=port
@@ -132,3 +139,80 @@ route-probe: $(BUILD_DIR)/$(PROBE_STAGE).odb flow/global_route_probe.tcl
 
 wide-picture: wide-place
 	$(WIDE_MAKE) picture
+
+# Final database, GDS, views, the clock tree report and the picture with the spare groups ringed
+.PHONY: wide-layout wide-handoff wide-read-views wide-checks wide-pins-check wide-scan-shift signoff-wide
+
+wide-layout: wide-synth
+	$(WIDE_MAKE) gds views picture-final $(WIDE_REPORTS)/4_cts_clock_tree.txt
+	$(WIDE_MAKE) $(WIDE_BUILD_DIR)/6_final_spares.png
+
+$(WIDE_BUILD_DIR)/6_final_spares.png: $(WIDE_BUILD_DIR)/6_final.def $(WIDE_REPORTS)/3_3_spare.txt \
+                                      flow/func_eco_picture.tcl flow/func_eco_marks.py
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_CELLS=$(WIDE_REPORTS)/3_3_spare.txt \
+	    PICTURE_PNG=$(WIDE_BUILD_DIR)/6_final_spares_full.png openroad -no_splash -exit flow/func_eco_picture.tcl \
+	    2>&1 | tee $(WIDE_BUILD_DIR)/logs/picture_spares.log
+	python3 flow/func_eco_marks.py --report $(WIDE_REPORTS)/3_3_spare.txt --def $< --width 1600 \
+	    > $(WIDE_BUILD_DIR)/6_final_spares_marks.txt
+	convert $(WIDE_BUILD_DIR)/6_final_spares_full.png -resize 1600x -fill none -stroke yellow -strokewidth 2 \
+	    -draw "$$(cat $(WIDE_BUILD_DIR)/6_final_spares_marks.txt)" $@
+	rm $(WIDE_BUILD_DIR)/6_final_spares_full.png
+
+wide-handoff:
+	$(WIDE_MAKE) handoff
+
+# The committed views read afresh, the models against their port tables
+wide-read-views:
+	$(WIDE_MAKE) read-views READ_VIEWS_BUDGETS=signoff/$(DESIGN)_wide.toml
+
+# Scan shift through every chain of the final netlist, with the 256x256 model
+wide-scan-shift:
+	SIM_EXTRA_MODELS=sim/fakeram7_256x256.v tools/run_scan_shift.sh $(WIDE_BUILD_DIR)/6_final.v \
+	    $(WIDE_BUILD_DIR)/4_cts_scan_chains.tsv $(WIDE_REPORTS)/4_cts_scan_chains.txt
+
+# Floorplan and scan targets, both withdrawn macros, the SLVT share and the scan shift
+wide-checks:
+	$(MAKE) --no-print-directory wide-check-floorplan
+	$(MAKE) --no-print-directory wide-check-withdrawn
+	python3 scripts/check_vt_share.py $(WIDE_BUILD_DIR)/1_synth.v
+	python3 scripts/check_vt_share.py $(WIDE_BUILD_DIR)/6_final.def
+	$(MAKE) --no-print-directory wide-scan-shift
+
+# The derivative keeps release 1.4's pins, so every die edge's pin order is the committed one.
+wide-pins-check:
+	@status=0; \
+	for edge in north south east west; do \
+	    if cmp -s $(WIDE_BUILD_DIR)/views/$(DESIGN)_$${edge}_pins.txt doc/pins/$(DESIGN)_$${edge}_pins.txt; then \
+	        echo "pin order $$edge: equal to doc/pins"; \
+	    else \
+	        echo "ERROR: pin order $$edge differs from doc/pins (or is missing)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Continuous integration of the derivative: its flow through placement, the early sign-off of the
+# placed layout, equivalence of its placed netlist and the floorplan check on it
+.PHONY: wide-early wide-ci-flow
+
+wide-early: wide-place
+	signoff run signoff/$(DESIGN)_wide.toml --early $(WIDE_BUILD_DIR)/3_place.def --out build/flow/wide_early -j 4
+
+wide-ci-flow: wide-place
+	$(MAKE) --no-print-directory wide-early
+	$(WIDE_MAKE) equiv
+	$(MAKE) --no-print-directory wide-check-floorplan FLOORPLAN_DEF=$(WIDE_BUILD_DIR)/3_place.def SCAN_ORDER=3_2_scan_chains
+
+# Sign-off of release 3.0, then the project's checks on its layout and RTL. The frozen checks
+# compare the layout with release 1.4's, which must be built first.
+WIDE_SIGNOFF_DIR = build/signoff/$(DESIGN)-wide
+
+signoff-wide: wide-layout metal-layout
+	@status=0; \
+	signoff run signoff/$(DESIGN)_wide.toml --out $(WIDE_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory wide-spare-report || status=1; \
+	$(MAKE) --no-print-directory wide-checks || status=1; \
+	$(MAKE) --no-print-directory wide-reset-x || status=1; \
+	$(MAKE) --no-print-directory wide-lockstep || status=1; \
+	$(MAKE) --no-print-directory wide-pins-check || status=1; \
+	$(MAKE) --no-print-directory wide-read-views || status=1; \
+	exit $$status

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the withdrawn-macro check's GDS cases into OUT: clean.gds, withdrawn_reference.gds,
-withdrawn_cell.gds and truncated.gds. Each is a top cell pme over a leaf cell with one box."""
+"""Writes the withdrawn-macro check's GDS cases into OUT: clean.gds, clean_wide.gds,
+withdrawn_reference.gds, withdrawn_cell.gds and truncated.gds. Each is a top cell pme over a
+leaf cell with one box."""
 
 import os
 import struct
@@ -43,6 +44,7 @@ def main():
         "withdrawn_reference.gds": library("fakeram_256x64", "fakeram_256x128"),
         "withdrawn_cell.gds": library("fakeram_256x128", "fakeram_256x64"),
         "truncated.gds": library("fakeram_256x64", "fakeram_256x64", end=False),
+        "clean_wide.gds": library("fakeram7_256x256", "fakeram7_256x256"),
     }
     for name, data in cases.items():
         with open(os.path.join(out, name), "wb") as handle:
