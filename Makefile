@@ -358,8 +358,9 @@ SIGNOFF_FLAGS ?=
 
 # Release 1.2 is a functional ECO on this build's routed database, and release 1.3 adds spare
 # cells to release 1.2's, and release 1.4 changes release 1.3's metal. Release 2.0, the 1.2 GHz
-# grade, is a layout of its own. Their sign-offs follow (signoff-eco in eco/eco.mk, signoff-spare
-# in eco/spare.mk, signoff-metal in eco/metal.mk, signoff-grade in grade/grade.mk).
+# grade, and release 3.0, the wide-word derivative, are layouts of their own. Their sign-offs
+# follow (signoff-eco in eco/eco.mk, signoff-spare in eco/spare.mk, signoff-metal in
+# eco/metal.mk, signoff-grade in grade/grade.mk, signoff-wide in wide/wide.mk).
 signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPORT_DIR)/4_cts_clock_tree.txt
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -370,6 +371,7 @@ signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPOR
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory signoff-wide || status=1; \
 	exit $$status
 
 # Early sign-off of the placed layout
@@ -437,7 +439,8 @@ ci-flow: $(BUILD_DIR)/3_place.odb early equiv checks
 # Tests and flow together, for make -j. The bench run is named ahead of the other tests so that
 # it starts at once beside the flow, since the two take about as long.
 .PHONY: ci
-ci: ci-flow grade-ci-flow bench test eco-bench metal-bench grade-bench grade-lockstep grade-lockstep-selftest
+ci: ci-flow grade-ci-flow wide-ci-flow bench test eco-bench metal-bench grade-bench grade-lockstep grade-lockstep-selftest \
+    wide-bench wide-lockstep wide-lockstep-selftest
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -13,7 +13,7 @@ ECO_CASES = tests/cases/eco
 ECO_RUNS  = pattern_off pattern_resets
 
 ECO_SRC_INPUTS = $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' -not -path 'tests/cases/eco/metal/*' \
-                   -not -path 'tests/cases/grade/*' \
+                   -not -path 'tests/cases/grade/*' -not -path 'tests/cases/wide/*' \
                    | LC_ALL=C sort) \
                  $(ECO_PATCHES) eco/eco.mk
 
@@ -32,7 +32,7 @@ $(ECO_SRC)/.patched: $(ECO_STAMP_DIR)/eco_src.md5
 	mkdir -p $(ECO_SRC)/tests
 	rsync -a --exclude=__pycache__ rtl tb model $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
-	rm -rf $(ECO_SRC)/$(ECO_CASES) $(ECO_SRC)/tests/cases/grade
+	rm -rf $(ECO_SRC)/$(ECO_CASES) $(ECO_SRC)/tests/cases/grade $(ECO_SRC)/tests/cases/wide
 	for name in $(ECO_RUNS); do \
 	    if [ -e $(ECO_SRC)/tests/cases/$$name ]; then echo "ERROR: $(ECO_CASES)/$$name has the name of a frozen case folder"; exit 1; fi; \
 	    cp -r $(ECO_CASES)/$$name $(ECO_SRC)/tests/cases/$$name; \

@@ -1,4 +1,6 @@
-// Lockstep bench: release 1.4's RTL (modules renamed reference_*) against the grade's RTL.
+// Lockstep bench: release 1.4's RTL (modules renamed reference_*) against the grade's RTL, or against
+// the wide-word derivative's RTL with LOCKSTEP_DERIVATIVE defined, whose line-store accesses are
+// compared with release 1.4's as well.
 // Both take the same inputs, and every output port of the two is compared at every rising edge of
 // clk and hclk and again once the edge has settled. Any difference, X against a value included, fails.
 `timescale 1ns / 1ps
@@ -58,20 +60,28 @@ module pme_lockstep_tb;
     logic         test_mode = 1'b0;
     logic [15:0]  scan_in = '0;
 
+`ifdef LOCKSTEP_DERIVATIVE
+    localparam string CANDIDATE = "derivative";
+    localparam real   DEFAULT_PERIOD = 0.943;
+`else
+    localparam string CANDIDATE = "grade";
+    localparam real   DEFAULT_PERIOD = 0.833;
+`endif
+
     // Outputs of each copy
-    wire          reference_pix_ready, grade_pix_ready;
-    wire          reference_blk_valid, grade_blk_valid;
-    wire          reference_blk_first, grade_blk_first;
-    wire  [479:0] reference_blk_data, grade_blk_data;
-    wire          reference_mode_valid, grade_mode_valid;
-    wire          reference_mode_pattern, grade_mode_pattern;
-    wire          reference_fifo_valid, grade_fifo_valid;
-    wire  [191:0] reference_fifo_data, grade_fifo_data;
-    wire  [7:0]   reference_fifo_bits, grade_fifo_bits;
-    wire          reference_ahb_hreadyout, grade_ahb_hreadyout;
-    wire  [31:0]  reference_ahb_hrdata, grade_ahb_hrdata;
-    wire          reference_ahb_hresp, grade_ahb_hresp;
-    wire  [15:0]  reference_scan_out, grade_scan_out;
+    wire          reference_pix_ready, candidate_pix_ready;
+    wire          reference_blk_valid, candidate_blk_valid;
+    wire          reference_blk_first, candidate_blk_first;
+    wire  [479:0] reference_blk_data, candidate_blk_data;
+    wire          reference_mode_valid, candidate_mode_valid;
+    wire          reference_mode_pattern, candidate_mode_pattern;
+    wire          reference_fifo_valid, candidate_fifo_valid;
+    wire  [191:0] reference_fifo_data, candidate_fifo_data;
+    wire  [7:0]   reference_fifo_bits, candidate_fifo_bits;
+    wire          reference_ahb_hreadyout, candidate_ahb_hreadyout;
+    wire  [31:0]  reference_ahb_hrdata, candidate_ahb_hrdata;
+    wire          reference_ahb_hresp, candidate_ahb_hresp;
+    wire  [15:0]  reference_scan_out, candidate_scan_out;
 
     reference_pme reference (
         .clk (clk), .rst_n (rst_n), .hclk (hclk), .hresetn (hresetn),
@@ -87,26 +97,26 @@ module pme_lockstep_tb;
         .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in), .scan_out (reference_scan_out)
     );
 
-    pme grade (
+    pme candidate (
         .clk (clk), .rst_n (rst_n), .hclk (hclk), .hresetn (hresetn),
-        .pix_valid (pix_valid), .pix_ready (grade_pix_ready), .pix_data (pix_data), .pix_sos (pix_sos),
-        .blk_valid (grade_blk_valid), .blk_first (grade_blk_first), .blk_data (grade_blk_data),
+        .pix_valid (pix_valid), .pix_ready (candidate_pix_ready), .pix_data (pix_data), .pix_sos (pix_sos),
+        .blk_valid (candidate_blk_valid), .blk_first (candidate_blk_first), .blk_data (candidate_blk_data),
         .nbr_valid (nbr_valid), .nbr_cost (nbr_cost),
-        .mode_valid (grade_mode_valid), .mode_pattern (grade_mode_pattern),
-        .fifo_valid (grade_fifo_valid), .fifo_ready (fifo_ready), .fifo_data (grade_fifo_data),
-        .fifo_bits (grade_fifo_bits),
+        .mode_valid (candidate_mode_valid), .mode_pattern (candidate_mode_pattern),
+        .fifo_valid (candidate_fifo_valid), .fifo_ready (fifo_ready), .fifo_data (candidate_fifo_data),
+        .fifo_bits (candidate_fifo_bits),
         .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr), .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite),
         .ahb_hsize (ahb_hsize), .ahb_hwdata (ahb_hwdata), .ahb_hready (ahb_hready),
-        .ahb_hreadyout (grade_ahb_hreadyout), .ahb_hrdata (grade_ahb_hrdata), .ahb_hresp (grade_ahb_hresp),
-        .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in), .scan_out (grade_scan_out)
+        .ahb_hreadyout (candidate_ahb_hreadyout), .ahb_hrdata (candidate_ahb_hrdata), .ahb_hresp (candidate_ahb_hresp),
+        .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in), .scan_out (candidate_scan_out)
     );
 
     // hready follows release 1.4's hreadyout, or is pulled low for another slave's wait state.
-    // A grade whose hreadyout differs fails the compare at the same edge.
+    // A candidate whose hreadyout differs fails the compare at the same edge.
     logic hready_low = 1'b0;
     assign ahb_hready = hready_low ? 1'b0 : reference_ahb_hreadyout;
 
-    real clk_period = 0.833;
+    real clk_period = DEFAULT_PERIOD;
     int  mismatches = 0;
     int  stimulus_errors = 0;
 
@@ -148,36 +158,36 @@ module pme_lockstep_tb;
     end
 
     // Comparison
-    task automatic compare(input string port, input logic [479:0] release_value, input logic [479:0] grade_value,
+    task automatic compare(input string port, input logic [479:0] release_value, input logic [479:0] candidate_value,
                            input int width, input string when);
         logic [479:0] mask;
         mask = {480{1'b1}} >> (480 - width);
-        if (release_value !== grade_value) begin
+        if (release_value !== candidate_value) begin
             mismatches++;
             if (mismatches <= MAX_REPORTS) begin
-                $display("t=%0.3f ns %s %s: release 1.4 %0d'h%0h, grade %0d'h%0h", $realtime, when, port,
-                         width, release_value & mask, width, grade_value & mask);
+                $display("t=%0.3f ns %s %s: release 1.4 %0d'h%0h, %s %0d'h%0h", $realtime, when, port,
+                         width, release_value & mask, CANDIDATE, width, candidate_value & mask);
             end
         end
     endtask
 
     task automatic compare_clk_ports(input string when);
-        compare("pix_ready", reference_pix_ready, grade_pix_ready, 1, when);
-        compare("blk_valid", reference_blk_valid, grade_blk_valid, 1, when);
-        compare("blk_first", reference_blk_first, grade_blk_first, 1, when);
-        compare("blk_data", reference_blk_data, grade_blk_data, 480, when);
-        compare("mode_valid", reference_mode_valid, grade_mode_valid, 1, when);
-        compare("mode_pattern", reference_mode_pattern, grade_mode_pattern, 1, when);
-        compare("fifo_valid", reference_fifo_valid, grade_fifo_valid, 1, when);
-        compare("fifo_data", reference_fifo_data, grade_fifo_data, 192, when);
-        compare("fifo_bits", reference_fifo_bits, grade_fifo_bits, 8, when);
-        compare("scan_out", reference_scan_out, grade_scan_out, 16, when);
+        compare("pix_ready", reference_pix_ready, candidate_pix_ready, 1, when);
+        compare("blk_valid", reference_blk_valid, candidate_blk_valid, 1, when);
+        compare("blk_first", reference_blk_first, candidate_blk_first, 1, when);
+        compare("blk_data", reference_blk_data, candidate_blk_data, 480, when);
+        compare("mode_valid", reference_mode_valid, candidate_mode_valid, 1, when);
+        compare("mode_pattern", reference_mode_pattern, candidate_mode_pattern, 1, when);
+        compare("fifo_valid", reference_fifo_valid, candidate_fifo_valid, 1, when);
+        compare("fifo_data", reference_fifo_data, candidate_fifo_data, 192, when);
+        compare("fifo_bits", reference_fifo_bits, candidate_fifo_bits, 8, when);
+        compare("scan_out", reference_scan_out, candidate_scan_out, 16, when);
     endtask
 
     task automatic compare_hclk_ports(input string when);
-        compare("ahb_hreadyout", reference_ahb_hreadyout, grade_ahb_hreadyout, 1, when);
-        compare("ahb_hrdata", reference_ahb_hrdata, grade_ahb_hrdata, 32, when);
-        compare("ahb_hresp", reference_ahb_hresp, grade_ahb_hresp, 1, when);
+        compare("ahb_hreadyout", reference_ahb_hreadyout, candidate_ahb_hreadyout, 1, when);
+        compare("ahb_hrdata", reference_ahb_hrdata, candidate_ahb_hrdata, 32, when);
+        compare("ahb_hresp", reference_ahb_hresp, candidate_ahb_hresp, 1, when);
     endtask
 
     // The grade's register copies against the registers that they copy, inside the grade alone
@@ -194,12 +204,74 @@ module pme_lockstep_tb;
         end
     endtask
 
+    // The derivative has none of these copies.
     task automatic compare_copies(input string when);
-        compare_copy("match_colors", grade.u_coder.u_palette.pal_colors, grade.u_coder.u_palette.match_colors, 120,
+`ifndef LOCKSTEP_DERIVATIVE
+        compare_copy("match_colors", candidate.u_coder.u_palette.pal_colors, candidate.u_coder.u_palette.match_colors, 120,
                      when);
-        compare_copy("select_index", grade.u_coder.u_palette.pal_index, grade.u_coder.u_palette.select_index, 32, when);
-        compare_copy("pair_select_q", {4{grade.u_coder.stage_q[4]}}, grade.u_coder.pair_select_q, 4, when);
+        compare_copy("select_index", candidate.u_coder.u_palette.pal_index, candidate.u_coder.u_palette.select_index, 32, when);
+        compare_copy("pair_select_q", {4{candidate.u_coder.stage_q[4]}}, candidate.u_coder.pair_select_q, 4, when);
+`endif
     endtask
+
+`ifdef LOCKSTEP_DERIVATIVE
+    // The derivative reads a row of a line in the cycle in which release 1.4 reads that line's banks, and
+    // writes a row in the cycle in which release 1.4 writes the row's bank-3 word, at the same address.
+    // The row's last pixels are that word's, and the 16 spare bits are 0.
+    task automatic compare_line_macro(input string name, input logic row_ce, input logic row_we, input logic [7:0] row_addr,
+                                      input logic [255:0] row_data, input logic bank0_ce, input logic bank0_we,
+                                      input logic [7:0] bank0_addr, input logic bank3_ce, input logic bank3_we,
+                                      input logic [7:0] bank3_addr, input logic [63:0] bank3_data, input string when);
+        logic [1:0] release_access;
+        logic [1:0] row_access;
+        string      problem;
+        release_access = {bank0_ce & ~bank0_we, bank3_ce & bank3_we};
+        row_access = {row_ce & ~row_we, row_ce & row_we};
+        problem = "";
+        if (row_access !== release_access) begin
+            problem = $sformatf("read, write %b, release 1.4 %b", row_access, release_access);
+        end else if (row_access[1] === 1'b1 && row_addr !== bank0_addr) begin
+            problem = $sformatf("read of row %0d, release 1.4 row %0d", row_addr, bank0_addr);
+        end else if (row_access[0] === 1'b1 && row_addr !== bank3_addr) begin
+            problem = $sformatf("write of row %0d, release 1.4 row %0d", row_addr, bank3_addr);
+        end else if (row_access[0] === 1'b1 && row_data[255:180] !== {16'd0, bank3_data[59:0]}) begin
+            problem = $sformatf("write data %0h, release 1.4 bank 3 %0h", row_data[255:180], bank3_data[59:0]);
+        end
+        if (problem != "") begin
+            mismatches++;
+            if (mismatches <= MAX_REPORTS) begin
+                $display("t=%0.3f ns %s line store %s: %s", $realtime, when, name, problem);
+            end
+        end
+    endtask
+
+    task automatic compare_line_store(input string when);
+        compare_line_macro("u_ram_l0_p0", candidate.u_line_store.u_ram_l0_p0.ce, candidate.u_line_store.u_ram_l0_p0.we,
+                           candidate.u_line_store.u_ram_l0_p0.addr, candidate.u_line_store.u_ram_l0_p0.u_macro.wd_in,
+                           reference.u_line_store.u_ram_l0_b0_p0.ce, reference.u_line_store.u_ram_l0_b0_p0.we,
+                           reference.u_line_store.u_ram_l0_b0_p0.addr, reference.u_line_store.u_ram_l0_b3_p0.ce,
+                           reference.u_line_store.u_ram_l0_b3_p0.we, reference.u_line_store.u_ram_l0_b3_p0.addr,
+                           reference.u_line_store.u_ram_l0_b3_p0.wdata, when);
+        compare_line_macro("u_ram_l0_p1", candidate.u_line_store.u_ram_l0_p1.ce, candidate.u_line_store.u_ram_l0_p1.we,
+                           candidate.u_line_store.u_ram_l0_p1.addr, candidate.u_line_store.u_ram_l0_p1.u_macro.wd_in,
+                           reference.u_line_store.u_ram_l0_b0_p1.ce, reference.u_line_store.u_ram_l0_b0_p1.we,
+                           reference.u_line_store.u_ram_l0_b0_p1.addr, reference.u_line_store.u_ram_l0_b3_p1.ce,
+                           reference.u_line_store.u_ram_l0_b3_p1.we, reference.u_line_store.u_ram_l0_b3_p1.addr,
+                           reference.u_line_store.u_ram_l0_b3_p1.wdata, when);
+        compare_line_macro("u_ram_l1_p0", candidate.u_line_store.u_ram_l1_p0.ce, candidate.u_line_store.u_ram_l1_p0.we,
+                           candidate.u_line_store.u_ram_l1_p0.addr, candidate.u_line_store.u_ram_l1_p0.u_macro.wd_in,
+                           reference.u_line_store.u_ram_l1_b0_p0.ce, reference.u_line_store.u_ram_l1_b0_p0.we,
+                           reference.u_line_store.u_ram_l1_b0_p0.addr, reference.u_line_store.u_ram_l1_b3_p0.ce,
+                           reference.u_line_store.u_ram_l1_b3_p0.we, reference.u_line_store.u_ram_l1_b3_p0.addr,
+                           reference.u_line_store.u_ram_l1_b3_p0.wdata, when);
+        compare_line_macro("u_ram_l1_p1", candidate.u_line_store.u_ram_l1_p1.ce, candidate.u_line_store.u_ram_l1_p1.we,
+                           candidate.u_line_store.u_ram_l1_p1.addr, candidate.u_line_store.u_ram_l1_p1.u_macro.wd_in,
+                           reference.u_line_store.u_ram_l1_b0_p1.ce, reference.u_line_store.u_ram_l1_b0_p1.we,
+                           reference.u_line_store.u_ram_l1_b0_p1.addr, reference.u_line_store.u_ram_l1_b3_p1.ce,
+                           reference.u_line_store.u_ram_l1_b3_p1.we, reference.u_line_store.u_ram_l1_b3_p1.addr,
+                           reference.u_line_store.u_ram_l1_b3_p1.wdata, when);
+    endtask
+`endif
 
     // After both resets have acted once, a handshake output must be known in both copies
     bit clk_known = 1'b0;
@@ -285,6 +357,9 @@ module pme_lockstep_tb;
         check_known();
         if (clk_known) begin
             compare_copies("at the clk edge");
+`ifdef LOCKSTEP_DERIVATIVE
+            compare_line_store("at the clk edge");
+`endif
         end
         pixel_taken = pix_valid && reference_pix_ready === 1'b1;
         if (pixel_taken) begin

@@ -62,11 +62,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=slices",
-      "+test=core_reset",
+      "+test=slices +then=../../../../pme_wide/src/tests/cases/wide_widths",
+      "+test=core_reset +then=../../../../pme_wide/src/tests/cases/wide_resets",
       "+test=fabric_reset",
       "+test=neighbor",
-      "+test=fifo_full",
+      "+test=fifo_full +then=../../../../pme_wide/src/tests/cases/wide_rows",
       "+test=history",
       "+test=registers",
       "+test=random",

@@ -15,7 +15,7 @@ WIDE_REMOVED_RTL = pme_line_ram.v
 
 # The derivative's own runs, in a case folder of their own, copied beside release 1.4's
 WIDE_CASES = tests/cases/wide
-WIDE_RUNS  =
+WIDE_RUNS  = wide_rows wide_resets wide_widths
 
 WIDE_SRC_INPUTS = $(if $(WIDE_RUNS),$(shell find $(addprefix $(WIDE_CASES)/,$(WIDE_RUNS)) -type f \
                       -not -path '*/__pycache__/*' | LC_ALL=C sort)) $(WIDE_PATCHES) wide/wide.mk
