@@ -37,7 +37,6 @@ set core [$block getCoreArea]
 foreach x_um $::env(PROBE_CROSSINGS) {
     set x [expr {round($x_um * $dbu)}]
     set nets 0
-    set kinds {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set west 0
@@ -52,12 +51,6 @@ foreach x_um $::env(PROBE_CROSSINGS) {
         }
         if {$west && $east} {
             incr nets
-            set name [$net getName]
-            if {[regexp {^(blk_data|u_line_store[./]rdata|u_line_store[./]blk_pixels|u_coder|u_block_former|u_pixel_in|u_line_store|u_fifo|scan|u_regfile|u_config_cdc)} $name -> kind]} {
-                dict incr kinds $kind
-            } else {
-                dict incr kinds other
-            }
         }
     }
 
@@ -88,8 +81,8 @@ foreach x_um $::env(PROBE_CROSSINGS) {
         dict set layer_tracks $name [format %.0f $count]
         set tracks [expr {$tracks + $count}]
     }
-    set line [format "x = %.1f um: %d nets cross, %.0f tracks after the reduction (%.0f%%); by kind: %s; tracks by layer: %s" \
-        $x_um $nets $tracks [expr {100.0 * $nets / $tracks}] $kinds $layer_tracks]
+    set line [format "x = %.1f um: %d nets cross, %.0f tracks after the reduction (%.0f%%); tracks by layer: %s" \
+        $x_um $nets $tracks [expr {100.0 * $nets / $tracks}] $layer_tracks]
     puts $line
     puts $report $line
 }
