@@ -28,10 +28,11 @@ about 20% for blanking and stalls. In blocks, that rate is one block every
 16 cycles, sustained.
 
 The block is closed on ASAP7 at the SS corner (0.63 V, 100 C). It is one flat
-level with 18 SRAM macros. Release 1.0 placed 81,806 cells (run r06), and
-release 1.1 shares the coding datapath over the block interval and places
-63,781 (run r12, see *Shared stages*). Release 1.2 adds a register field that
-keeps pattern mode from winning (see *Pattern mode switch*), made as an ECO on
+level with 18 SRAM macros (six in release 3.0). Release 1.0 placed 81,806
+cells (run r06), and release 1.1 shares the coding datapath over the block
+interval and places 63,781 (run r12, see *Shared stages*). Release 1.2 adds
+a register field that keeps pattern mode from winning (see *Pattern mode
+switch*), made as an ECO on
 release 1.1's layout (see *Release 1.2 ECO*). Release 1.3 adds spare cells to
 release 1.2's layout and corrects the timing models of the hand-off (see
 *Release 1.3 spare cells and timing models*). Release 1.4 stops a block of a
@@ -39,9 +40,12 @@ release 1.2's layout and corrects the timing models of the hand-off (see
 metal and vias only on release 1.3's layout (see *Release 1.4 metal-only
 functional ECO*). Release 2.0 is a second speed grade at 1.2 GHz for panels
 at 144 Hz. It does what release 1.4 does at every port and replaces it in the
-parent as it stands (see *Release 2.0: the 1.2 GHz grade*). The macros are
-sixteen ``fakeram_256x64`` for the line store and two ``fakeram7_64x256``
-for the FIFO. The requirements estimated about
+parent as it stands (see *Release 2.0: the 1.2 GHz grade*). Release 3.0 is
+a derivative of release 1.4 that holds its lines in four wider macros and
+replaces release 1.4 in the same way (see *Release 3.0: a derivative with a
+wide-word line store*). The macros of releases 1.0 to 2.0 are sixteen
+``fakeram_256x64`` for the line store and two ``fakeram7_64x256`` for the
+FIFO. The requirements estimated about
 48,000 placed cells. The planned size is the measured one of the current
 release, and *Planned size* under *Derived sizes and margins* breaks it down by
 unit. The current memory release has no 256 x 128 macro, and the build removes
@@ -2594,6 +2598,393 @@ layout of its own.
 The closing run (r30) built all five configurations from a clean checkout
 and gave SIGNOFF PASS for each, the grade with setup +6.0 ps at SS and hold
 +6.7 ps at FF, and the release run on its build passed too (r31).
+
+Release 3.0: a derivative with a wide-word line store
+=====================================================
+
+Release 3.0 (level ``pme-wide``) is release 1.4 with its line store in four
+``fakeram7_256x256`` macros instead of sixteen ``fakeram_256x64``. Everything
+else is release 1.4's. At every port it does what release 1.4 does, cycle for
+cycle, and it has the same die, pins, pin orders, supply straps, clocks,
+modes, corners and port budgets, so a parent can put it where release 1.4
+stands. Release 1.4 (commit 592ba58) and release 2.0 stay as they are and
+rebuild exactly.
+
+Like the 1.2 GHz grade, the derivative runs the whole flow from synthesis on
+a copy of release 1.4's sources in ``build/pme_wide``. Its own sources are in
+``wide/``: the RTL patch set ``wide/rtl.patch``, which ``make wide-src``
+applies after release 1.2's and release 1.4's sets, and the make rules in
+``wide/wide.mk``. Its constraints are ``constraints/pme_wide_*.sdc``, its
+floorplan ``flow/floorplan_wide.tcl``, its sign-off configuration
+``signoff/pme_wide.toml`` with the locked limits
+``signoff/pme_wide.limits.toml``, and its views go to ``views/release-3.0``.
+
+Why a wide-word line store
+--------------------------
+
+Every release so far holds its lines in ``fakeram_256x64``, so the block
+depends on that macro staying in the memory release. Release 1.0 was built
+after the 256 x 128 macro was withdrawn and stopped depending on it, and the
+derivative does the same for the 256 x 64. Its line macro is of the FIFO
+macro's family (``fakeram7``), 33.25 x 84.0 um, with the same 218 ps access
+and a typical-only Liberty like the others. The derivative's build removes
+both ``fakeram_256x128`` and ``fakeram_256x64`` from its copy of the
+platform, and the withdrawn-macro check looks for both names in its netlist,
+DEF and GDS.
+
+Targets and their derivation
+----------------------------
+
+The derivative is held to every target of release 1.4, in a locked file of
+its own.
+
+============================= ============================================ =========================
+target                        value                                        from
+============================= ============================================ =========================
+``clk`` period                943 ps at SS, 0.63 V, 100 C                  release 1.4
+``hclk``, scan shift          2.5 ns, and 10 ns on every clock             release 1.4
+setup and hold uncertainty    30 ps and 8 ps                               release 1.4
+port budgets                  *Port budgets*, from the mean clock arrival  release 1.4
+static IR drop                2% per rail (12.6 mV)                        release 1.4, macros below
+SLVT share                    at most 32% of cells                         release 1.4
+signal layers                 M1 to M7, M8 and M9 for power only           release 1.4
+throughput and latency        16 cycles a block, at most 3 cycles from     release 1.4, same
+                              the read to the bus and 14 from the bus to   testbench
+                              the commit
+die                           459.702 x 93.690 um (goal 42,500 to          release 1.1, for the
+                              43,500 um2)                                  drop-in
+placed cells                  at most 96,000, goal at most 70,000          every release, and the
+                                                                           goal of 1.1 to 2.0
+============================= ============================================ =========================
+
+A ``fakeram7_256x256`` read moves a whole row of 256 bits, which in release
+1.4 took four 256 x 64 banks together, so we take 4 x 1.2 = 4.8 mW per active
+line macro. That is an upper bound. The kit's Liberty charges a 256 x 256
+access the same clock energy as a 256 x 64 one (1.345 pJ), and the 64 x 256
+FIFO macro, whose word is as wide, is taken at 1.8 mW. Like the others, the
+figure is an estimate.
+
+=============================== ============ ================== ===============
+macros, every one active        power (mW)   current at         per macro (mA)
+                                             0.63 V (mA)
+=============================== ============ ================== ===============
+4 x ``fakeram7_256x256``        19.2         30.5               7.62
+2 x ``fakeram7_64x256``         3.6          5.7                2.86
+all macros                      22.8         36.2
+=============================== ============ ================== ===============
+
+The total is release 1.4's, so for the macros alone the grid must still keep
+the effective resistance from the M9 pins below 0.35 ohm on each rail. Each
+line macro draws four times the current of a 256 x 64, though, all of it
+through the M5 and M6 straps over that macro. The drop that the sign-off
+measures is in the closing run's record.
+
+The die is fixed, so the starting utilization is measured, as for the
+1.2 GHz grade. The four line macros take 4 x 33.25 x 84.0 = 11,172.0 um2, and
+with the FIFO pair the macros take 14,284.2 um2 (release 1.4: 14,348.0 um2).
+The trial's synthesis gives 56,482 cells of 7,584.3 um2 (release 1.4: 55,762
+and 7,453.0 um2, run r24), and the floorplan reports (7,584.3 + 14,284.2) /
+41,878.8 = 52.2% (run r32). The floorplan check fails above 56%, as for the
+grade. The trial placed 66,752 cells (run r32), against 64,345 in release
+1.4's final layout, and the closing layout adds its spares to that.
+
+Line store of release 3.0
+-------------------------
+
+The line store holds four lines, two line pairs double buffered, in four
+macros. Macro ``u_ram_l<line>_p<buffer>`` holds one line of one buffer, line
+0 being the upper line of the pair and line 1 the lower. Pixel x of a line
+(0 to 2047) is in row x[10:3], word bits [30 x[2:0] +: 30]. Bits 255 to 240
+are written 0 and never read.
+
+For example, pixel 1234 (binary 100 1101 0010) of the lower line of buffer 1
+has x[10:3] = 154 and x[2:0] = 2. It is in ``u_ram_l1_p1``, row 154, bits
+[89:60]. It belongs to block 154 of the pair, where it is pixel 10 and leaves
+on ``blk_data[329:300]``. Release 1.4 kept it in bank 1 of the same line and
+buffer, row 154, bits [29:0].
+
+Block b of a pair is row b of both macros of its buffer, so one row address
+reads the whole 8 x 2 block:
+
+========================= ============================================= ==========================
+macro, row b              word bits [239:0]                             ``blk_data``
+========================= ============================================= ==========================
+``u_ram_l0_p<buffer>``    pixels 8b to 8b + 7 of the upper line         [239:0], block pixels 0-7
+``u_ram_l1_p<buffer>``    pixels 8b to 8b + 7 of the lower line         [479:240], pixels 8-15
+========================= ============================================= ==========================
+
+The read path therefore keeps exactly one select, between the two buffers,
+as in release 1.4. Reads and writes still go to different buffers, so the
+single port never conflicts. Every macro input comes from a flip-flop in the
+line store, and each macro has its own clock gate on its ``ce`` in the new
+wrapper ``pme_line_ram_wide``. Our simulation model
+(``sim/fakeram7_256x256.v``) is single port and read first, holds its output
+while ``ce`` is low, records each read for the read-to-bus figure, and stops
+the simulation at a clock edge with ``ce`` low outside shift mode. The kit's
+model ORs writes into memory and drives X at an edge with ``ce`` low, so the
+sign-off configuration names ours.
+
+Writing a row
+-------------
+
+The 256 x 256 has no write mask, so a row is written whole, once. The pixel
+input keeps pixels 0 to 6 of a row in a 210-bit register (``row_pixels``,
+pixel j in bits [30 j +: 30]). When pixel 7 is accepted, the write request
+goes out with that pixel and the register
+(``wr_valid = data_pixel & x[2:0] == 7``). The line store registers the
+240-bit data, the row address, ``ce`` and ``we`` at the next edge, and the
+macro writes at the edge after that. Release 1.4 did the same with its 64-bit
+word of two pixels at every odd x. A macro is now written once every eight
+pixels, as each bank was.
+
+W is a multiple of 8 from 8 to 2048, so no row spans two lines or two
+slices, and the last pixel of a line (x = W - 1) is pixel 7 of its row. The
+derivative writes a line's last row in the cycle in which release 1.4 wrote
+that line's last bank-3 word, for every W. Both writes are started by the
+same accepted pixel, so a stall moves both alike. In the table the pair's
+last pixel (W - 1 of the lower line) is taken at the port at edge n, after
+pixels in every cycle, and buffer b is the one being filled.
+
+====== ================ =================================== ===================================
+edge   port takes       release 1.4                         release 3.0
+====== ================ =================================== ===================================
+n - 6  W - 7            even pixel <= W - 8                 ``row_pixels`` slot 0 <= W - 8
+n - 5  W - 6            bank 0 word (W - 8, W - 7)          slot 1 <= W - 7
+                        registered
+n - 4  W - 5            bank 0 written, even <= W - 6       slot 2 <= W - 6
+n - 3  W - 4            bank 1 word registered              slot 3 <= W - 5
+n - 2  W - 3            bank 1 written, even <= W - 4       slot 4 <= W - 4
+n - 1  W - 2            bank 2 word registered              slot 5 <= W - 3
+n      W - 1            bank 2 written, even <= W - 2       slot 6 <= W - 2
+n + 1  pixel 0 of the   bank 3 word (W - 2, W - 1)          whole row (slots 0 to 6 and
+       next pair        registered, pair b full             W - 1) registered, pair b full
+n + 2  next pixel       bank 3 written, earliest issue of   ``u_ram_l1_p<b>`` written, the same
+                        block 0 (its edge -4)               issue
+n + 3                   earliest read of pair b (edge -3)   the same read
+====== ================ =================================== ===================================
+
+The pair-full flag comes from the pair's end, the acceptance of its last
+pixel, and not from the write, so it rises at edge n + 1 in both. So do
+``pix_ready`` and everything that the block former does after it, and no
+port moves. At W = 8 the only row of the lower line is also the first one
+read, at edge n + 3 at the earliest, one edge after it is written.
+
+A stall inside a row only delays the next pixel. ``x`` and the row register
+hold, and the write goes out when pixel 7 comes, as release 1.4's even pixel
+held through a stall.
+
+A core reset drops a partly assembled row, as release 1.4 dropped a held even
+pixel. The row register has no reset. ``x`` returns to 0, the writer waits
+for a ``pix_sos`` pixel, and the next slice starts at pixel 0 of buffer 0, so
+slots 0 to 6 are all written again before the next write sends them. The
+pair that was being filled was never marked full, and none of its rows is
+read.
+
+The write side has 344 more flip-flops than release 1.4 (the row register's
+210 bits against 30, the write data register's 240 bits against 64, and four
+macro enables against sixteen). The read side keeps its 480 selects.
+
+Drop-in
+-------
+
+=================================== ==========================================================
+kept as release 1.4                 how
+=================================== ==========================================================
+ports, pins, pin orders, outline    The patch set keeps the port list. ``FLOORPLAN_DIE`` gives
+                                    the die, and every signal pin comes from
+                                    ``grade/pins.tsv``, release 1.4's pins.
+supply straps on M8 and M9, V8      ``flow/pdn.tcl`` is unchanged on the same core, and its
+                                    macro rule matches ``fakeram.*``.
+function at every port              The patch set changes only the line store, its macro
+                                    wrapper and the pixel input's write side. The coding
+                                    datapath, the block former's issue rule, the FIFO and the
+                                    register file are release 1.4's.
+clocks, modes, corners, budgets     Release 1.1's constraints with one change (see
+                                    *Constraints of release 3.0*).
+=================================== ==========================================================
+
+What differs lies below M8 and inside the models: the macros and their
+places, the obstructions of the LEF abstract, the internals of the Liberty
+models (the paths behind the ports, the clock tree and its insertion
+delay), the scan chains and the cell count.
+
+Release 1.4's reference model, testbench and every case must pass unchanged
+on the derivative at 0.943 ns. The lockstep testbench of release 2.0 runs
+release 1.4's RTL against the derivative's and compares every output at every
+edge. It must be seen to fail once, on a derivative whose pair-full flag is
+one cycle late. A case folder of the derivative's own (``tests/cases/wide``)
+reaches what only the derivative has: W = 8 (one row a line), W = 2048 (row
+255), pixel stalls inside a row, a core reset in the middle of a row with
+pixels from the first cycle after it, and slices of different widths back to
+back. The results are in the closing run's record.
+
+Floorplan of release 3.0
+------------------------
+
+The north row is, west to east, a band for the ``hclk`` logic, the upper
+pair, the lower pair, a full-height logic region and the FIFO pair at its
+release 1.1 place. ``flow/floorplan_wide.tcl`` finds the macros by query and
+places them from the pins and the channel widths. The figures are from the
+trial's floorplan report (run r32).
+
+============== ========== ========== ========== ===================================================
+region         from x     to x       width      holds
+               (um)       (um)       (um)
+============== ========== ========== ========== ===================================================
+west band      1.08       32.94      31.86      AHB-Lite slave, register file, synchronizers
+upper pair     34.94      137.58     102.64     ``u_ram_l0_p0`` (FN), channel 68.19 to 104.33,
+                                                ``u_ram_l0_p1`` (N)
+lower pair     139.59     242.18     102.59     ``u_ram_l1_p0`` (FN), channel 172.84 to 208.93,
+                                                ``u_ram_l1_p1`` (N)
+logic region   244.18     360.02     115.84     palette input register, palette, matcher,
+                                                history, cost, decision
+FIFO pair      362.02     458.62     96.60      channel 395.27 to 425.36, FIFO control and
+                                                output buffer in the band below
+============== ========== ========== ========== ===================================================
+
+The pin edges of each pair face its channel, which holds the buffer select.
+A line macro uses 491 pins (240 read, 240 write, 8 address, clock, ``ce`` and
+``we``). Its 16 unused write bits are tied low by tie cells and its 16 unused
+read bits are left open, and neither needs the channel, so a pair has 982
+used pins. Channels run on M3 and M5, 48.6 vertical tracks per um, and the
+line pairs take the FIFO pair's share of 0.56:
+
+  982 / (48.6 x 0.56) = 36.08 um, or 36.13 um on whole sites
+
+The FIFO pair's 818 used pins give 30.08 um the same way. The lower pair's
+channel is centred on the 33 pixel pins at 190.88 um, so the pixel wires drop
+straight into it, and the upper pair stands one halo west of the lower pair.
+
+Macros keep N or FN and sit flush with the core's north edge, with the 2 um
+halo. Under the 84 um line macros that leaves a strip 5.51 um high (1.08 to
+6.59 um), about 20 rows, and under the FIFO macros a band 42.71 um high. Soft
+placement blockages keep global placement out of the two line channels above
+the strip. Over the line macros only M5 to M7 are free, and M5 and M6 also
+carry the straps down to the macros' M4 supply pins.
+
+The floorplan drops row pieces shorter than the 25 um tap distance, so a
+west band without rows would send the ``hclk`` logic into the strip or a
+channel, away from its pins (review W3). For channels c um wide, the band is
+190.88 - 1.5 c - 104.83 um wide, where 104.83 um is three macro widths, two
+halos and the core margin. That is 31.86 um here, and it stays above the
+27 um that the floorplan holds it to (``WIDE_WEST_BAND``) for channels up to
+39.3 um. Every register on ``hclk`` (190 registers and clock gates) is held in the
+band by a placement region (``flow/wide_hclk_region.tcl``), beside the AHB-Lite and scan pins on the
+west edge (y from 2.3 to 47.4 um).
+
+The busiest crossing is over the lower pair's east macro (208.93 to
+242.18 um). The palette input register drives the palette in the logic
+region, so the block's pixels of both lines cross it, and so do the bus bits
+whose register stands east of their pins and the read bits whose select the
+placer puts in the logic region. The tracks are M6 over the macro and M2 and
+M4 in the strip under it, after the router's reduction (1,001 + 136 + 110 =
+1,247). The global-route probe (``make wide-probe``) counts the nets whose
+pins lie on both sides of x = 225.6 um on the placed layout.
+
+=========================================================== ====== ====== =====
+nets across x = 225.6 um                                    nets   tracks share
+=========================================================== ====== ====== =====
+estimate before the first route                             940    1,070  87%
+first floorplan, channels open (run r32)                    1,479  1,247  119%
+channels blocked, ``hclk`` band (run r33)                   1,230  1,247  99%
+closing layout, placed (run r37)                            1,295  1,247  104%
+=========================================================== ====== ====== =====
+
+The count is above the estimate because the placer puts the buffer select
+and part of the palette input register at the west edge of the logic region,
+so that read bits cross as well as the block's pixels. The router still
+closes it: the closing layout's global route leaves 8.5% of the die over the
+adjusted capacity, every crowded gcell with free tracks, and detailed routing
+ends with no violation (run r37). The crowding lies over the lower pair's
+east macro alone (figure below). A split arrangement, with the logic region
+between the pairs, was worse (run r34), because the coding datapath then
+reaches the FIFO across the lower pair.
+
+.. image:: images/pme_wide_congestion_grt.png
+
+Spare cells of release 3.0
+--------------------------
+
+The derivative carries release 1.3's spare plan: groups of 16 cells, with
+every logic cell within 30 um of a group. Release 1.3's grid rule does not
+fit (review W2). It puts 30 groups in the band under the line macros and one
+or two on the centre line of each span above it. Here that band is the
+5.51 um strip and the spans are the channels and the logic region, so the
+rule gives 40 groups, more than the stage's count of 32, and leaves cells up
+to 77 um from a group. The derivative's rule, behind a variable whose default
+is release 1.3's, puts a two-dimensional grid in each full-height region and
+a column of groups at most 22 um apart in each line channel
+(``SPARE_GRID`` = ``regions``). The stage splits the rows into rectangular
+regions and gives each the fewest groups that keep every point within 26 um
+of a grid point, which leaves 4 um for a group whose cells are centred off
+its point (``SPARE_CENTRE_OFFSET``). On the closing layout that gives 46
+groups in 10 regions:
+
+============================== ===================== ========== ==================
+region                         x (um)                groups     farthest point
+                                                     (columns   from a grid
+                                                     x rows)    point (um)
+============================== ===================== ========== ==================
+west band                      1.08 to 32.89         1 x 5      25.06
+strip under ``u_ram_l0_p0``    32.89 to 70.20        1 x 1      21.36
+upper channel                  70.20 to 102.28       1 x 5      25.19
+strip under the next two       102.28 to 174.85      2 x 1      20.84
+lower channel                  174.85 to 206.87      1 x 5      25.16
+strip under ``u_ram_l1_p1``    206.87 to 244.19      1 x 1      21.36
+logic region                   244.19 to 359.96      4 x 4      25.91
+band under ``u_ram_0``         359.96 to 397.28      1 x 3      25.77
+FIFO channel                   397.28 to 423.31      1 x 5      22.17
+band under ``u_ram_1``         423.31 to 458.62      1 x 3      24.77
+============================== ===================== ========== ==================
+
+Each group is release 1.3's 16 cells, 736 cells (91.9 um2) in all, about
+1.1% of the placed cells. The spare report on the final layout shows every
+logic cell within 30 um of a group (run r37).
+
+Timing of release 3.0
+---------------------
+
+The line-store read has release 1.4's budget (*Line-store read timing*):
+943 ps less 30 ps of uncertainty, 240 ps of derated access and about 25 ps of
+setup leaves about 650 ps for the buffer select and the wire. The farthest
+read now runs from the upper pair's channel (about x = 86 um) to the palette
+input register in the logic region, about 150 to 250 um, against release
+1.4's 300 um from its westmost pair. The coding datapath sits in a region
+115.84 um wide instead of a band along the whole core.
+
+``blk_data`` keeps its pins from 1.9 to 337.4 um along the south edge. From
+the bus register to the pin it has 943 - 470 - 30 = 443 ps, less the
+flip-flop's clock-to-output. The palette input register drives both the
+palette and the bus register, so its place decides the read and the bus
+paths together.
+
+The trial at 943 ps with the derivative's RTL, through placement with ideal
+clocks (run r32), met setup on ``clk`` with +30.2 ps and no negative slack.
+Its worst paths run from the palette into the cost unit and from the coder's
+stages into the matcher. None is in the line-store read.
+
+Constraints of release 3.0
+--------------------------
+
+``constraints/pme_wide_func.sdc`` and ``pme_wide_shift.sdc`` are release
+1.1's files with one change. The 10% derate on the SRAMs' typical-only
+delays names ``fakeram7_256x256`` in place of ``fakeram_256x64``, because a
+derate on a cell that the design does not hold derates nothing. Every other
+line, budget, exception and reason is release 1.1's.
+
+Sign-off of release 3.0
+-----------------------
+
+``signoff/pme_wide.toml`` includes the derivative's locked limits, names its
+copy as the design and its synthesis, and times the scan ports in shift mode
+as release 1.1's configuration does. Its macro entry for the line store names
+our model, and its goal is at most 70,000 placed cells. Its ``[frozen]``
+table keeps ports, pins, pin order and outline, with M8, M9 and V8 as its
+layers, against release 1.4's final database
+(``build/pme_metal/6_final.odb``), which carries its own 256 x 64 masters.
+Release 1.4's DEF names a macro that the derivative does not load, so the
+check could not read it (review W1). The closing figures (timing, IR drop,
+cell count and power) are in the closing run's record.
 
 Verification
 ============

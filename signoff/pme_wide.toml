@@ -211,10 +211,12 @@ committed = "views/release-3.0/pme_scan_chains.tsv"
 built = "build/pme_wide/views/pme_scan_chains.tsv"
 
 # A drop-in of release 1.4: the same ports, pin shapes, pin order and outline, and the same
-# supply straps on M8 and M9 with their V8 vias. The start is release 1.4's final database, which
-# carries its own 256x64 masters; its DEF names a macro that this configuration does not load.
+# supply straps on M8 and M9 with their V8 vias. The start is release 1.4's final layout as a
+# database that carries its own 256x64 masters (make build/pme_metal/6_final_start.odb); its DEF
+# names a macro that this configuration does not load, and the router's own database has a schema
+# that the sign-off's reader refuses.
 [frozen]
-start = "build/pme_metal/6_final.odb"
+start = "build/pme_metal/6_final_start.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V8"]
 

@@ -206,7 +206,16 @@ wide-ci-flow: wide-place
 # compare the layout with release 1.4's, which must be built first.
 WIDE_SIGNOFF_DIR = build/signoff/$(DESIGN)-wide
 
-signoff-wide: wide-layout metal-layout
+# The frozen checks start from release 1.4's final layout. The sign-off's reader refuses the
+# router's own database (a newer schema), so the start is written by OpenROAD from release 1.4's
+# final DEF with release 1.4's macros, whose masters it then carries.
+WIDE_FROZEN_START = $(METAL_BUILD_DIR)/6_final_start.odb
+
+$(WIDE_FROZEN_START): $(METAL_BUILD_DIR)/6_final.def flow/start_db.tcl
+	START_DEF=$< START_DB=$@ openroad -no_splash -exit flow/start_db.tcl > $(METAL_BUILD_DIR)/logs/start_db.log 2>&1 \
+	    || { tail -5 $(METAL_BUILD_DIR)/logs/start_db.log; exit 1; }
+
+signoff-wide: wide-layout metal-layout $(WIDE_FROZEN_START)
 	@status=0; \
 	signoff run signoff/$(DESIGN)_wide.toml --out $(WIDE_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory wide-spare-report || status=1; \
