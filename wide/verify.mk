@@ -22,6 +22,7 @@ WIDE_LOCKSTEP_DIR   = $(WIDE_BUILD_DIR)/lockstep
 WIDE_REFERENCE_RTL  = $(WIDE_LOCKSTEP_DIR)/reference_rtl
 WIDE_LOCKSTEP_FAULT = tests/cases/wide/pair_full_late.patch
 WIDE_WRITE_FAULT    = tests/cases/wide/read_writes.patch
+WIDE_ROW_FAULT      = tests/cases/wide/row_write_late.patch
 
 .PHONY: wide-reference-rtl wide-lockstep wide-lockstep-selftest wide-reset-x
 
@@ -34,11 +35,14 @@ wide-lockstep: wide-src wide-reference-rtl
 
 # The lockstep must fail on a derivative whose pair-full flag is set one cycle late, where the first
 # difference is a line-store read that comes late and a block follows late, and on one whose reads of
-# buffer 0 also write, which only the line-store comparison shows.
+# buffer 0 also write, which only the line-store comparison shows, and on one that writes each row
+# a cycle late.
 wide-lockstep-selftest: wide-src wide-reference-rtl
-	rm -rf $(WIDE_LOCKSTEP_DIR)/late_rtl $(WIDE_LOCKSTEP_DIR)/write_rtl
+	rm -rf $(WIDE_LOCKSTEP_DIR)/late_rtl $(WIDE_LOCKSTEP_DIR)/write_rtl $(WIDE_LOCKSTEP_DIR)/row_rtl
 	cp -r $(WIDE_SRC)/rtl $(WIDE_LOCKSTEP_DIR)/late_rtl
 	cp -r $(WIDE_SRC)/rtl $(WIDE_LOCKSTEP_DIR)/write_rtl
+	cp -r $(WIDE_SRC)/rtl $(WIDE_LOCKSTEP_DIR)/row_rtl
+	patch -p2 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE_LOCKSTEP_DIR)/row_rtl < $(WIDE_ROW_FAULT)
 	patch -p2 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE_LOCKSTEP_DIR)/late_rtl < $(WIDE_LOCKSTEP_FAULT)
 	patch -p2 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(WIDE_LOCKSTEP_DIR)/write_rtl < $(WIDE_WRITE_FAULT)
 	@if tools/run_lockstep_wide.sh $(WIDE_LOCKSTEP_DIR)/late $(WIDE_REFERENCE_RTL) \
@@ -68,6 +72,19 @@ wide-lockstep-selftest: wide-src wide-reference-rtl
 	else \
 	    echo "ERROR: the lockstep failed on $(WIDE_WRITE_FAULT) for another reason"; \
 	    tail -5 $(WIDE_LOCKSTEP_DIR)/write.log; exit 1; \
+	fi
+	@if tools/run_lockstep_wide.sh $(WIDE_LOCKSTEP_DIR)/row $(WIDE_REFERENCE_RTL) \
+	        $(patsubst $(WIDE_SRC)/rtl/%,$(WIDE_LOCKSTEP_DIR)/row_rtl/%,$(WIDE_RTL_FILES)) $(WIDE_SIM_MODELS) \
+	        > $(WIDE_LOCKSTEP_DIR)/row.log 2>&1; then \
+	    echo "ERROR: the lockstep passed on the derivative with $(WIDE_ROW_FAULT)"; exit 1; \
+	fi; \
+	first=$$(grep -h -m 1 ' line store \|: release 1.4 ' $(WIDE_LOCKSTEP_DIR)/row/sim_seed*.log | head -1); \
+	if echo "$$first" | grep -q ' line store u_ram_l[01]_p[01]: read, write 00, release 1.4 01$$'; then \
+	    echo "lockstep fails on $(WIDE_ROW_FAULT), as it must:"; \
+	    echo "$$first"; \
+	else \
+	    echo "ERROR: the lockstep failed on $(WIDE_ROW_FAULT) for another reason"; \
+	    tail -5 $(WIDE_LOCKSTEP_DIR)/row.log; exit 1; \
 	fi
 
 # The four-state reset check on the derivative's RTL
