@@ -1117,3 +1117,234 @@ review found R1 to R15, of which R4, R10 and R11 hold for release 1.4 as well.
      - The spare stage fixes every spare's place on a placed database, so no
        later stage moves one. The spare report runs on the final layout.
      - ``make grade-report`` and the spare positions in the closing run
+
+Release 3.0
+===========
+
+Release 3.0 is a derivative of release 1.4 whose line store is four
+``fakeram7_256x256`` instead of sixteen ``fakeram_256x64``, a drop-in with the
+same function at every port, die, pins, pin orders and supply straps. Its plan
+was reviewed against the requirements before the work, with read access to the
+project as release 2.0 left it, to the macro views and to the sign-off
+command's help, and W1 to W3 were fixed in the plan. The row assembly, the
+resets, the separation of reads and writes, the read timing, the grid's
+straps, the SDC derate and the IR figure held when worked through. The last
+row of each line is written at x = W - 1, in the cycle of release 1.4's
+bank-3 word, for every W and with stalls, and the pair-full flag comes from
+the pair's end, not from the write.
+
+V1 to V11 come from a later review of the release 3.0 documents against the
+closing layout. Their fixes are in the specification, the integration notes
+and the interface description, and none changes the design. The covering
+run is the closing run r37, a clean checkout built and signed off whole,
+except where a self-test is named. The lockstep's self-test runs in ``make
+ci``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - W1
+     - The ``[frozen]`` start was release 1.4's final DEF, which names sixteen
+       ``fakeram_256x64``. The check reads a DEF start with the kit's cell
+       LEFs and the configuration's own macros only, and the derivative loads
+       no 256 x 64, so reading the start fails and the derivative could never
+       pass.
+     - medium
+     - The start is a database of release 1.4's final layout
+       (``build/pme_metal/6_final_start.odb``), which carries release 1.4's
+       own masters (specification, Sign-off of release 3.0).
+     - ``frozen`` of the derivative's sign-off passes, 7 of 7 items (ports,
+       pins, pin order, outline, M8, M9 and V8), run r37. Its start is
+       written from release 1.4's final DEF with release 1.4's macros by
+       ``flow/start_db.tcl``, because the sign-off's reader refused the
+       router's own database of release 1.4 (schema revision 0.139 against
+       0.129).
+   * - W2
+     - Release 1.3's spare grid (30 groups in the band under the line macros,
+       one or two on the centre line of each span above it) gives 40 groups
+       here, because the strip under the 84 um macros is only 5.5 um high and
+       the spans above it are the channels and the logic region. The stage
+       stops on its count of 32, and cells are up to 77.5 um from a group.
+     - medium
+     - The derivative's own rule, behind a variable whose default is release
+       1.3's: a two-dimensional grid in each full-height region and a column
+       of groups at most 22 um apart in each channel, with the count derived
+       (specification, Spare cells of release 3.0). Worked on the trial's
+       floorplan it gives 44 groups, and logic in the strip under the line
+       macros needs one more group under each macro.
+     - The spare report on the final layout: 736 spares in 46 groups of 16,
+       every logic cell within 30 um of a group (run r37). The check's
+       self-test fails on a cell 35 um from a group (release 1.3's plan).
+       A copy of the derivative's layout with one group moved 30 um also
+       failed (59 cells over 30 um), in a scratch run that is not kept.
+   * - W3
+     - The floorplan drops row pieces shorter than its tap distance (25 um).
+       With the lower pair's channel under the ``pix_`` pins and channels of
+       about 37 um, the plan left a west band of about 14.5 um, with no rows,
+       so the ``hclk`` logic would fall into the strip or a channel.
+     - low
+     - A west band of at least 27 um (``WIDE_WEST_BAND``), with every ``hclk``
+       register held in it by a placement region, beside the AHB-Lite pins.
+       The trial's floorplan gives 31.86 um, with channels of 36.14 um
+       (upper pair) and 36.09 um (lower pair) and the lower channel centred
+       on the pixel pins. The channel under the pixel pins stays a
+       preference, since 33 wires can cross a macro on M5 to M7.
+     - All 190 ``hclk`` registers and clock gates are in the west band, held
+       there by a placement region (``flow/wide_hclk_region.tcl``) from run
+       r33 on, and the floorplan check passes (run r37).
+   * - V1
+     - The specification said that each pair's channel holds the buffer
+       select. The soft blockages keep global placement out of the channels,
+       and the placer puts the select at the west edge of the logic region,
+       so the read bits cross ``u_ram_l1_p1`` too: 1,295 nets against 1,247
+       tracks (104%) at placement of the closing layout.
+     - medium
+     - The specification says what was built and no longer claims that the
+       channels hold the select. Global routing leaves 7.1% of the die above
+       what detailed routing can fill (up to 134%, no gcell edge short of
+       free tracks), and detailed routing ends with 0 violations. Holding the
+       select in its channel by a placement region (run r35) was far worse,
+       3,816 nets, because the blockages held those registers out of the
+       channels too.
+     - ``routing`` and ``drc`` of the derivative's sign-off, run r37
+   * - V2
+     - The derivative departs from the requirements' memory organization
+       (sixteen 256 x 64 line-store macros, 18 SRAM macros in all) with 4 + 2
+       = 6, and the specification did not say so.
+     - medium
+     - Documented as a departure on purpose, so that the block no longer
+       depends on the 256 x 64 macro (specification, Why a wide-word line
+       store). Release 1.4 remains the release that follows the
+       requirements' memory plan. The departure stands in the README's open
+       items.
+     - Documentation only
+   * - V3
+     - The integration notes gave the 4.8 mW per line macro as the memory
+       release's estimate, and no drop was given for the derivative, whose line macros each draw
+       four times the current of a 256 x 64.
+     - medium
+     - The 4.8 mW is this specification's estimate, used as an upper bound in
+       the IR check, with about release 1.4's current per macro area (2.73
+       against 2.71 uA/um2). The specification and the integration notes give
+       the measured static drop, 0.63% on VDD (4.43 mV) and 0.69% on VSS
+       (4.81 mV) against the 2% limit (release 1.4: 0.44% and 0.43%), and
+       the notes say that the parent budgets the rest of its share.
+     - ``ir`` of the derivative's sign-off, run r37
+   * - V4
+     - Nothing holds the bus register at the ``blk_data`` pins, and part of
+       it stands east of them, so the 443 ps from the register to the pin
+       was not shown to hold.
+     - medium
+     - No change. The worst ``blk_`` output has +96.95 ps of setup at SS
+       (``blk_data[22]``), against release 1.4's +108.90 ps, and every output
+       meets its budget (worst output setup at SS +87.3 ps, ``rst_n`` to
+       ``blk_valid``).
+     - ``slack`` of the derivative's sign-off, run r37
+   * - V5
+     - The farthest line-store read was given as about 150 to 250 um. From
+       the upper pair's channel (about x = 86 um) to the logic region it is
+       158 to 274 um horizontally plus up to about 84 um vertically, up to
+       about 358 um, beyond release 1.4's 300 um.
+     - low
+     - Corrected in the specification, with the closing slack. No line-store
+       read path is among the ten worst. The worst setup at SS is +18.3 ps
+       (``pal_index[19]`` to ``distortion[115]``, in the coding datapath), and
+       the worst from the palette input register +21.2 ps
+       (``blk_pixels[126]`` to ``level_sum[94]``).
+     - ``slack`` of the derivative's sign-off, run r37
+   * - V6
+     - The integration notes named no target for the derivative and gave
+       none of its figures: the models against flat timing, the sign-off
+       status, the ``rst_n`` arc and the clock insertion.
+     - medium
+     - The notes list ``make wide-layout``, ``make wide-handoff`` (copies the
+       views into ``views/release-3.0``), ``make wide-read-views`` and ``make
+       signoff-wide``. They give every one of the 804 ports within -6.57 to
+       +0.06 ps of flat (slow model, setup) and -9.46 to +1.15 ps (fast
+       model, hold), SIGNOFF PASS in the closing run r37 and ``--release`` in
+       the release run r38, the ``rst_n`` arc at +87.3 ps of its 943 ps bound
+       at SS (to ``blk_valid``), and ``clk`` insertion at SS of 226.8 ps mean
+       with 26.1 ps of skew and 10.9 ps between the port registers (limit
+       47.2 ps).
+     - ``make wide-read-views`` (bounds +5 and -15 ps) and the derivative's
+       sign-off, runs r37 and r38
+   * - V7
+     - The interface description said that every port shows release 1.4's
+       value in functional mode. ``scan_out`` does not, because the
+       derivative's chains are its own.
+     - low
+     - ``scan_out`` is left out of that statement. In functional mode each bit
+       is driven by the last flip-flop of one of the derivative's chains, and
+       in shift mode the chain order is the derivative's own, given in
+       ``views/release-3.0/pme_scan_chains.tsv``.
+     - ``make wide-scan-shift`` on the final netlist, run r37. The lockstep
+       runs on the RTL, where ``scan_out`` is tied to 0 in both copies, so
+       its comparison of ``scan_out`` shows nothing about the chains.
+   * - V8
+     - The lockstep was to be seen to fail on a late pair-full flag, which is
+       not the derivative's own hazard: at W = 8 the lower line's only row is
+       read one edge after it is written.
+     - low
+     - The lockstep also compares the line store's reads and writes with
+       release 1.4's at every ``clk`` edge, and its self-test fails on a
+       derivative whose reads also write
+       (``tests/cases/wide/read_writes.patch``) as well as on the late
+       pair-full flag. A third fault hands every row to the line store one
+       cycle late (``tests/cases/wide/row_write_late.patch``), and the
+       lockstep fails on it at the first row written, 65 ns into the run.
+     - ``make wide-lockstep`` (run r37) and ``make
+       wide-lockstep-selftest``.
+   * - V9
+     - The specification argued against release 1.3's spare rule from its
+       count of 40 groups, which is not the reason, and did not say how
+       distances are measured.
+     - low
+     - The reason given is that the rule leaves cells up to 77 um from a
+       group, because the strip under the 84 um line macros is only 5.5 um
+       high. Distances are Manhattan.
+     - Documentation only
+   * - V10
+     - Slips: 818 / (48.6 x 0.56) is 30.06 um, not 30.08 um. The channels as
+       placed are 36.14 um (upper) and 36.09 um (lower), and the pairs
+       102.64 and 102.59 um wide. The 16 tied write bits of each macro come
+       from no flip-flop. The shared cycle table has eight macros sample one
+       row address, where the derivative reads two. The cell count was
+       compared without the spares.
+     - low
+     - Corrected in the specification: 30.06 um (30.08 um on whole sites),
+       the channels as placed (the pairs' widths stand in the floorplan
+       table), every macro input except the 16 tied write
+       bits from a flip-flop, the two macros of a read stated in the release
+       3.0 section (the shared table is left as it is), and 63,779 placed
+       cells with 736 spares (run r37) against release 1.4's 64,345 with 512
+       spares.
+     - Documentation only
+   * - V11
+     - ``clk`` enters under ``u_ram_l1_p1``, so the clock tree's root is in
+       the busiest crossing, and no clock figure was given.
+     - low
+     - No change. The clock routes cross ``u_ram_l1_p1`` with the rest and
+       close: mean insertion 226.8 ps at SS, skew 26.1 ps, and at most
+       40.0 ps of slew at a clock pin at TT against 60 ps.
+     - ``clocks`` and ``routing`` of the derivative's sign-off, run r37
+
+The lesser points were taken into the specification:
+
+* About 940 horizontal nets cross the lower pair's east macro against about
+  1,070 tracks (M6 over the macro, and M2, M4 and M6 in the strip, after the
+  router's reduction), about 87%, so the floorplan record counts that
+  crossing before the first route.
+* The block bus's flop-to-pin path has 943 - 470 - 30 = 443 ps, not 473.
+* The kit's 256 x 256 model ORs writes and drives X at an edge with ``ce``
+  low, so the configuration names the project's own model.
+* The grid's macro rule already matches ``fakeram.*`` and needs no variable.
+* The 4.8 mW per line macro is an upper bound, since the kit charges a
+  256 x 256 access the same clock energy as a 256 x 64 one.
+* The configuration keeps the goal of at most 70,000 placed cells of
+  releases 1.4 and 2.0.

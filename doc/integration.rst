@@ -12,21 +12,22 @@ Views
 =====
 
 The views that the parent builds on are committed in a folder for each release,
-``views/release-1.1/`` to ``views/release-1.4/`` for the 1.06 GHz grade and
-``views/release-2.0/`` for the 1.2 GHz grade, and each file starts with a
-line that names ``make views`` as its generator. ``make views`` writes them
-from the routed database into the build folder's ``views/`` (``build/pme`` for
-release 1.1, ``build/pme_eco`` for release 1.2, ``build/pme_spare`` for release
-1.3, ``build/pme_metal`` for release 1.4), and ``make handoff``, ``make
-eco-handoff``, ``make spare-handoff`` and ``make metal-handoff`` copy them into
-the release's folder. Each release's sign-off holds its own folder to the
-layout that it judges in its ``rebuilt`` check. The GDS, the netlist and the
-SPEF are rebuilt from the repository and are not committed. The ECOs of
-releases 1.2 to 1.4 keep every pin, and release 2.0 places every pin where
-release 1.4 has it, so all five releases share the pin orders in
-``doc/pins/``. In the table below the first six files are in each release's
-folder, the two port tables in those of releases 1.3 and 1.4 only, and the last
-three in the build folder.
+``views/release-1.1/`` to ``views/release-1.4/`` for the 1.06 GHz grade,
+``views/release-2.0/`` for the 1.2 GHz grade and ``views/release-3.0/`` for
+the wide-word derivative, and each file starts with a line that names ``make
+views`` as its generator. ``make views`` writes them from the routed database
+into the build folder's ``views/`` (``build/pme`` for release 1.1,
+``build/pme_eco`` for release 1.2, ``build/pme_spare`` for release 1.3,
+``build/pme_metal`` for release 1.4, ``build/pme_wide`` for release 3.0), and
+``make handoff``, ``make eco-handoff``, ``make spare-handoff`` and ``make
+metal-handoff`` copy them into the release's folder. Each release's sign-off
+holds its own folder to the layout that it judges in its ``rebuilt`` check.
+The GDS, the netlist and the SPEF are rebuilt from the repository and are not
+committed. The ECOs of releases 1.2 to 1.4 keep every pin, and releases 2.0
+and 3.0 place every pin where release 1.4 has it, so all six releases share
+the pin orders in ``doc/pins/``. In the table below the first six files are
+in each release's folder, the two port tables in those of release 1.3 and
+later, and the last three in the build folder.
 
 =============================== ===============================================
 view                            use
@@ -38,8 +39,8 @@ view                            use
 ``pme_shift.sdc``               scan shift constraints, with the tester timing
 ``pme_scan_chains.tsv``         scan chain order for the test program
 ``pme_ports_slow.tsv``,         flat port timing of each corner, with each
-``pme_ports_fast.tsv``          clock's mean and reference arrivals (releases
-                                1.3 and 1.4)
+``pme_ports_fast.tsv``          clock's mean and reference arrivals (release
+                                1.3 and later)
 ``doc/pins/pme_*_pins.txt``     pin order of each die edge (``make pins``)
 ``6_final.gds``                 layout, merged with the standard cells
 ``views/pme.v``                 final netlist, with the scan chains stitched
@@ -190,6 +191,8 @@ release 1.4     SS           240.4            260.2            220.6
 release 1.4     FF           159.2            170.5            147.8
 release 2.0     SS           238.4            255.9            220.9
 release 2.0     FF           154.6            165.4            143.8
+release 3.0     SS           226.8            244.6            209.0
+release 3.0     FF           150.5            161.1            139.8
 =============== ============ ================ ================ ================
 
 ============== ======== ============= ============= ============= =============
@@ -340,3 +343,90 @@ static drop inside the block of 0.54% on VDD and 0.51% on VSS with every macro
 active (run r30) (*limavady-pme specification*, Release 2.0: the 1.2 GHz grade, Area
 and power). The parent's own drop down to the M9 straps must be budgeted for
 the grade's current, and the two drops add.
+
+Swapping in the wide-word derivative
+====================================
+
+Release 3.0 holds its line store in four ``fakeram7_256x256`` instead of
+sixteen ``fakeram_256x64`` and is otherwise release 1.4. It takes release
+1.4's place in the parent in the same way as the 1.2 GHz grade: the same
+outline, every signal pin of the same shape on the same layer at the same
+place, the same pin order on each edge (``doc/pins/``), and the same VDD and
+VSS straps on M8 and M9 with the V8 vias between them. The parent's
+floorplan, power connections and routes to the pins stand as they are. The
+function at the ports is release 1.4's cycle for cycle, AHB-Lite reads
+included, and the derivative runs at release 1.4's ``clk`` of 943 ps with
+release 1.4's port budgets and the same bound from ``rst_n`` to the four
+handshake outputs, so the neighbors and the register software do not change
+either.
+
+To swap, the parent takes the derivative's views from
+``views/release-3.0/``:
+
+* ``pme.lef``, whose pins and straps are release 1.4's. Its obstructions
+  below M8 are the derivative's own, because its macros and cells stand
+  elsewhere. Over the block the parent routes power only on M8 and M9, as
+  before, so its routes do not meet them, but its own checks must read the
+  new abstract.
+* ``pme_slow.lib`` and ``pme_fast.lib``, the derivative's own models at both
+  corners. Their ports and budgets are release 1.4's, and the arcs behind
+  them come from the derivative's layout. They are read as *Reading the
+  models* says, with the reference arrivals of ``pme_ports_slow.tsv`` and
+  ``pme_ports_fast.tsv``, whose rows cover every port. Read so, every one of
+  the 804 ports reads from -6.57 to +0.06 ps against the flat setup slack
+  through the slow model and from -9.46 to +1.15 ps against the flat hold
+  slack through the fast one, within the +5 and -15 ps that ``make
+  wide-read-views`` holds them to (run r37).
+* ``pme_func.sdc`` and ``pme_shift.sdc``, the constraints that the derivative
+  was timed with. They are release 1.1's with the SRAM derate on the new
+  line macro.
+* ``pme_scan_chains.tsv``, because the derivative's chains are its own and
+  the test program must follow them.
+
+The GDS, the netlist and the parasitics come from ``build/pme_wide``, as for
+every release. The derivative is a new layout on every layer below M8, so a
+chip that takes it needs new base masks as well as new metal masks, and a
+metal-only fix made for release 1.4 does not carry over. The derivative has
+spare cells of its own (*limavady-pme specification*, Release 3.0: a
+derivative with a wide-word line store, Spare cells of release 3.0). Its GDS
+holds ``fakeram7_256x256`` and ``fakeram7_64x256`` cells, which are empty in
+the kit as for every release, and no ``fakeram_256x64``, so the chip's memory
+release must supply the two ``fakeram7`` macros.
+
+The derivative's clock tree is its own. At SS its mean insertion on ``clk``
+is 226.8 ps, against release 1.4's 240.4 ps, with a skew of 26.1 ps and
+10.9 ps between the port registers, against a limit of 47.2 ps (run r37).
+The parent balances its tree to the derivative's mean arrival (*Port
+timing*), and the chip's test timing adds the derivative's own insertion
+delay, as its Liberty views give it. The arc from ``rst_n`` to the four
+handshake outputs leaves +87.3 ps of its 943 ps bound at SS at worst (to
+``blk_valid``, run r37), so it too uses most of the bound, and the neighbors
+take those outputs as reset by ``rst_n`` itself, as with release 1.4.
+
+With every macro active the derivative's macros draw the same 22.8 mW as
+release 1.4's, by the specification's estimate of 4.8 mW for each line macro,
+which the IR check uses as an upper bound (*limavady-pme specification*,
+Release 3.0: a derivative with a wide-word line store, Targets and their
+derivation). Each line macro draws four times the current of a 256 x 64 one,
+over about four times its area. The static drop inside the block is 0.63% on
+VDD (4.43 mV) and 0.69% on VSS (4.81 mV) against the 2% limit (run r37),
+where release 1.4 has 0.44% and 0.43%. The parent budgets its own drop down
+to the M9 straps from the rest of its share, and the two drops add, as for
+every release.
+
+The derivative is built and handed off by its own targets:
+
+=========================== ===================================================
+target                      what it does
+=========================== ===================================================
+``make wide-layout``        the derivative's flow from synthesis to the final
+                            database, the GDS and the views in ``build/pme_wide``
+``make wide-handoff``       copies the views into ``views/release-3.0``
+``make wide-read-views``    reads the committed views afresh and holds the
+                            models to their port tables
+``make signoff-wide``       the sign-off of the derivative, then the project's
+                            checks on its layout and RTL
+=========================== ===================================================
+
+The derivative's sign-off gave SIGNOFF PASS in the closing run (r37), and the
+release run (r38) passed with ``--release`` on the same build.

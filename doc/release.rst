@@ -3,8 +3,8 @@ pme releases
 ============
 
 ``pme`` is the pattern-mode path of one display-stream encoder lane, signed
-off on ASAP7 at 1.06 GHz (releases 1.0 to 1.4) and at 1.2 GHz (release 2.0).
-Six releases have been made. Releases 1.0 and 1.1
+off on ASAP7 at 1.06 GHz (releases 1.0 to 1.4 and 3.0) and at 1.2 GHz
+(release 2.0). Seven releases have been made. Releases 1.0 and 1.1
 have the same function, ports, port timing, registers, modes and clocks at
 ``HISTORY_DEPTH`` 16, and the same testbench and cases pass on both. Release
 1.2 adds one register field, CTRL.PATTERN_OFF, as a functional ECO on release
@@ -13,11 +13,20 @@ layout and hands off corrected timing models, with release 1.2's function.
 Release 1.4 turns off the neighbor checks of a ``PATTERN_OFF`` block's own
 window, as a change in metal only on release 1.3's routed layout. Release 2.0
 is a second speed grade of release 1.4 at 1.2 GHz, a layout of its own with
-release 1.4's function, die, pins and supply straps.
+release 1.4's function, die, pins and supply straps. Release 3.0 is a
+derivative of release 1.4 whose line store is four 256x256 macros instead of
+sixteen 256x64, again a layout of its own with release 1.4's function, die,
+pins and supply straps.
 
 =========== ========= ============================================================
 release     commit    what changed
 =========== ========= ============================================================
+3.0         3f292c0   the wide-word derivative: release 1.4's function at 943 ps
+                      with the line store in four ``fakeram7_256x256`` (a row of
+                      eight pixels a word), as a third RTL patch set, its own
+                      floorplan (channel blockages, an ``hclk`` band) and spare
+                      grid, on release 1.1's die with release 1.4's pins and
+                      straps. Releases 1.4 and 2.0 stay as they are
 2.0         8170ff6   the 1.2 GHz grade: release 1.4's function at 833 ps, with
                       copies of the palette's colors and indices and of the pair
                       select as a third RTL patch set, release 1.3's spare plan
@@ -45,6 +54,75 @@ release     commit    what changed
                       synthesis
 1.0         a4c72e1   the first signed-off block
 =========== ========= ============================================================
+
+Release 3.0
+===========
+
+Release 3.0 is the block at commit 3f292c0. Its sources are release 1.4's
+with a third, RTL-only patch set, ``wide/rtl.patch``, applied in a copy in
+``build/pme_wide/src``: the line store holds one ``fakeram7_256x256`` for
+each line and buffer, the pixel input assembles a row of eight pixels and
+writes it whole, and a new wrapper (``pme_line_ram_wide.v``) replaces the
+256x64 one. The derivative's own cases are in ``tests/cases/wide``. The
+layout is a new one, built by the whole flow from synthesis with its own
+constraints (``constraints/pme_wide_*.sdc``, release 1.1's with the SRAM
+derate renamed), its own copy of the platform without either withdrawn
+macro, its floorplan (``flow/floorplan_wide.tcl``), an ``hclk`` band
+(``flow/wide_hclk_region.tcl``) and a spare grid by regions, on release 1.1's
+die with release 1.4's pins (``wide/wide.mk``). Its sign-off configuration is
+``signoff/pme_wide.toml`` with the locked limits
+``signoff/pme_wide.limits.toml``, and its hand-off views are in
+``views/release-3.0``.
+
+The trial r32 met 943 ps at placement on the first floorplan, but global
+routing overflowed over the line macros, because the coding datapath spread
+into the line pairs' channels. Soft blockages over the channels and a
+placement region for the ``hclk`` registers in the west band cut the
+overflow by three quarters (r33). A split arrangement (r34) and a region for
+the line store's registers (r35) were worse. r33's floorplan routed clean and
+passed the sign-off's timing without spares (r36). The closing layout adds
+46 spare groups. The review of the changed documents (V1 to V11) asked for
+figures and corrections, which the documents now carry.
+
+A clean checkout was rebuilt by ``make signoff``, which built and signed off
+all six configurations with the project's own checks and the reading of
+each views folder (run r37, figures recorded in ``runs/signoff.csv``), and
+the release run with ``--release`` on ``signoff/pme_wide.toml`` followed on
+that build (run r38).
+
+=================================== ================ ================
+figure                              release 1.4      release 3.0
+=================================== ================ ================
+line-store macros                   16 x 256x64      4 x 256x256
+setup slack at SS                   +25.6 ps         +18.3 ps
+hold slack at FF                    +8.0 ps          +7.8 ps
+placed cells                        64,345           63,779
+cell area, final (um2)              8,764.5          8,963.9
+routed wire (um)                    739,653          853,449
+SLVT share, final DEF               22.1%            17.1%
+workload power, sign-off (mW)       33.96            30.62
+static IR drop, VDD and VSS         0.44% / 0.43%    0.63% / 0.69%
+=================================== ================ ================
+
+Closed in release 3.0:
+
+* The derivative, specified first (the specification's Release 3.0 section,
+  the interface description's wide-word derivative, the integration notes'
+  swap), with review rows W1 to W3 and V1 to V11.
+* Release 1.4's function at every port, cycle for cycle: release 1.4's
+  testbench and cases pass at 0.943 ns, three runs of the derivative's own
+  reach W = 8, W = 2048, stalls and resets inside a row and slices of
+  different widths, coverage and mutants meet the bars, and the lockstep
+  against release 1.4's RTL passes and fails on its two faulty derivatives.
+* The drop-in: ports, pins, pin order, outline and the M8, M9 and V8 straps
+  held to release 1.4's final layout by the sign-off's frozen checks, and the
+  pin orders equal to ``doc/pins``.
+* Neither ``fakeram_256x128`` nor ``fakeram_256x64`` in the derivative's
+  platform copy, netlists, DEFs or GDS.
+* The flow's new settings (a floorplan script, a placement hook, a spare grid
+  by regions, more withdrawn macros, extra simulation models) each default to
+  release 1.1's behaviour, and releases 1.1 to 2.0 rebuild their final DEFs
+  and views as before (run r37).
 
 Release 2.0
 ===========
@@ -379,11 +457,21 @@ run records                         ``runs/``
 The GDS, the final netlist and the SPEF of each corner are not committed.
 The commands below rebuild them into ``build/pme`` (release 1.1),
 ``build/pme_eco`` (release 1.2), ``build/pme_spare`` (release 1.3),
-``build/pme_metal`` (release 1.4) and ``build/pme_1200`` (release 2.0), with
-the views under ``views/`` in each.
+``build/pme_metal`` (release 1.4), ``build/pme_1200`` (release 2.0) and
+``build/pme_wide`` (release 3.0), with the views under ``views/`` in each.
 
 Rebuilding
 ==========
+
+Release 3.0, from a clean checkout of its commit, with ``build`` empty or a
+link to an empty folder::
+
+    make signoff
+    signoff run signoff/pme_wide.toml --release --out build/signoff/release-wide
+
+The first command builds and signs off releases 1.1 to 1.4, the grade and
+the derivative. ``make signoff-wide`` builds and signs off the derivative
+alone, with release 1.4's layout first, from which its frozen checks start.
 
 Release 2.0, from a clean checkout of its commit, with ``build`` empty or a
 link to an empty folder::

@@ -2632,6 +2632,12 @@ both ``fakeram_256x128`` and ``fakeram_256x64`` from its copy of the
 platform, and the withdrawn-macro check looks for both names in its netlist,
 DEF and GDS.
 
+The derivative therefore departs on purpose from the memory organization of
+the requirements, which hold the lines in sixteen 256 x 64 macros, 18 SRAM
+macros in all. It has 4 + 2 = 6, so that the block no longer depends on the
+256 x 64 macro. Release 1.4 remains the release that follows the
+requirements' memory plan.
+
 Targets and their derivation
 ----------------------------
 
@@ -2657,12 +2663,15 @@ placed cells                  at most 96,000, goal at most 70,000          every
                                                                            goal of 1.1 to 2.0
 ============================= ============================================ =========================
 
-A ``fakeram7_256x256`` read moves a whole row of 256 bits, which in release
-1.4 took four 256 x 64 banks together, so we take 4 x 1.2 = 4.8 mW per active
-line macro. That is an upper bound. The kit's Liberty charges a 256 x 256
-access the same clock energy as a 256 x 64 one (1.345 pJ), and the 64 x 256
-FIFO macro, whose word is as wide, is taken at 1.8 mW. Like the others, the
-figure is an estimate.
+The line macro's power is this specification's figure, not the memory
+release's. A ``fakeram7_256x256`` read moves a whole row of 256 bits, which in
+release 1.4 took four 256 x 64 banks together, so we take 4 x 1.2 = 4.8 mW
+per active line macro. It is an estimate, and the IR check uses it as an
+upper bound: the kit's Liberty charges a 256 x 256 access the same clock
+energy as a 256 x 64 one (1.345 pJ), and the 64 x 256 FIFO macro, whose word
+is as wide, is taken at 1.8 mW. Per unit of macro area the current is about
+release 1.4's, 2.73 against 2.71 uA/um2, since the 256 x 256 (2,793.0 um2)
+is about four times the 256 x 64 (702.24 um2).
 
 =============================== ============ ================== ===============
 macros, every one active        power (mW)   current at         per macro (mA)
@@ -2676,8 +2685,10 @@ all macros                      22.8         36.2
 The total is release 1.4's, so for the macros alone the grid must still keep
 the effective resistance from the M9 pins below 0.35 ohm on each rail. Each
 line macro draws four times the current of a 256 x 64, though, all of it
-through the M5 and M6 straps over that macro. The drop that the sign-off
-measures is in the closing run's record.
+through the M5 and M6 straps over that macro. The sign-off's static analysis
+with every macro active measures 0.63% on VDD (4.43 mV) and 0.69% on VSS
+(4.81 mV) against the 2% limit (run r37), where release 1.4 has 0.44% and
+0.43%.
 
 The die is fixed, so the starting utilization is measured, as for the
 1.2 GHz grade. The four line macros take 4 x 33.25 x 84.0 = 11,172.0 um2, and
@@ -2685,8 +2696,9 @@ with the FIFO pair the macros take 14,284.2 um2 (release 1.4: 14,348.0 um2).
 The trial's synthesis gives 56,482 cells of 7,584.3 um2 (release 1.4: 55,762
 and 7,453.0 um2, run r24), and the floorplan reports (7,584.3 + 14,284.2) /
 41,878.8 = 52.2% (run r32). The floorplan check fails above 56%, as for the
-grade. The trial placed 66,752 cells (run r32), against 64,345 in release
-1.4's final layout, and the closing layout adds its spares to that.
+grade. The trial placed 66,752 cells without spares (run r32). The closing
+layout has 63,779 placed cells with its 736 spares (run r37), against 64,345
+with 512 spares in release 1.4's final layout.
 
 Line store of release 3.0
 -------------------------
@@ -2713,11 +2725,14 @@ macro, row b              word bits [239:0]                             ``blk_da
 ``u_ram_l1_p<buffer>``    pixels 8b to 8b + 7 of the lower line         [479:240], pixels 8-15
 ========================= ============================================= ==========================
 
-The read path therefore keeps exactly one select, between the two buffers,
-as in release 1.4. Reads and writes still go to different buffers, so the
-single port never conflicts. Every macro input comes from a flip-flop in the
-line store, and each macro has its own clock gate on its ``ce`` in the new
-wrapper ``pme_line_ram_wide``. Our simulation model
+Where the cycle table has the eight macros of the pair being drained sample
+one row address at edge -3, the derivative reads two, the buffer's upper and
+lower line macros. The read path therefore keeps exactly one select, between
+the two buffers, as in release 1.4. Reads and writes still go to different
+buffers, so the single port never conflicts. Every macro input except the 16
+tied write bits of each macro comes from a flip-flop in the line store, and
+each macro has its own clock gate on its ``ce`` in the new wrapper
+``pme_line_ram_wide``. Our simulation model
 (``sim/fakeram7_256x256.v``) is single port and read first, holds its output
 while ``ce`` is low, records each read for the read-to-bus figure, and stops
 the simulation at a clock edge with ``ce`` low outside shift mode. The kit's
@@ -2811,12 +2826,26 @@ delay), the scan chains and the cell count.
 Release 1.4's reference model, testbench and every case must pass unchanged
 on the derivative at 0.943 ns. The lockstep testbench of release 2.0 runs
 release 1.4's RTL against the derivative's and compares every output at every
-edge. It must be seen to fail once, on a derivative whose pair-full flag is
-one cycle late. A case folder of the derivative's own (``tests/cases/wide``)
-reaches what only the derivative has: W = 8 (one row a line), W = 2048 (row
-255), pixel stalls inside a row, a core reset in the middle of a row with
-pixels from the first cycle after it, and slices of different widths back to
-back. The results are in the closing run's record.
+edge (``make wide-lockstep``). It also compares the line store's accesses
+with release 1.4's at every ``clk`` edge. Each macro must read in the cycle
+in which release 1.4 reads that line's banks, at the same row, and write in
+the cycle of release 1.4's bank-3 word, at the same row, with that word's two
+pixels in bits [239:180] and the 16 spare bits at 0. Its self-test (``make
+wide-lockstep-selftest``) fails on a derivative whose pair-full flag is one
+cycle late (``tests/cases/wide/pair_full_late.patch``) and on one whose reads
+of buffer 0 also write the row they read
+(``tests/cases/wide/read_writes.patch``), which no port shows. The
+derivative's own hazard is a row at W = 8 that is read one edge after it is
+written, and the self-test also fails on a derivative that hands every row
+to the line store one cycle late (``tests/cases/wide/row_write_late.patch``),
+at the first row written.
+
+A case folder of the derivative's own (``tests/cases/wide``) reaches what
+only the derivative has: W = 8 (one row a line), W = 2048 (row 255), pixel
+stalls inside a row, a core reset in the middle of a row with pixels from the
+first cycle after it, and slices of different widths back to back. The
+results of the lockstep and of these cases are in the closing run's record
+(r37).
 
 Floorplan of release 3.0
 ------------------------
@@ -2842,18 +2871,19 @@ FIFO pair      362.02     458.62     96.60      channel 395.27 to 425.36, FIFO c
                                                 output buffer in the band below
 ============== ========== ========== ========== ===================================================
 
-The pin edges of each pair face its channel, which holds the buffer select.
-A line macro uses 491 pins (240 read, 240 write, 8 address, clock, ``ce`` and
-``we``). Its 16 unused write bits are tied low by tie cells and its 16 unused
-read bits are left open, and neither needs the channel, so a pair has 982
-used pins. Channels run on M3 and M5, 48.6 vertical tracks per um, and the
+The pin edges of each pair face its channel. A line macro uses 491 pins (240
+read, 240 write, 8 address, clock, ``ce`` and ``we``). Its 16 unused write
+bits are tied low by tie cells and its 16 unused read bits are left open, and
+neither needs the channel, so a pair has 982 used pins. Channels run on M3 and M5, 48.6 vertical tracks per um, and the
 line pairs take the FIFO pair's share of 0.56:
 
   982 / (48.6 x 0.56) = 36.08 um, or 36.13 um on whole sites
 
-The FIFO pair's 818 used pins give 30.08 um the same way. The lower pair's
-channel is centred on the 33 pixel pins at 190.88 um, so the pixel wires drop
-straight into it, and the upper pair stands one halo west of the lower pair.
+The FIFO pair's 818 used pins give 818 / (48.6 x 0.56) = 30.06 um the same
+way, or 30.08 um on whole sites. As placed, the channels are 36.14 um (upper
+pair) and 36.09 um (lower pair) wide. The lower pair's channel is centred on the 33 pixel pins at 190.88 um, so the
+pixel wires drop straight into it, and the upper pair stands one halo west of
+the lower pair.
 
 Macros keep N or FN and sit flush with the core's north edge, with the 2 um
 halo. Under the 84 um line macros that leaves a strip 5.51 um high (1.08 to
@@ -2890,15 +2920,27 @@ channels blocked, ``hclk`` band (run r33)                   1,230  1,247  99%
 closing layout, placed (run r37)                            1,295  1,247  104%
 =========================================================== ====== ====== =====
 
-The count is above the estimate because the placer puts the buffer select
-and part of the palette input register at the west edge of the logic region,
-so that read bits cross as well as the block's pixels. The router still
-closes it: the closing layout's global route leaves 8.5% of the die over the
-adjusted capacity, every crowded gcell with free tracks, and detailed routing
-ends with no violation (run r37). The crowding lies over the lower pair's
-east macro alone (figure below). A split arrangement, with the logic region
-between the pairs, was worse (run r34), because the coding datapath then
-reaches the FIFO across the lower pair.
+The count is above the estimate because the buffer select is not in the
+channels. The blockages keep it out of them, and the placer puts it and part
+of the palette input register at the west edge of the logic region, so the
+read bits cross as well as the block's pixels. The router still closes it.
+The closing layout's global route leaves 7.1% of the die above what detailed
+routing can fill, up to 134%, with no gcell edge short of free tracks, and
+detailed routing ends with 0 violations (run r37). The crowding lies over the
+lower pair's east macro alone (figure below).
+
+Two other arrangements were worse. Holding the buffer select and the other
+line-store registers in the channels by a placement region (run r35) raised
+the count to 3,816 nets, because the blockages held those registers out of
+the channels as well, and they were packed into the strip. A split
+arrangement, with the logic region between the pairs (run r34), makes the
+coding datapath reach the FIFO across the lower pair.
+
+``clk`` enters at x = 229.8 um, under ``u_ram_l1_p1``, so the clock tree's
+root lies in this crossing too. Its routes cross the macro with the rest, and
+the tree closes with a mean insertion of 226.8 ps at SS, a skew of 26.1 ps
+and at most 40.0 ps of slew at a clock pin at TT, against the 60 ps limit
+(run r37).
 
 .. image:: images/pme_wide_congestion_grt.png
 
@@ -2906,12 +2948,12 @@ Spare cells of release 3.0
 --------------------------
 
 The derivative carries release 1.3's spare plan: groups of 16 cells, with
-every logic cell within 30 um of a group. Release 1.3's grid rule does not
-fit (review W2). It puts 30 groups in the band under the line macros and one
-or two on the centre line of each span above it. Here that band is the
-5.51 um strip and the spans are the channels and the logic region, so the
-rule gives 40 groups, more than the stage's count of 32, and leaves cells up
-to 77 um from a group. The derivative's rule, behind a variable whose default
+every logic cell within 30 um of a group. Distances here are Manhattan (x
+plus y). Release 1.3's grid rule does not fit (review W2). It puts 30 groups
+in the band under the line macros and one or two on the centre line of each
+span above it. Under the 84 um line macros that band is the strip, only
+5.5 um high, and the spans above it are the channels and the logic region,
+so the rule leaves cells up to 77 um from a group. The derivative's rule, behind a variable whose default
 is release 1.3's, puts a two-dimensional grid in each full-height region and
 a column of groups at most 22 um apart in each line channel
 (``SPARE_GRID`` = ``regions``). The stage splits the rows into rectangular
@@ -2948,20 +2990,36 @@ The line-store read has release 1.4's budget (*Line-store read timing*):
 943 ps less 30 ps of uncertainty, 240 ps of derated access and about 25 ps of
 setup leaves about 650 ps for the buffer select and the wire. The farthest
 read now runs from the upper pair's channel (about x = 86 um) to the palette
-input register in the logic region, about 150 to 250 um, against release
-1.4's 300 um from its westmost pair. The coding datapath sits in a region
-115.84 um wide instead of a band along the whole core.
+input register in the logic region (x from 244 to 360 um), 158 to 274 um
+horizontally plus up to about 84 um vertically, so up to about 358 um,
+against release 1.4's 300 um from its westmost pair. The coding datapath sits
+in a region 115.84 um wide instead of a band along the whole core.
 
 ``blk_data`` keeps its pins from 1.9 to 337.4 um along the south edge. From
 the bus register to the pin it has 943 - 470 - 30 = 443 ps, less the
 flip-flop's clock-to-output. The palette input register drives both the
 palette and the bus register, so its place decides the read and the bus
-paths together.
+paths together. Nothing holds the bus register at its pins, and part of it
+stands east of them.
 
 The trial at 943 ps with the derivative's RTL, through placement with ideal
 clocks (run r32), met setup on ``clk`` with +30.2 ps and no negative slack.
 Its worst paths run from the palette into the cost unit and from the coder's
 stages into the matcher. None is in the line-store read.
+
+The closing layout (run r37) looks the same. No line-store read path is
+among its ten worst setup paths, and every output meets its budget:
+
+============================================ ============ ===========================================
+path at SS                                   setup slack  worst path
+                                             (ps)
+============================================ ============ ===========================================
+register to register                         +18.3        ``pal_index[19]`` to ``distortion[115]``,
+                                                          in the coding datapath
+from the palette input register              +21.2        ``blk_pixels[126]`` to ``level_sum[94]``
+``blk_*`` outputs                            +96.95       ``blk_data[22]`` (release 1.4: +108.90)
+all outputs                                  +87.3        ``rst_n`` to ``blk_valid``
+============================================ ============ ===========================================
 
 Constraints of release 3.0
 --------------------------
@@ -2980,11 +3038,58 @@ copy as the design and its synthesis, and times the scan ports in shift mode
 as release 1.1's configuration does. Its macro entry for the line store names
 our model, and its goal is at most 70,000 placed cells. Its ``[frozen]``
 table keeps ports, pins, pin order and outline, with M8, M9 and V8 as its
-layers, against release 1.4's final database
-(``build/pme_metal/6_final.odb``), which carries its own 256 x 64 masters.
-Release 1.4's DEF names a macro that the derivative does not load, so the
-check could not read it (review W1). The closing figures (timing, IR drop,
-cell count and power) are in the closing run's record.
+layers. Release 1.4's DEF names a macro that the derivative does not load,
+so the check could not read it as a start (review W1), and the sign-off's
+reader also refuses the router's own database of release 1.4 (schema
+revision 0.139, where it reads up to 0.129). The start is therefore a
+database that ``flow/start_db.tcl`` writes from release 1.4's final DEF with
+release 1.4's own macros (``build/pme_metal/6_final_start.odb``), so it
+carries their 256 x 64 masters.
+
+``make signoff-wide`` runs the sign-off and then the project's own checks on
+the derivative: the spare report, the floorplan and withdrawn-macro checks,
+the SLVT share, the scan shift, the four-state reset simulation, the
+lockstep, the pin orders against ``doc/pins/`` and the models against their
+port tables (``make wide-read-views``).
+
+Closing figures of release 3.0
+------------------------------
+
+The closing run (r37) built all six configurations from a clean checkout and
+gave SIGNOFF PASS for each, and the release run on its build passed too
+(r38). The derivative's figures, against release 1.4's closing run (r24):
+
+=================================== ========================== ==========================
+figure                              release 1.4 (r24)          release 3.0 (r37)
+=================================== ========================== ==========================
+setup at SS, ``func``               +25.6 ps                   +18.3 ps
+hold at FF, ``func``                +8.0 ps                    +7.8 ps
+setup at SS, ``shift``              +711.7 ps                  +360.3 ps
+hold at FF, ``shift``               +8.0 ps                    +7.8 ps
+placed cells (goal at most 70,000)  64,345, 512 of them spares 63,779, 736 of them spares
+cell area                           8,764.5 um2                8,963.9 um2
+routed wire                         739,653 um                 853,449 um
+workload power at TT (sign-off)     33.96 mW                   30.62 mW
+static IR drop, VDD and VSS         0.44% and 0.43%            0.63% (4.43 mV) and
+                                                               0.69% (4.81 mV)
+SLVT share, final DEF               22.1%                      17.1% (21.2% in synthesis)
+die                                 43,069 um2                 43,069 um2
+=================================== ========================== ==========================
+
+Both workload figures hold the same 22.8 mW SRAM estimate, so the 3.3 mW
+between them lies in the cells and in the macros' own Liberty power, where
+the derivative has 6 macros instead of 18.
+
+=================================== ==================================================
+check                               result in run r37
+=================================== ==================================================
+testbench                           16 cycles a block, 3 from the read to the bus and
+                                    13 from the bus to the commit
+line and branch coverage            701 of 701 lines, 249 of 249 branches
+mutants, general and control draws  28 of 30 caught (see *Surviving mutants*), 20 of 20
+DRC, LVS, equivalence, ``rtl``,     pass
+``gatesim``, ``frozen``
+=================================== ==================================================
 
 Verification
 ============
@@ -3279,6 +3384,18 @@ the values that they would load at edge 8, and nothing reads them before edge
 mutant is a timing change only. We list it as a weakness of the testbench: a
 clock inverted at a stage gate is caught only where the stage's inputs change
 in that half cycle.
+
+Release 3.0's general draw left two survivors of 30 (run r37). Survivor 14
+is the same clock inversion at ``u_coder.u_cost.choice_gate[7]``, with the
+same explanation. Survivor 16 holds ``write_p0`` at 1 in the logic of
+``we_p0`` in ``u_line_store``, so every read of buffer 0 also writes the row
+that it reads, with the last write data. The macro returns the row before it
+writes (read first), and every row is written whole again before it is next
+read, so no port shows it. The lockstep compares the line store's accesses
+with release 1.4's, and its self-test shows it failing on a copy whose reads
+of buffer 0 write in the same way (``tests/cases/wide/read_writes.patch``).
+That comparison is the better test that this mutant got. The mutant itself
+is drawn by the sign-off, which does not run the lockstep.
 
 Release 1.0's two survivors (the test enable of the palette's gate 1 stuck at
 1, and ``distinct[0]`` of the history stuck at 1) were answered by proof in

@@ -42,6 +42,13 @@ r28   none     grade RTL, layout      +13.9        0        +7.3      0         
 r29   none     grade, whole sign-off  +13.9        0        +7.3      0          0     9,032          ``r29-grade-signoff.rst``
 r30   8170ff6  clean build, all five  +6.0         0        +6.7      0          0     9,055          ``r30-closing-signoff.rst``
 r31   485cb2a  2.0 release run        +6.0         0        +6.7      0          0     9,055          ``r31-release.rst``
+r32   cd20ef4  3.0 trial, placement   +30.2        0        +21.2     82,776     n/a   8,810          ``r32-wide-trial.rst``
+r33   7dac71f  3.0 channels blocked   +30.5        0        +23.5     20,326     n/a   8,647          ``r33-wide-channels.rst``
+r34   7dac71f  3.0 split, placement   +27.2        0        +19.9     short      n/a   8,957          ``r34-wide-split.rst``
+r35   none     3.0 line-store region  +28.7        0        n/a       29.4% die  n/a   8,855          ``r35-wide-line-region.rst``
+r36   7dac71f  3.0 routed, no spares  +13.2        0        +7.2      0          0     8,835          ``r36-wide-routed.rst``
+r37   3f292c0  clean build, all six   +18.3        0        +7.8      0          0     8,964          ``r37-closing-signoff.rst``
+r38   3f292c0  3.0 release run        +18.3        0        +7.8      0          0     8,964          ``r38-release.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
@@ -92,3 +99,11 @@ signoff`` that signed off all five configurations, and r31 its release run on
 r30's build. Their figures are the grade's, and release 1.1 to 1.4's figures
 in r30 equal those recorded before.
 
+r32 to r36 are release 3.0's runs at 943 ps with the derivative's own layout.
+Their overflow column gives the global-route probe's tracks over the adjusted
+capacity at placement (r34 had 9,022 gcell edges short of free tracks; r35
+is given as the share of the die above what routing can fill), and their
+figures before r36 are the flow's estimates at placement with ideal clocks.
+r36's are the sign-off's timing items on the routed layout. r37 is the
+closing run of release 3.0, a clean checkout built by ``make signoff`` with
+all six configurations, and r38 its release run.

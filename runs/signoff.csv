@@ -79,3 +79,19 @@ pme-spare,setup_slack_ns,0.025619
 pme-spare,synth_cells,56005
 pme-spare,timed_endpoints,33317
 pme-spare,wire_length_um,739553
+pme-wide,bench_bus_to_commit_cycles,13
+pme-wide,bench_cycles_per_block,16
+pme-wide,bench_read_to_bus_cycles,3
+pme-wide,cell_area_um2,8963.92
+pme-wide,core_area_um2,41878.8
+pme-wide,die_area_um2,43069.5
+pme-wide,excepted_endpoints,2072
+pme-wide,exceptions,19
+pme-wide,hold_slack_ns,0.007848
+pme-wide,max_delays_ns,0.943
+pme-wide,period_ns,0.943
+pme-wide,power_mw,30.6215
+pme-wide,setup_slack_ns,0.018299
+pme-wide,synth_cells,56740
+pme-wide,timed_endpoints,34641
+pme-wide,wire_length_um,853449
