@@ -373,7 +373,9 @@ raises SOS_LATE. The writer does not restart the slice.
 ``pix_ready`` comes from a flip-flop ANDed with the synchronized core reset. It
 is 0 while the core is in reset, until the core has received a configuration
 with ``ENABLE`` = 1, and whenever accepting a pixel would write into a buffer that
-the reader has not yet drained. No pixel is ever dropped, except those discarded
+the reader has not yet drained. While the writer waits for ``pix_sos``,
+``pix_ready`` is 0 until the buffer that the next slice starts in is drained,
+whatever ``pix_sos`` is. No pixel is ever dropped, except those discarded
 while waiting for ``pix_sos``. The cycle in which ``pix_ready`` rises again after
 a stall is not specified. With pixels offered every cycle and ``fifo_ready``
 held at 1, the block rate is one block every 16 cycles.
@@ -632,8 +634,9 @@ The core sends a snapshot of its error events since the previous snapshot,
 BLOCKS, WINS and the FIFO level by a handshake that repeats continuously. Each
 snapshot updates BLOCKS, WINS and FIFO_LEVEL and ORs the events into ERRORS. A
 value read is at most 32 ``hclk`` cycles old, and an error event appears in
-ERRORS within 32 ``hclk`` cycles, as long as the core is out of reset.
-CONFIGURED crosses as a level and follows the core within 3 ``hclk`` cycles.
+ERRORS within 32 ``hclk`` cycles, as long as ``clk`` runs and the core is out of
+reset. CONFIGURED crosses as a level and follows the core's configured flag,
+which a core reset clears at its first ``clk`` edge, within 3 ``hclk`` cycles.
 
 When requests meet
 ==================
@@ -652,7 +655,9 @@ When requests meet
        128. The block former decides four edges before ``blk_valid``, and
        counts the previous block as in flight until its ``mode_valid`` edge,
        or one edge longer when pattern mode wins it and its entry is on its
-       way into the level. Full pairs wait, the writer stops and
+       way into the level. At a decision the level is the one before that
+       edge, so a winning block counts at decisions up to its edge 14 and its
+       entry in the level from edge 15. Full pairs wait, the writer stops and
        ``pix_ready`` falls. Nothing is lost, and traffic resumes as ``fifo_ready`` pops
        entries.
    * - Apply while a slice is in flight
@@ -686,7 +691,8 @@ When requests meet
      - OKAY with no wait states. BLOCKS, WINS and FIFO_LEVEL read the last
        snapshot taken before the reset until the first one after it, which
        reads 0. CONFIGURED reads 0. BUSY reads 1 while a resend waits for the
-       core.
+       core. A core reset acts on CONFIGURED and BUSY from its first ``clk``
+       edge, so while ``clk`` is stopped they keep their values.
    * - AHB write or APPLY while the core is in reset
      - Written normally. The transfer waits until the core leaves reset.
    * - ``nbr_valid`` early (sampled at edge 0 of a block or before it)
@@ -740,7 +746,8 @@ When requests meet
        pixel, block, mode and FIFO traffic goes on. A configuration transfer
        cut short may still complete in the core with the unchanged crossing
        register. Events of a snapshot in flight can appear in ERRORS after the
-       reset.
+       reset. An event raised while ``hresetn`` is low appears in ERRORS within
+       32 ``hclk`` cycles after ``hresetn`` rises.
    * - ``hresetn`` alone, with ``PATTERN_OFF`` applied
      - CTRL returns to 0, but the core keeps its applied set, ``PATTERN_OFF``
        included, and later slices are still decided under it. Any APPLY sends

@@ -91,9 +91,10 @@ block at that edge when all of the following hold:
 * the FIFO has room: the FIFO level plus the earlier blocks still in flight
   is at most 127. A block is in flight from its issue at edge -4 to its edge
   13, when ``mode_valid`` rises, and a block that pattern mode wins stays in
-  flight one edge more, until its FIFO entry (pushed at edge 13) is counted
-  in the level at edge 14. A block that loses leaves no entry and is out of
-  flight after edge 13.
+  flight one edge more, to its edge 14. At a decision the level is the one
+  before that edge, so the entry pushed at edge 13 counts in the level from
+  edge 15. A block that loses leaves no entry and is out of flight after
+  edge 13.
 
 Because the next block can be issued at this block's edge 12, at most one
 earlier block is in flight at an issue. Counting it keeps the level at or
