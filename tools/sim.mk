@@ -5,7 +5,7 @@ SIM_FOUR_STATE   = poppy sim --threads 4 --build-threads 4
 SIM_GATE_OPTIONS = -nospecify
 SIM_SEED        ?= 1
 SIM_TIMEOUT     ?= 1800
-SIMCHECK_DIR     = build/simchecks
+SIMCHECK_DIR    ?= build/simchecks
 
 # Models
 FLOW_HOME        ?= /opt/orfs/flow
