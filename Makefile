@@ -24,7 +24,7 @@ export PIN_HOR_LAYER PIN_VER_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PDN_TOP_LAYER PLACE_DENSITY SCAN_CHAINS
 export FAST_LIBS UNCLOCKED_SPARES CTS_START CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SRAM_CLOCK_BUFFER
 export SCAN_SKEW_COST SCAN_SKEW_ALLOWANCE
-export SETUP_MARGIN LATE_REPAIR_OPTIONS HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+export SETUP_MARGIN PLACE_VT_MARGIN LATE_REPAIR_OPTIONS HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 export MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS RCX_RULES FILL_CELLS FINAL_SOURCE ECO_SPEF
 export KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY VIEW_DIR VIEW_SDC PORT_TABLE_DETAIL
 
@@ -53,12 +53,15 @@ help:
 	@echo "make handoff     copies the built views from $(VIEW_DIR) into $(HANDOFF_DIR)"
 	@echo "make read-views  reads the committed views afresh: port timing, GDS outline and layers, SDC"
 	@echo "make picture-final  $(BUILD_DIR)/6_final.png"
-	@echo "make signoff     every stage to GDS and views, the whole sign-off and the project's checks"
+	@echo "make signoff     releases 1.5, 2.1 and 3.1: every stage to GDS and views, the whole sign-off and the project's checks"
+	@echo "make signoff-history  the same for releases 1.1 to 1.4 as they stand"
 	@echo "make early       early sign-off on 3_place.def"
 	@echo "make ci-flow     the flow through placement with its checks"
-	@echo "make ci          make test and make ci-flow together, for make -j as in .ci/run"
+	@echo "make ci          make test, the benches and the flows of releases 1.5, 2.1 and 3.1 through placement, for make -j as in .ci/run"
 	@echo "make test        cases, own checks, four-state reset check and the bench sign-off"
 	@echo "make equiv       equivalence of NETLIST (default the placed one) with the RTL, in functional mode"
+	@echo "make cdc-status-probe  the status crossing's load condition on release 1.5's RTL (grade-, wide- likewise;"
+	@echo "                 -selftest: the probe and the testbench must fail without the mend)"
 	@echo "make power-groups  workload power by group of the routed layout: $(REPORT_DIR)/power_groups.txt"
 
 # Stage stamps
@@ -174,8 +177,8 @@ $(STAMP_DIR)/3_2_gplace.md5: $(BUILD_DIR)/3_1_scan.odb FORCE
 $(BUILD_DIR)/3_2_gplace.odb: $(STAMP_DIR)/3_2_gplace.md5
 	$(call run,$(PNR_RUN) flow/global_place.tcl,3_2_gplace)
 
-PLACE_INPUTS   = $(BUILD_DIR)/3_2_gplace.odb flow/place.tcl $(LAYOUT_COMMON)
-PLACE_SETTINGS = SLVT_MAX_PCT $(LAYOUT_SETTINGS)
+PLACE_INPUTS   = $(BUILD_DIR)/3_2_gplace.odb flow/place.tcl flow/threshold_recovery.tcl $(LAYOUT_COMMON)
+PLACE_SETTINGS = SLVT_MAX_PCT PLACE_VT_MARGIN $(LAYOUT_SETTINGS)
 
 place: $(BUILD_DIR)/3_place.odb
 
@@ -356,12 +359,17 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record records the run's figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Release 1.2 is a functional ECO on this build's routed database, and release 1.3 adds spare
-# cells to release 1.2's, and release 1.4 changes release 1.3's metal. Release 2.0, the 1.2 GHz
-# grade, and release 3.0, the wide-word derivative, are layouts of their own. Their sign-offs
-# follow (signoff-eco in eco/eco.mk, signoff-spare in eco/spare.mk, signoff-metal in
-# eco/metal.mk, signoff-grade in grade/grade.mk, signoff-wide in wide/wide.mk).
-signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPORT_DIR)/4_cts_clock_tree.txt
+# The releases on offer are 1.5, 2.1 and 3.1, each a layout of its own from the mended sources
+# (signoff-cdc in cdc/cdc.mk, signoff-grade in grade/grade.mk, signoff-wide in wide/wide.mk). Their
+# frozen checks compare against release 1.4's layout, which this build's flow, release 1.2's
+# functional ECO, release 1.3's spare stage and release 1.4's metal-only stage still make. The
+# three run side by side, each layout on the flow's threads and each sign-off on SIGNOFF_JOBS.
+signoff:
+	$(MAKE) --no-print-directory --keep-going -j 3 --output-sync=target signoff-cdc signoff-grade signoff-wide
+
+# Sign-off of releases 1.1 to 1.4 as they stand, with the status crossing's fault
+.PHONY: signoff-history
+signoff-history: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPORT_DIR)/4_cts_clock_tree.txt
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def NETLIST=$(BUILD_DIR)/6_final.v \
@@ -370,8 +378,6 @@ signoff: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(BUILD_DIR)/6_final.png $(REPOR
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
-	$(MAKE) --no-print-directory signoff-wide || status=1; \
 	exit $$status
 
 # Early sign-off of the placed layout
@@ -439,8 +445,10 @@ ci-flow: $(BUILD_DIR)/3_place.odb early equiv checks
 # Tests and flow together, for make -j. The bench run is named ahead of the other tests so that
 # it starts at once beside the flow, since the two take about as long.
 .PHONY: ci
-ci: ci-flow grade-ci-flow wide-ci-flow bench test eco-bench metal-bench grade-bench grade-lockstep grade-lockstep-selftest \
-    wide-bench wide-lockstep wide-lockstep-selftest
+ci: cdc-ci-flow grade-ci-flow wide-ci-flow bench test eco-bench metal-bench cdc-bench cdc-reset-x \
+    cdc-status-probe cdc-status-probe-selftest grade-bench grade-status-probe grade-status-probe-selftest \
+    grade-lockstep grade-lockstep-selftest wide-bench wide-status-probe wide-status-probe-selftest \
+    wide-lockstep wide-lockstep-selftest
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -495,6 +503,7 @@ include tools/size.mk
 include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk
+include cdc/cdc.mk
 include grade/grade.mk
 include wide/wide.mk
 

@@ -102,6 +102,9 @@ SCAN_SKEW_COST      = 2
 SCAN_SKEW_ALLOWANCE = 5
 # Margins of the repairs (ps). SRAM inputs get theirs on top of the general hold margin.
 SETUP_MARGIN      = 0
+# Setup slack (ps) that an SLVT cell must keep at placement to go back to LVT after the repair
+# (flow/threshold_recovery.tcl), no recovery if empty
+PLACE_VT_MARGIN =
 # Options of the setup repairs from the clock tree on. Empty, a repair sizes all cells together,
 # on paths that met too. The router's option for failing paths alone is in tools/tools.mk.
 LATE_REPAIR_OPTIONS =

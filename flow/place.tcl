@@ -17,6 +17,10 @@ detailed_placement
 # Hold is left to the stage after the clock tree, whose latencies it depends on.
 estimate_parasitics -placement
 repair_timing -setup
+if {$::env(PLACE_VT_MARGIN) ne ""} {
+    source flow/threshold_recovery.tcl
+    recover_thresholds $::env(PLACE_VT_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 

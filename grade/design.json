@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=slices",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset +then=status_crossing",
       "+test=neighbor",
       "+test=fifo_full",
       "+test=history",

@@ -23,15 +23,15 @@ GRADE_SRC_INPUTS = $(shell find $(addprefix $(GRADE_CASES)/,$(GRADE_RUNS)) -type
 grade-src: $(GRADE_SRC)/.patched
 
 $(GRADE_STAMP_DIR)/grade_src.md5: private STAMP_DIR = $(GRADE_STAMP_DIR)
-$(GRADE_STAMP_DIR)/grade_src.md5: $(METAL_SRC)/.patched FORCE
-	$(call stamp,$(METAL_SRC)/.patched $(GRADE_SRC_INPUTS) $(METAL_SRC_INPUTS) $(ECO_SRC_INPUTS),GRADE_PATCHES GRADE_NEW_RTL GRADE_RUNS)
+$(GRADE_STAMP_DIR)/grade_src.md5: $(CDC_SRC)/.patched FORCE
+	$(call stamp,$(CDC_SRC)/.patched $(GRADE_SRC_INPUTS) $(CDC_SRC_INPUTS) $(METAL_SRC_INPUTS) $(ECO_SRC_INPUTS),GRADE_PATCHES GRADE_NEW_RTL GRADE_RUNS)
 
 # A patch whose hunk does not apply exactly, with no fuzz, stops the recipe and leaves no
 # .patched mark, so the next make starts the copy afresh.
 $(GRADE_SRC)/.patched: $(GRADE_STAMP_DIR)/grade_src.md5
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
-	rsync -a --exclude=__pycache__ --exclude=.patched $(METAL_SRC)/ $(GRADE_SRC)/
+	rsync -a --exclude=__pycache__ --exclude=.patched $(CDC_SRC)/ $(GRADE_SRC)/
 	for run in $(GRADE_RUNS); do \
 	    if [ ! -f $(GRADE_CASES)/$$run/script.mem ]; then echo "ERROR: $(GRADE_CASES)/$$run has no cases"; exit 1; fi; \
 	    if [ -e $(GRADE_SRC)/tests/cases/$$run ]; then echo "ERROR: $(GRADE_CASES)/$$run has the name of a case folder"; exit 1; fi; \
@@ -51,13 +51,16 @@ $(GRADE_SRC)/.patched: $(GRADE_STAMP_DIR)/grade_src.md5
 # The grade's flow settings: its constraints, release 1.1's die and release 1.4's pins
 GRADE_DIE       = 459.702 93.690
 GRADE_PIN_TABLE = grade/pins.tsv
-# Setup repair from the clock tree on changes the cells of failing paths alone, so that SLVT goes
-# only where it is needed.
+# Setup repair from the clock tree on changes the cells of failing paths alone, and after the
+# repair at placement every SLVT cell that keeps GRADE_VT_MARGIN (ps) of slack goes back to LVT, so
+# that SLVT goes only where it is needed.
 GRADE_LATE_REPAIR = $(REPAIR_FAILING_PATHS)
+GRADE_VT_MARGIN   = 40
 GRADE_RTL_FILES = $(addprefix $(GRADE_SRC)/,$(sort $(wildcard rtl/*.v))) $(addprefix $(GRADE_SRC)/rtl/,$(GRADE_NEW_RTL))
 GRADE_FUNC_SDC  = constraints/pme_1200_func.sdc
-GRADE_HANDOFF   = views/release-2.0
+GRADE_HANDOFF   = views/release-2.1
 GRADE_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_BUILD_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
+                  PLACE_VT_MARGIN=$(GRADE_VT_MARGIN) \
                   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=constraints/pme_1200_shift.sdc \
                   FLOORPLAN_DIE="$(GRADE_DIE)" PIN_TABLE=$(GRADE_PIN_TABLE) LATE_REPAIR_OPTIONS=$(GRADE_LATE_REPAIR) \
                   SPARE_ROUTED=0 SPARE_STAGE=3_3_spare CTS_START=3_3_spare UNCLOCKED_SPARES='spare_g*_sdfh_*/CLK' \
@@ -129,7 +132,7 @@ grade-report:
 # the withdrawn macro, the SLVT share and the scan shift through every chain
 grade-checks:
 	$(GRADE_MAKE) checks FLOORPLAN_DEF=$(GRADE_BUILD_DIR)/6_final.def NETLIST=$(GRADE_BUILD_DIR)/6_final.v \
-	    SCAN_ORDER=4_cts_scan_chains FLOORPLAN_CHECK_OPTIONS="--die $(GRADE_DIE)"
+	    SCAN_ORDER=4_cts_scan_chains FLOORPLAN_CHECK_OPTIONS="--die $(GRADE_DIE)" SIMCHECK_DIR=$(GRADE_BUILD_DIR)/simchecks
 	python3 scripts/check_vt_share.py $(GRADE_BUILD_DIR)/6_final.def
 
 # The grade keeps release 1.4's pins, so every die edge's pin order is the committed one.

@@ -19,9 +19,9 @@ GRADE_COPY_FAULT     = tests/cases/grade/copy_swapped.patch
 
 .PHONY: grade-reference-rtl grade-lockstep grade-lockstep-selftest grade-reset-x
 
-grade-reference-rtl: metal-src
+grade-reference-rtl: cdc-src
 	rm -rf $(GRADE_REFERENCE_RTL)
-	python3 scripts/rename_modules.py --prefix reference_ --out $(GRADE_REFERENCE_RTL) $(METAL_RTL_FILES)
+	python3 scripts/rename_modules.py --prefix reference_ --out $(GRADE_REFERENCE_RTL) $(CDC_RTL_FILES)
 
 grade-lockstep: grade-src grade-reference-rtl
 	tools/run_lockstep.sh $(GRADE_LOCKSTEP_DIR)/run $(GRADE_REFERENCE_RTL) $(GRADE_RTL_FILES)
@@ -76,4 +76,4 @@ GRADE_NEW_RTL_FILES = $(addprefix $(GRADE_SRC)/rtl/,$(GRADE_NEW_RTL))
 
 grade-reset-x: grade-src
 	$(MAKE) --no-print-directory reset-x RESET_X_REPLACEMENTS="$(filter-out $(GRADE_NEW_RTL_FILES),$(GRADE_RTL_FILES))" \
-	    RESET_X_ADDITIONS="$(GRADE_NEW_RTL_FILES)"
+	    RESET_X_ADDITIONS="$(GRADE_NEW_RTL_FILES)" SIMCHECK_DIR=$(GRADE_BUILD_DIR)/simchecks

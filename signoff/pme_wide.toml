@@ -135,8 +135,9 @@ reason = "word-aligned registers of at most 12 bits; htrans[0] does not change h
 # Crossings between clk and hclk, as the specification's Clocks section describes them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.ack", "u_config_cdc.configured", "u_config_cdc.req", "u_status_cdc.ack", "u_status_cdc.req"]
-reason = "the requests and acknowledges of both four-phase handshakes, and the configured level, each into a pme_sync2"
+from = ["u_config_cdc.ack", "u_config_cdc.configured", "u_config_cdc.req", "u_status_cdc.ack", "u_status_cdc.core_reset",
+        "u_status_cdc.drop", "u_status_cdc.dropped", "u_status_cdc.req"]
+reason = "the requests and acknowledges of both four-phase handshakes, the status crossing's drop handshake and core reset flag, and the configured level, each into a pme_sync2"
 
 [[crossing]]
 scheme = "qualified"
@@ -168,46 +169,46 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion of the core reset through the synchronizer's clear; synchronous release"
 
-# Release 3.0 hand-off views, committed under views/release-3.0/, each equal to the one that make
+# Release 3.1 hand-off views, committed under views/release-3.1/, each equal to the one that make
 # wide-layout builds, from release 1.3's model writer
 # abstract of the routed block
 [[rebuilt]]
-committed = "views/release-3.0/pme.lef"
+committed = "views/release-3.1/pme.lef"
 built = "build/pme_wide/views/pme.lef"
 
 # timing model at the slow corner
 [[rebuilt]]
-committed = "views/release-3.0/pme_slow.lib"
+committed = "views/release-3.1/pme_slow.lib"
 built = "build/pme_wide/views/pme_slow.lib"
 
 # timing model at the fast corner
 [[rebuilt]]
-committed = "views/release-3.0/pme_fast.lib"
+committed = "views/release-3.1/pme_fast.lib"
 built = "build/pme_wide/views/pme_fast.lib"
 
 # functional constraints as written
 [[rebuilt]]
-committed = "views/release-3.0/pme_func.sdc"
+committed = "views/release-3.1/pme_func.sdc"
 built = "build/pme_wide/views/pme_func.sdc"
 
 # shift constraints as written
 [[rebuilt]]
-committed = "views/release-3.0/pme_shift.sdc"
+committed = "views/release-3.1/pme_shift.sdc"
 built = "build/pme_wide/views/pme_shift.sdc"
 
 # flat port timing at the slow corner, which the slow model is read against
 [[rebuilt]]
-committed = "views/release-3.0/pme_ports_slow.tsv"
+committed = "views/release-3.1/pme_ports_slow.tsv"
 built = "build/pme_wide/views/pme_ports_slow.tsv"
 
 # flat port timing at the fast corner, which the fast model is read against
 [[rebuilt]]
-committed = "views/release-3.0/pme_ports_fast.tsv"
+committed = "views/release-3.1/pme_ports_fast.tsv"
 built = "build/pme_wide/views/pme_ports_fast.tsv"
 
 # scan chain order for the test program
 [[rebuilt]]
-committed = "views/release-3.0/pme_scan_chains.tsv"
+committed = "views/release-3.1/pme_scan_chains.tsv"
 built = "build/pme_wide/views/pme_scan_chains.tsv"
 
 # A drop-in of release 1.4: the same ports, pin shapes, pin order and outline, and the same

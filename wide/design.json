@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=slices +then=../../../../pme_wide/src/tests/cases/wide_widths",
       "+test=core_reset +then=../../../../pme_wide/src/tests/cases/wide_resets",
-      "+test=fabric_reset",
+      "+test=fabric_reset +then=status_crossing",
       "+test=neighbor",
       "+test=fifo_full +then=../../../../pme_wide/src/tests/cases/wide_rows",
       "+test=history",

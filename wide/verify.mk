@@ -26,9 +26,9 @@ WIDE_ROW_FAULT      = tests/cases/wide/row_write_late.patch
 
 .PHONY: wide-reference-rtl wide-lockstep wide-lockstep-selftest wide-reset-x
 
-wide-reference-rtl: metal-src
+wide-reference-rtl: cdc-src
 	rm -rf $(WIDE_REFERENCE_RTL)
-	python3 scripts/rename_modules.py --prefix reference_ --out $(WIDE_REFERENCE_RTL) $(METAL_RTL_FILES)
+	python3 scripts/rename_modules.py --prefix reference_ --out $(WIDE_REFERENCE_RTL) $(CDC_RTL_FILES)
 
 wide-lockstep: wide-src wide-reference-rtl
 	tools/run_lockstep_wide.sh $(WIDE_LOCKSTEP_DIR)/run $(WIDE_REFERENCE_RTL) $(WIDE_RTL_FILES) $(WIDE_SIM_MODELS)
@@ -92,4 +92,4 @@ WIDE_NEW_RTL_FILES = $(addprefix $(WIDE_SRC)/rtl/,$(WIDE_NEW_RTL))
 
 wide-reset-x: wide-src
 	$(MAKE) --no-print-directory reset-x RESET_X_REPLACEMENTS="$(filter-out $(WIDE_NEW_RTL_FILES),$(WIDE_RTL_FILES))" \
-	    RESET_X_ADDITIONS="$(WIDE_NEW_RTL_FILES) $(WIDE_SIM_MODELS)"
+	    RESET_X_ADDITIONS="$(WIDE_NEW_RTL_FILES) $(WIDE_SIM_MODELS)" SIMCHECK_DIR=$(WIDE_BUILD_DIR)/simchecks

@@ -25,15 +25,15 @@ WIDE_SRC_INPUTS = $(if $(WIDE_RUNS),$(shell find $(addprefix $(WIDE_CASES)/,$(WI
 wide-src: $(WIDE_SRC)/.patched
 
 $(WIDE_STAMP_DIR)/wide_src.md5: private STAMP_DIR = $(WIDE_STAMP_DIR)
-$(WIDE_STAMP_DIR)/wide_src.md5: $(METAL_SRC)/.patched FORCE
-	$(call stamp,$(METAL_SRC)/.patched $(WIDE_SRC_INPUTS) $(METAL_SRC_INPUTS) $(ECO_SRC_INPUTS),WIDE_PATCHES WIDE_NEW_RTL WIDE_REMOVED_RTL WIDE_RUNS)
+$(WIDE_STAMP_DIR)/wide_src.md5: $(CDC_SRC)/.patched FORCE
+	$(call stamp,$(CDC_SRC)/.patched $(WIDE_SRC_INPUTS) $(CDC_SRC_INPUTS) $(METAL_SRC_INPUTS) $(ECO_SRC_INPUTS),WIDE_PATCHES WIDE_NEW_RTL WIDE_REMOVED_RTL WIDE_RUNS)
 
 # A patch whose hunk does not apply exactly, with no fuzz, stops the recipe and leaves no
 # .patched mark. The patch set empties the file that it removes, and -E deletes it.
 $(WIDE_SRC)/.patched: $(WIDE_STAMP_DIR)/wide_src.md5
 	rm -rf $(WIDE_SRC)
 	mkdir -p $(WIDE_SRC)
-	rsync -a --exclude=__pycache__ --exclude=.patched $(METAL_SRC)/ $(WIDE_SRC)/
+	rsync -a --exclude=__pycache__ --exclude=.patched $(CDC_SRC)/ $(WIDE_SRC)/
 	for run in $(WIDE_RUNS); do \
 	    if [ ! -f $(WIDE_CASES)/$$run/script.mem ]; then echo "ERROR: $(WIDE_CASES)/$$run has no cases"; exit 1; fi; \
 	    if [ -e $(WIDE_SRC)/tests/cases/$$run ]; then echo "ERROR: $(WIDE_CASES)/$$run has the name of a case folder"; exit 1; fi; \
@@ -64,7 +64,7 @@ WIDE_RTL_FILES    = $(addprefix $(WIDE_SRC)/,$(filter-out $(addprefix rtl/,$(WID
                     $(addprefix $(WIDE_SRC)/rtl/,$(WIDE_NEW_RTL))
 WIDE_FUNC_SDC     = constraints/pme_wide_func.sdc
 WIDE_SHIFT_SDC    = constraints/pme_wide_shift.sdc
-WIDE_HANDOFF      = views/release-3.0
+WIDE_HANDOFF      = views/release-3.1
 
 # Floorplan of the derivative (flow/floorplan_wide.tcl). The lower pair's channel is centred on
 # the pixel pins, the upper pair stands west of it, and the hclk logic has a band of its own at the
@@ -167,7 +167,7 @@ wide-read-views:
 
 # Scan shift through every chain of the final netlist, with the 256x256 model
 wide-scan-shift:
-	SIM_EXTRA_MODELS=sim/fakeram7_256x256.v tools/run_scan_shift.sh $(WIDE_BUILD_DIR)/6_final.v \
+	SIMCHECK_DIR=$(WIDE_BUILD_DIR)/simchecks SIM_EXTRA_MODELS=sim/fakeram7_256x256.v tools/run_scan_shift.sh $(WIDE_BUILD_DIR)/6_final.v \
 	    $(WIDE_BUILD_DIR)/4_cts_scan_chains.tsv $(WIDE_REPORTS)/4_cts_scan_chains.txt
 
 # Floorplan and scan targets, both withdrawn macros, the SLVT share and the scan shift
