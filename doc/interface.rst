@@ -745,9 +745,14 @@ When requests meet
        read 0 until the next snapshot. The core keeps its configuration and
        pixel, block, mode and FIFO traffic goes on. A configuration transfer
        cut short may still complete in the core with the unchanged crossing
-       register. Events of a snapshot in flight can appear in ERRORS after the
-       reset. An event raised while ``hresetn`` is low appears in ERRORS within
-       32 ``hclk`` cycles after ``hresetn`` rises.
+       register. A snapshot in flight is taken after the reset, so its events
+       appear in ERRORS. An event raised while ``hresetn`` is low appears in
+       ERRORS within 32 ``hclk`` cycles after ``hresetn`` rises.
+   * - ``rst_n`` and ``hresetn`` asserted together
+     - The snapshot in flight is dropped. BLOCKS, WINS and FIFO_LEVEL read 0
+       until the first snapshot after the core reset, and ERRORS holds no
+       event from before the resets. At power-up both resets must be asserted
+       together for at least four ``hclk`` cycles with both clocks running.
    * - ``hresetn`` alone, with ``PATTERN_OFF`` applied
      - CTRL returns to 0, but the core keeps its applied set, ``PATTERN_OFF``
        included, and later slices are still decided under it. Any APPLY sends

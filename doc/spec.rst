@@ -597,7 +597,7 @@ Clocks
 
 ``clk`` (943 ps) runs every unit except the register file. ``hclk`` (2.5 ns,
 asynchronous to ``clk``) runs the AHB-Lite slave and the register file. Two
-signals cross between them, each through ``pme_sync2`` two-flop synchronizers
+transfers cross between them, each through ``pme_sync2`` two-flop synchronizers
 with no reset:
 
 * The configuration goes from ``hclk`` to ``clk`` as one set. An apply loads a
@@ -615,6 +615,29 @@ from the crossing register and from the snapshot register are held to one
 ``clk`` period by a data-path-only maximum delay, because the data is stable for
 at least two cycles of the receiving clock before the synchronized request
 loads it. The two clocks are otherwise asynchronous groups.
+
+The snapshot register changes only when a transfer starts, with the request
+and the synchronized acknowledge both low, and the status handshake is built so
+that no reset opens a transfer early:
+
+* A core reset starts no transfer and lets one already requested finish, so
+  the register file keeps the last snapshot taken before the reset until the
+  first one after it. The request has no reset.
+* ``hresetn`` holds a raised acknowledge and keeps a low one low. A transfer
+  that it interrupts is taken after the release, so no snapshot and no error
+  event is lost.
+* With both resets asserted, the ``hclk`` side raises drop. It then loads
+  nothing and clears its acknowledge, and the core withdraws its request and
+  answers with dropped once its own reset has ended. drop ends on that answer,
+  and no sooner than three ``hclk`` edges after the two resets stop
+  overlapping, so that an answer left from an earlier drop has left its
+  synchronizer. The snapshot in flight is discarded, as a core reset discards
+  unsent events and a fabric reset clears ERRORS.
+
+The drop also brings the crossing to a known state after power-up, from any
+contents of its flip-flops. For that, both resets must be asserted together for
+at least four ``hclk`` cycles with both clocks running. drop, dropped and the
+core's reset flag each cross through their own ``pme_sync2``.
 
 The ``clk`` root is in the middle of the south edge. The SRAM clock pins hang on
 the register tree, and the port registers along the south edge are balanced to
@@ -677,10 +700,12 @@ the configuration is resent (if APPLIED is set), and the writer waits for a
 ``hclk`` (as the AMBA AHB-Lite protocol specification requires), so the slave
 uses it directly as a synchronous reset and takes a transfer in the first cycle
 after release. A fabric reset alone returns the register file to its reset
-values, clears ERRORS and APPLIED and returns the ``hclk`` side of both
-handshakes to idle. It never changes the core's configuration, and pixel
-traffic goes on. The crossing register has no reset, so a configuration transfer
-cut short by ``hresetn`` can still complete in the core with the unchanged set.
+values, clears ERRORS and APPLIED and returns the ``hclk`` side of the
+configuration handshake to idle. The status handshake's acknowledge can fall
+but not rise while ``hresetn`` is low, as *Clocks* describes. A fabric reset
+never changes the core's configuration, and pixel traffic goes on. The crossing
+register has no reset, so a configuration transfer cut short by ``hresetn`` can
+still complete in the core with the unchanged set.
 
 A clock gate's enable includes its group's reset and clear, so every gated
 register with a reset value sees the reset. The history valid bits depend on
