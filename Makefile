@@ -363,8 +363,13 @@ SIGNOFF_FLAGS ?=
 # (signoff-cdc in cdc/cdc.mk, signoff-grade in grade/grade.mk, signoff-wide in wide/wide.mk). Their
 # frozen checks compare against release 1.4's layout, which this build's flow, release 1.2's
 # functional ECO, release 1.3's spare stage and release 1.4's metal-only stage still make. The
-# three run side by side, each layout on the flow's threads and each sign-off on SIGNOFF_JOBS.
+# three run side by side, each layout on the flow's threads and each sign-off on SIGNOFF_JOBS, once
+# the platform copy and the reference, which they share, are built.
 signoff:
+	$(MAKE) --no-print-directory platform
+	$(MAKE) --no-print-directory metal-layout
+	$(MAKE) --no-print-directory $(WIDE_FROZEN_START) cdc-src
+	$(MAKE) --no-print-directory -j 3 --output-sync=target cdc-layout grade-layout wide-layout
 	$(MAKE) --no-print-directory --keep-going -j 3 --output-sync=target signoff-cdc signoff-grade signoff-wide
 
 # Sign-off of releases 1.1 to 1.4 as they stand, with the status crossing's fault

@@ -132,7 +132,7 @@ cdc-early: cdc-place
 
 cdc-ci-flow: cdc-place
 	$(MAKE) --no-print-directory cdc-early
-	$(CDC_MAKE) equiv checks FLOORPLAN_CHECK_OPTIONS="--die $(GRADE_DIE)"
+	$(CDC_MAKE) equiv checks FLOORPLAN_CHECK_OPTIONS="--die $(GRADE_DIE)" SIMCHECK_DIR=$(CDC_BUILD_DIR)/simchecks
 
 # Sign-off of release 1.5, then the project's checks on its layout and RTL. The frozen checks
 # compare the layout with release 1.4's, which must be built first.

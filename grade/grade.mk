@@ -168,7 +168,7 @@ grade-early: grade-place
 
 grade-ci-flow: grade-place
 	$(MAKE) --no-print-directory grade-early
-	$(GRADE_MAKE) equiv checks FLOORPLAN_CHECK_OPTIONS="--die $(GRADE_DIE)"
+	$(GRADE_MAKE) equiv checks FLOORPLAN_CHECK_OPTIONS="--die $(GRADE_DIE)" SIMCHECK_DIR=$(GRADE_BUILD_DIR)/simchecks
 
 # Sign-off of release 2.0, then the project's checks on its layout and RTL. The frozen checks
 # compare the layout with release 1.4's, which must be built first.
