@@ -1,4 +1,4 @@
-# Release 2.0: the 1.2 GHz grade. The whole flow runs on a copy of release 1.4's sources with the
+# Release 2.1: the 1.2 GHz grade. The whole flow runs on a copy of release 1.5's sources with the
 # grade's RTL patch set, on release 1.1's die with release 1.4's pins.
 
 GRADE_BUILD_DIR = build/pme_1200
@@ -6,7 +6,7 @@ GRADE_SRC       = $(GRADE_BUILD_DIR)/src
 GRADE_STAMP_DIR = $(GRADE_BUILD_DIR)/stamps
 GRADE_REPORTS   = $(GRADE_BUILD_DIR)/reports
 
-# RTL only, applied after release 1.2's and release 1.4's patch sets. GRADE_NEW_RTL names the
+# RTL only, applied after release 1.2's, release 1.4's and release 1.5's patch sets. GRADE_NEW_RTL names the
 # module files that the patch set adds.
 GRADE_PATCHES = grade/rtl.patch
 GRADE_NEW_RTL =
@@ -170,7 +170,7 @@ grade-ci-flow: grade-place
 	$(MAKE) --no-print-directory grade-early
 	$(GRADE_MAKE) equiv checks FLOORPLAN_CHECK_OPTIONS="--die $(GRADE_DIE)" SIMCHECK_DIR=$(GRADE_BUILD_DIR)/simchecks
 
-# Sign-off of release 2.0, then the project's checks on its layout and RTL. The frozen checks
+# Sign-off of release 2.1, then the project's checks on its layout and RTL. The frozen checks
 # compare the layout with release 1.4's, which must be built first.
 GRADE_SIGNOFF_DIR = build/signoff/$(DESIGN)-1200
 

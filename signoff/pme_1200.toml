@@ -2,7 +2,7 @@ name = "pme-1200"
 include = "signoff/pme_1200.limits.toml"
 design = "grade/design.json"
 
-# The 1.2 GHz grade runs the whole flow on its own copy of release 1.4's sources, with its RTL
+# The 1.2 GHz grade runs the whole flow on its own copy of release 1.5's sources, with its RTL
 # patch set, constraints, die and pins.
 [files]
 synth = "build/pme_1200/1_synth.v"

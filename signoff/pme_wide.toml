@@ -2,7 +2,7 @@ name = "pme-wide"
 include = "signoff/pme_wide.limits.toml"
 design = "wide/design.json"
 
-# The wide-word derivative runs the whole flow on its own copy of release 1.4's sources, with its
+# The wide-word derivative runs the whole flow on its own copy of release 1.5's sources, with its
 # RTL patch set, constraints, floorplan and line-store macro, on release 1.1's die with release
 # 1.4's pins.
 [files]

@@ -1,4 +1,4 @@
-# Release 3.0: the wide-word derivative. The whole flow runs on a copy of release 1.4's sources with
+# Release 3.1: the wide-word derivative. The whole flow runs on a copy of release 1.5's sources with
 # the derivative's RTL patch set, on release 1.1's die with release 1.4's pins, and its line store
 # is four fakeram7_256x256.
 
@@ -7,7 +7,7 @@ WIDE_SRC       = $(WIDE_BUILD_DIR)/src
 WIDE_STAMP_DIR = $(WIDE_BUILD_DIR)/stamps
 WIDE_REPORTS   = $(WIDE_BUILD_DIR)/reports
 
-# RTL only, applied after release 1.2's and release 1.4's patch sets. The set adds the 256x256
+# RTL only, applied after release 1.2's, release 1.4's and release 1.5's patch sets. The set adds the 256x256
 # wrapper and removes the 256x64 one.
 WIDE_PATCHES     = wide/rtl.patch
 WIDE_NEW_RTL     = pme_line_ram_wide.v
@@ -202,7 +202,7 @@ wide-ci-flow: wide-place
 	$(WIDE_MAKE) equiv
 	$(MAKE) --no-print-directory wide-check-floorplan FLOORPLAN_DEF=$(WIDE_BUILD_DIR)/3_place.def SCAN_ORDER=3_2_scan_chains
 
-# Sign-off of release 3.0, then the project's checks on its layout and RTL. The frozen checks
+# Sign-off of release 3.1, then the project's checks on its layout and RTL. The frozen checks
 # compare the layout with release 1.4's, which must be built first.
 WIDE_SIGNOFF_DIR = build/signoff/$(DESIGN)-wide
 
