@@ -18,19 +18,34 @@ pme,wire_length_um,737377
 pme-1200,bench_bus_to_commit_cycles,13
 pme-1200,bench_cycles_per_block,16
 pme-1200,bench_read_to_bus_cycles,3
-pme-1200,cell_area_um2,9055.08
+pme-1200,cell_area_um2,9246.02
 pme-1200,core_area_um2,41878.8
 pme-1200,die_area_um2,43069.5
-pme-1200,excepted_endpoints,2104
+pme-1200,excepted_endpoints,2272
 pme-1200,exceptions,19
-pme-1200,hold_slack_ns,0.006669
+pme-1200,hold_slack_ns,0.007924
 pme-1200,max_delays_ns,0.833
 pme-1200,period_ns,0.833
-pme-1200,power_mw,38.3422
-pme-1200,setup_slack_ns,0.006031
-pme-1200,synth_cells,57019
+pme-1200,power_mw,38.204
+pme-1200,setup_slack_ns,0.005483
+pme-1200,synth_cells,58641
 pme-1200,timed_endpoints,34097
-pme-1200,wire_length_um,736463
+pme-1200,wire_length_um,737455
+pme-cdc,bench_bus_to_commit_cycles,13
+pme-cdc,bench_cycles_per_block,16
+pme-cdc,bench_read_to_bus_cycles,3
+pme-cdc,cell_area_um2,8840.1
+pme-cdc,core_area_um2,41878.8
+pme-cdc,die_area_um2,43069.5
+pme-cdc,excepted_endpoints,2266
+pme-cdc,exceptions,19
+pme-cdc,hold_slack_ns,0.007504
+pme-cdc,max_delays_ns,0.943
+pme-cdc,period_ns,0.943
+pme-cdc,power_mw,33.9285
+pme-cdc,setup_slack_ns,0.020966
+pme-cdc,synth_cells,56297
+pme-cdc,wire_length_um,750886
 pme-eco,bench_bus_to_commit_cycles,13
 pme-eco,bench_cycles_per_block,16
 pme-eco,bench_read_to_bus_cycles,3
@@ -82,16 +97,16 @@ pme-spare,wire_length_um,739553
 pme-wide,bench_bus_to_commit_cycles,13
 pme-wide,bench_cycles_per_block,16
 pme-wide,bench_read_to_bus_cycles,3
-pme-wide,cell_area_um2,8963.92
+pme-wide,cell_area_um2,9016.14
 pme-wide,core_area_um2,41878.8
 pme-wide,die_area_um2,43069.5
-pme-wide,excepted_endpoints,2072
+pme-wide,excepted_endpoints,2240
 pme-wide,exceptions,19
-pme-wide,hold_slack_ns,0.007848
+pme-wide,hold_slack_ns,0.007638
 pme-wide,max_delays_ns,0.943
 pme-wide,period_ns,0.943
-pme-wide,power_mw,30.6215
-pme-wide,setup_slack_ns,0.018299
-pme-wide,synth_cells,56740
+pme-wide,power_mw,30.7893
+pme-wide,setup_slack_ns,0.017339
+pme-wide,synth_cells,57188
 pme-wide,timed_endpoints,34641
-pme-wide,wire_length_um,853449
+pme-wide,wire_length_um,887584
