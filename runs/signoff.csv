@@ -45,6 +45,7 @@ pme-cdc,period_ns,0.943
 pme-cdc,power_mw,33.9285
 pme-cdc,setup_slack_ns,0.020966
 pme-cdc,synth_cells,56297
+pme-cdc,timed_endpoints,33363
 pme-cdc,wire_length_um,750886
 pme-eco,bench_bus_to_commit_cycles,13
 pme-eco,bench_cycles_per_block,16
