@@ -11,22 +11,25 @@ margins).
 Views
 =====
 
-The views that the parent builds on are committed in a folder for each release,
-``views/release-1.1/`` to ``views/release-1.4/`` for the 1.06 GHz grade,
-``views/release-2.0/`` for the 1.2 GHz grade and ``views/release-3.0/`` for
-the wide-word derivative, and each file starts with a line that names ``make
-views`` as its generator. ``make views`` writes them from the routed database
-into the build folder's ``views/`` (``build/pme`` for release 1.1,
-``build/pme_eco`` for release 1.2, ``build/pme_spare`` for release 1.3,
-``build/pme_metal`` for release 1.4, ``build/pme_wide`` for release 3.0), and
-``make handoff``, ``make eco-handoff``, ``make spare-handoff`` and ``make
-metal-handoff`` copy them into the release's folder. Each release's sign-off
-holds its own folder to the layout that it judges in its ``rebuilt`` check.
-The GDS, the netlist and the SPEF are rebuilt from the repository and are not
-committed. The ECOs of releases 1.2 to 1.4 keep every pin, and releases 2.0
-and 3.0 place every pin where release 1.4 has it, so all six releases share
-the pin orders in ``doc/pins/``. In the table below the first six files are
-in each release's folder, the two port tables in those of release 1.3 and
+The parent takes the views of one of the three releases on offer:
+``views/release-1.5/`` for the 1.06 GHz grade, ``views/release-2.1/`` for the
+1.2 GHz grade and ``views/release-3.1/`` for the wide-word derivative. Each
+is a drop-in for the others, with the same outline, pins, pin orders and
+supply straps (*Swapping the grades*). Against releases 1.4, 2.0 and 3.0,
+the function at the ports changes only in the status registers around
+resets (*Clocks and resets*). The folders of those releases and of releases
+1.1 to 1.3 stay as they were made. Each file starts with a line that names ``make
+views`` as its generator. ``make views`` writes them from the routed
+database into the build folder's ``views/`` (``build/pme_cdc``,
+``build/pme_1200`` and ``build/pme_wide``), and ``make cdc-handoff``,
+``make grade-handoff`` and ``make wide-handoff`` copy them into the
+release's folder. Each release's sign-off holds its own folder to the layout
+that it judges in its ``rebuilt`` check. The GDS, the netlist and the SPEF
+are rebuilt from the repository and are not committed. The ECOs of
+releases 1.2 to 1.4 keep every pin, and releases 1.5, 2.0, 2.1, 3.0 and 3.1
+place every pin where release 1.4 has it, so all nine releases share the
+pin orders in ``doc/pins/``. In the table below the first six files are in
+each release's folder, the two port tables in those of release 1.3 and
 later, and the last three in the build folder.
 
 =============================== ===============================================
@@ -53,27 +56,23 @@ without a driving cell, because a session with several corners loaded gives
 every view the slow clock-to-output. The two SDC files are plain SDC, with
 the port budgets written out as delays on a reference register. Figures that
 pass through the SRAMs rest on their typical-only models and are estimates,
-and the kit's SRAM cells in the GDS are empty. ``make read-views`` reads
-release 1.1's folder afresh with the open tools, and ``make signoff-eco``,
-``make spare-read-views`` and ``make metal-read-views`` read release 1.2's,
-release 1.3's and release 1.4's (``views/README.rst`` says what they read and
-what they do not).
+and the kit's SRAM cells in the GDS are empty. ``make cdc-read-views``,
+``make grade-read-views`` and ``make wide-read-views`` read the folders of
+releases 1.5, 2.1 and 3.1 afresh with the open tools (``views/README.rst``
+says what they read and what they do not, and which targets read the older
+folders).
 
 Reading the models
 ------------------
 
-Read through the models of releases 1.1 and 1.2, the block's inputs show up
-to about 30 ps more slack than the sign-off's flat timing, so the parent
-should keep that much in hand at them. Their writer is kept, so that those
-releases rebuild exactly.
-
-Release 1.3's and release 1.4's models come from a corrected writer
-(``(model by flow/timing_model.tcl)`` in their first line). Each arc is the
-block's own delay or check: the check arcs hold the block's 5% derates, and
-the delay arcs are left for the parent's derates to scale. A parent that times
-real paths through the models, with its clocks propagated and with
-``set_timing_derate -early -cell_delay -net_delay 0.95`` and ``-late`` 1.05
-as the sign-off sets them, gets the block's part of each path.
+The models of releases 1.5, 2.1 and 3.1 come from release 1.3's corrected
+writer (``(model by flow/timing_model.tcl)`` in their first line). Each arc
+is the block's own delay or check: the check arcs hold the block's 5%
+derates, and the delay arcs are left for the parent's derates to scale. A
+parent that times real paths through the models, with its clocks propagated
+and with ``set_timing_derate -early -cell_delay -net_delay 0.95`` and
+``-late`` 1.05 as the sign-off sets them, gets the block's part of each
+path.
 
 To compare the models with the block's own sign-off, read them against the
 port budgets as the sign-off does:
@@ -85,31 +84,28 @@ port budgets as the sign-off does:
   minimum from its ``reference_early_ps`` in the corner's port table, not
   from the model's clock tree paths.
 
-Read so, release 1.3's models put every port group within 4.95 ps below and
-1.34 ps above the table's flat slack, setup at SS and hold at FF, and every
-group meets its budget (run r21). Release 1.4's models, from the same writer
-on the metal-only layout, read within 4.93 ps below and 1.34 ps above their
-table (runs r23 and r24). ``make spare-read-views`` and ``make metal-read-views`` fail
-if a group is more than 5 ps above or 15 ps below the table, or negative where
-the table is not. Only the worst port of each group is compared. Hold through the
-slow model and setup through the fast one are not compared.
+Read so, every one of the 804 ports of releases 1.5, 2.1 and 3.1 lies within
+these ranges of its flat slack in the port tables, setup through the slow
+model and hold through the fast one (run r41):
 
-=============== ============= ============= ============= =============
-port group      SS setup,     SS setup,     FF hold,      FF hold,
-                flat (ps)     model less    flat (ps)     model less
-                              flat (ps)                   flat (ps)
-=============== ============= ============= ============= =============
-``pix_*`` in           202.63         -2.16         23.53         +1.34
-``pix_*`` out           83.51         -4.90        136.47         -0.08
-``blk_*`` out          108.90         -4.06         59.29         +0.08
-``nbr_*`` in           169.12         -0.15         13.45         -0.11
-``mode_*`` out         149.71         -4.95         81.31         +0.05
-``fifo_*`` in           62.93         +0.09         67.83         -0.87
-``fifo_*`` out          70.61         -4.74         71.66         +0.06
-``ahb_*`` in           889.30         -0.53         11.10         -0.22
-``ahb_*`` out          658.15         -0.45         55.74         +0.02
-``hresetn`` in         839.02         -0.27         28.51         -2.21
-=============== ============= ============= ============= =============
+=============== ================== ==================
+release         SS setup, model    FF hold, model
+                less flat (ps)     less flat (ps)
+=============== ================== ==================
+1.5             -18.32 to +0.13    -8.62 to +4.12
+2.1             -8.57 to -0.01     -9.09 to +3.05
+3.1             -7.04 to +1.03     -7.64 to +1.72
+=============== ================== ==================
+
+``make cdc-read-views``, ``make grade-read-views`` and ``make
+wide-read-views`` fail if a port reads more than 5 ps above or 15 ps below
+its flat slack, or negative where the flat slack is not. In release 1.5
+``ahb_hrdata[10]`` reads 18.32 ps below at SS (763.14 ps against 781.46 ps),
+beyond that bound, and its three neighbors ``ahb_hrdata[8]``, ``[9]`` and
+``[11]`` read 12.1 to 13.3 ps below. The model is pessimistic there, so a
+parent that times through it sees less slack than the block has. This is
+open (*pme releases*, Open and not checked). Hold through the slow model and
+setup through the fast one are not compared.
 
 Clocks and resets
 =================
@@ -125,10 +121,19 @@ block on ``clk``. The block's constraints bound that path from ``rst_n`` to
 the four outputs to one ``clk`` period (943 ps, or 833 ps in the 1.2 GHz
 grade), and the models carry it as a combinational arc from ``rst_n`` to each
 of them, which the parent times from its own reset source. The arc uses most
-of the bound (at SS about 865 ps to ``fifo_valid`` in release 1.4 and 759 ps
-to ``pix_ready`` in the 1.2 GHz grade, run r30), so a neighbor must take these outputs as reset by
-``rst_n`` itself and must not sample them on the first ``clk`` edge after a
-flopped ``rst_n`` falls.
+of the bound (at SS it leaves 109.3 ps to ``fifo_valid`` in release 1.5, run
+r41), so a neighbor must take these outputs as reset by ``rst_n`` itself and
+must not sample them on the first ``clk`` edge after a flopped ``rst_n``
+falls.
+
+At power-up, ``rst_n`` and ``hresetn`` must be asserted together for at least
+four ``hclk`` cycles with both clocks running, so that the status crossing
+starts from a known state (*limavady-pme specification*, Clocks). In
+releases 1.5, 2.1 and 3.1, BLOCKS, WINS, FIFO_LEVEL and ERRORS are always
+loaded from a settled snapshot. A core reset leaves the last snapshot before
+it in place until the first one after it, a snapshot cut short by
+``hresetn`` is taken after the release, and one in flight when both resets
+are asserted is dropped (*pme interface*, When requests meet).
 
 Both clocks must be taken as unrelated even where the parent makes them from
 one source. With the 1.2 GHz grade, three ``clk`` periods are 1 ps short of
@@ -171,28 +176,28 @@ gives each interface the rest of the cycle.
 The sign-off counts each budget from the reference register that the
 constraints name, the one nearest the mean, and it takes that register's late
 arrival for a maximum and its early arrival for a minimum, with the derates.
-For ``clk`` these lie 18.9 ps after and before the mean at SS and 11.5 ps at
-FF, and for ``hclk`` 7.8 and 4.4 ps (release 1.3's port tables give them for
-each corner). The block's inputs are therefore met with that much in hand.
-An output is met counted from the reference: at SS its data may reach the
-neighbor up to 18.9 ps (``clk``) or 7.8 ps (``hclk``) later than its budget
-counted from the mean gives, and at FF it may change up to 11.5 ps or 4.4 ps
-earlier. The neighbors must allow for this at their inputs. The 1.2 GHz
-grade is a layout of its own with its own clock tree, so its mean and
-reference arrivals are its own, and the parent balances its tree to them
-when it swaps the grades. Each release's port tables give them for every
-port group.
+In the three releases on offer these lie up to 19.0 ps after and before the
+mean for ``clk`` at SS and 12.4 ps at FF, and up to 8.1 and 4.6 ps for
+``hclk``. The block's inputs are therefore met with that much in hand. An
+output is met counted from the reference: at SS its data may reach the
+neighbor up to 19.0 ps (``clk``) or 8.1 ps (``hclk``) later than its budget
+counted from the mean gives, and at FF it may change up to 12.4 ps or 4.6 ps
+earlier. The neighbors must allow for this at their inputs. Each release is
+a layout of its own with its own clock tree, so its mean and reference
+arrivals are its own, and the parent balances its tree to them when it
+swaps releases. Each release's port tables give them for every port
+(run r41 for the figures below).
 
 =============== ============ ================ ================ ================
 ``clk`` arrival corner       mean (ps)        reference late   reference early
                                               (ps)             (ps)
 =============== ============ ================ ================ ================
-release 1.4     SS           240.4            260.2            220.6
-release 1.4     FF           159.2            170.5            147.8
-release 2.0     SS           238.4            255.9            220.9
-release 2.0     FF           154.6            165.4            143.8
-release 3.0     SS           226.8            244.6            209.0
-release 3.0     FF           150.5            161.1            139.8
+release 1.5     SS           239.3            257.3            221.3
+release 1.5     FF           158.5            170.1            146.9
+release 2.1     SS           243.6            262.6            224.7
+release 2.1     FF           164.0            176.4            151.6
+release 3.1     SS           244.2            263.3            225.2
+release 3.1     FF           161.6            173.1            150.2
 =============== ============ ================ ================ ================
 
 ============== ======== ============= ============= ============= =============
@@ -225,12 +230,12 @@ They must code every block for which ``mode_pattern`` is 0, whether or not
 their cost arrived in the window (``nbr_valid`` sampled at edges 1 to 6, see
 *pme interface*, Neighbor cost and mode). With ``PATTERN_OFF`` set, every
 block of the slice gets ``mode_pattern`` 0 and is theirs, and the FIFO gets no
-entry from that slice. In release 1.4 such a block raises no NBR_MISSING when
-their cost does not arrive (releases 1.2 and 1.3 raise it), so the neighbor
-paths can stop sending costs for the slice without an error, as long as no
-cost comes between two windows. With ``PATTERN_OFF`` clear, a block whose
-cost is missing or comes after the window is won by pattern mode, with
-NBR_MISSING.
+entry from that slice. From release 1.4 on such a block raises no
+NBR_MISSING when their cost does not arrive (releases 1.2 and 1.3 raise it),
+so the neighbor paths can stop sending costs for the slice without an
+error, as long as no cost comes between two windows. With ``PATTERN_OFF``
+clear, a block whose cost is missing or comes after the window is won by
+pattern mode, with NBR_MISSING.
 
 Neighbors and pins
 ==================
@@ -283,8 +288,7 @@ The block is timed in shift mode for the tester timing below, which counts
 like every port budget from the mean clock arrival at the block's registers.
 At the block's clock pins it comes later by the insertion delay of the
 block's tree, which the Liberty views give (about 0.24 ns at the slow corner
-in both grades).
-The chip's test timing must deliver these times at the block after its pads
+in each release). The chip's test timing must deliver these times at the block after its pads
 and wires.
 
 =============================== ================================================
@@ -297,136 +301,106 @@ port                            timing in shift mode, from the mean clock arriva
 Swapping the grades
 ===================
 
-The 1.2 GHz grade (release 2.0) takes the place of release 1.4 in the parent
-without a change to the parent's floorplan or routes. Its abstract is
-interchangeable with release 1.4's: the same outline, every signal pin of the
-same shape on the same layer at the same place, the same pin order on each
-edge, and the same VDD and VSS straps on M8 and M9 with the V8 vias between
-them. The parent's power connections and its routes to the pins therefore
-stand as they are. The function at the ports is release 1.4's cycle for
-cycle, AHB-Lite reads included, so the neighbors' logic and the register
-software do not change either.
-
-To swap, the parent takes the grade's views from ``views/release-2.0/``:
-
-* ``pme.lef``, whose pins and straps are release 1.4's.
-* ``pme_slow.lib`` and ``pme_fast.lib``, the grade's timing models at both
-  corners, read as *Reading the models* says, with the reference arrivals of
-  ``pme_ports_slow.tsv`` and ``pme_ports_fast.tsv``. The grade's port tables
-  have a row for every port, and ``make grade-read-views`` holds every port
-  of the models within 5 ps above and 15 ps below the flat timing.
-* ``pme_func.sdc`` and ``pme_shift.sdc``, the constraints that the grade was
-  timed with.
-* ``pme_scan_chains.tsv``, because the grade's layout has chains of its own
-  and the test program must follow them.
-
-The GDS, the netlist and the parasitics come from the grade's own build, as
-for every release. The grade is a new layout on every layer below M8, so a
-chip that takes it needs new base masks as well as new metal masks, and a
-metal-only fix made for release 1.4 does not carry over. The grade has spare
-cells of its own on release 1.3's plan (*limavady-pme specification*,
-Release 2.0: the 1.2 GHz grade).
-
-With the grade the parent runs ``clk`` at 833 ps at the same corner (SS,
-0.63 V, 100 C), and the block's constraints keep the same setup and hold
-uncertainty. ``hclk``, the AHB-Lite budgets, the scan shift clock and the
-tester timing of the scan ports do not change. What else changes for the parent is on the ``clk``
-interfaces. The neighbors run on the same faster clock and get the budgets of
-the port timing table above, 40 to 60 ps less than with release 1.4, and the
-bound from ``rst_n`` to the four handshake outputs is 833 ps. The insertion
-delay that the chip's test timing adds at the block's clock pins is the
-grade's own, which its Liberty views give.
-
-The grade draws more current through the same straps, because its SRAMs and
-logic switch more often: 38.3 mW on the workload against 34.0 mW, with a
-static drop inside the block of 0.54% on VDD and 0.51% on VSS with every macro
-active (run r30) (*limavady-pme specification*, Release 2.0: the 1.2 GHz grade, Area
-and power). The parent's own drop down to the M9 straps must be budgeted for
-the grade's current, and the two drops add.
-
-Swapping in the wide-word derivative
-====================================
-
-Release 3.0 holds its line store in four ``fakeram7_256x256`` instead of
-sixteen ``fakeram_256x64`` and is otherwise release 1.4. It takes release
-1.4's place in the parent in the same way as the 1.2 GHz grade: the same
-outline, every signal pin of the same shape on the same layer at the same
-place, the same pin order on each edge (``doc/pins/``), and the same VDD and
-VSS straps on M8 and M9 with the V8 vias between them. The parent's
-floorplan, power connections and routes to the pins stand as they are. The
-function at the ports is release 1.4's cycle for cycle, AHB-Lite reads
-included, and the derivative runs at release 1.4's ``clk`` of 943 ps with
-release 1.4's port budgets and the same bound from ``rst_n`` to the four
-handshake outputs, so the neighbors and the register software do not change
+Releases 1.5, 2.1 and 3.1 take each other's place in the parent, and the
+place of releases 1.4, 2.0 and 3.0, without a change to the parent's
+floorplan or routes. Their abstracts are interchangeable: the same outline,
+every signal pin of the same shape on the same layer at the same place, the
+same pin order on each edge (``doc/pins/``), and the same VDD and VSS straps
+on M8 and M9 with the V8 vias between them. The parent's power connections
+and its routes to the pins therefore stand as they are. The function at the
+ports is release 1.5's cycle for cycle in all three, AHB-Lite reads
+included, so the neighbors' logic and the register software do not change
 either.
 
-To swap, the parent takes the derivative's views from
-``views/release-3.0/``:
+To swap, the parent takes the release's views from its folder:
 
 * ``pme.lef``, whose pins and straps are release 1.4's. Its obstructions
-  below M8 are the derivative's own, because its macros and cells stand
-  elsewhere. Over the block the parent routes power only on M8 and M9, as
-  before, so its routes do not meet them, but its own checks must read the
-  new abstract.
-* ``pme_slow.lib`` and ``pme_fast.lib``, the derivative's own models at both
-  corners. Their ports and budgets are release 1.4's, and the arcs behind
-  them come from the derivative's layout. They are read as *Reading the
-  models* says, with the reference arrivals of ``pme_ports_slow.tsv`` and
-  ``pme_ports_fast.tsv``, whose rows cover every port. Read so, every one of
-  the 804 ports reads from -6.57 to +0.06 ps against the flat setup slack
-  through the slow model and from -9.46 to +1.15 ps against the flat hold
-  slack through the fast one, within the +5 and -15 ps that ``make
-  wide-read-views`` holds them to (run r37).
-* ``pme_func.sdc`` and ``pme_shift.sdc``, the constraints that the derivative
-  was timed with. They are release 1.1's with the SRAM derate on the new
-  line macro.
-* ``pme_scan_chains.tsv``, because the derivative's chains are its own and
-  the test program must follow them.
+  below M8 are the release's own, because its macros and cells stand
+  elsewhere. Over the block the parent routes power only on M8 and M9, so
+  its routes do not meet them, but its own checks must read the new
+  abstract.
+* ``pme_slow.lib`` and ``pme_fast.lib``, the release's timing models at both
+  corners, read as *Reading the models* says, with the reference arrivals of
+  ``pme_ports_slow.tsv`` and ``pme_ports_fast.tsv``, which have a row for
+  every port.
+* ``pme_func.sdc`` and ``pme_shift.sdc``, the constraints that the release
+  was timed with.
+* ``pme_scan_chains.tsv``, because every layout has chains of its own and the
+  test program must follow them.
 
-The GDS, the netlist and the parasitics come from ``build/pme_wide``, as for
-every release. The derivative is a new layout on every layer below M8, so a
-chip that takes it needs new base masks as well as new metal masks, and a
-metal-only fix made for release 1.4 does not carry over. The derivative has
-spare cells of its own (*limavady-pme specification*, Release 3.0: a
-derivative with a wide-word line store, Spare cells of release 3.0). Its GDS
-holds ``fakeram7_256x256`` and ``fakeram7_64x256`` cells, which are empty in
-the kit as for every release, and no ``fakeram_256x64``, so the chip's memory
-release must supply the two ``fakeram7`` macros.
+The GDS, the netlist and the parasitics come from the release's own build
+(``build/pme_cdc``, ``build/pme_1200`` or ``build/pme_wide``). Each release
+is a new layout on every layer below M8, so a chip that changes from one to
+another, or from release 1.4, 2.0 or 3.0, needs new base masks as well as new
+metal masks, and a metal-only fix made for one release does not carry over
+to another. Each has spare cells of its own, on release 1.3's plan in
+releases 1.5 and 2.1 (*limavady-pme specification*, Release 2.0: the 1.2 GHz
+grade) and on the derivative's grid in release 3.1.
 
-The derivative's clock tree is its own. At SS its mean insertion on ``clk``
-is 226.8 ps, against release 1.4's 240.4 ps, with a skew of 26.1 ps and
-10.9 ps between the port registers, against a limit of 47.2 ps (run r37).
-The parent balances its tree to the derivative's mean arrival (*Port
-timing*), and the chip's test timing adds the derivative's own insertion
-delay, as its Liberty views give it. The arc from ``rst_n`` to the four
-handshake outputs leaves +87.3 ps of its 943 ps bound at SS at worst (to
-``blk_valid``, run r37), so it too uses most of the bound, and the neighbors
-take those outputs as reset by ``rst_n`` itself, as with release 1.4.
-
-With every macro active the derivative's macros draw the same 22.8 mW as
-release 1.4's, by the specification's estimate of 4.8 mW for each line macro,
-which the IR check uses as an upper bound (*limavady-pme specification*,
-Release 3.0: a derivative with a wide-word line store, Targets and their
-derivation). Each line macro draws four times the current of a 256 x 64 one,
-over about four times its area. The static drop inside the block is 0.63% on
-VDD (4.43 mV) and 0.69% on VSS (4.81 mV) against the 2% limit (run r37),
-where release 1.4 has 0.44% and 0.43%. The parent budgets its own drop down
-to the M9 straps from the rest of its share, and the two drops add, as for
-every release.
-
-The derivative is built and handed off by its own targets:
+Each release is built and handed off by its own targets (``cdc-`` for
+release 1.5, ``grade-`` for release 2.1 and ``wide-`` for release 3.1):
 
 =========================== ===================================================
 target                      what it does
 =========================== ===================================================
-``make wide-layout``        the derivative's flow from synthesis to the final
-                            database, the GDS and the views in ``build/pme_wide``
-``make wide-handoff``       copies the views into ``views/release-3.0``
-``make wide-read-views``    reads the committed views afresh and holds the
+``make cdc-layout``         the release's flow from synthesis to the final
+                            database, the GDS and the views in its build folder
+``make cdc-handoff``        copies the views into ``views/release-1.5``
+                            (``views/release-2.1``, ``views/release-3.1``)
+``make cdc-read-views``     reads the committed views afresh and holds the
                             models to their port tables
-``make signoff-wide``       the sign-off of the derivative, then the project's
-                            checks on its layout and RTL
+``make signoff-cdc``        the release's sign-off, then the project's checks
+                            on its layout and RTL
 =========================== ===================================================
 
-The derivative's sign-off gave SIGNOFF PASS in the closing run (r37), and the
-release run (r38) passed with ``--release`` on the same build.
+The three releases' closing and release run is r41 (*pme releases*, Releases
+1.5, 2.1 and 3.1).
+
+With the 1.2 GHz grade the parent runs ``clk`` at 833 ps at the same corner
+(SS, 0.63 V, 100 C), and the block's constraints keep the same setup and
+hold uncertainty. ``hclk``, the AHB-Lite budgets, the scan shift clock and
+the tester timing of the scan ports do not change. What else changes for the
+parent is on the ``clk`` interfaces. The neighbors run on the same faster
+clock and get the budgets of the port timing table above, 40 to 60 ps less
+than with release 1.5, and the bound from ``rst_n`` to the four handshake
+outputs is 833 ps. The insertion delay that the chip's test timing adds at
+the block's clock pins is the grade's own, which its Liberty views give.
+
+The grade draws more current through the same straps, because its SRAMs and
+logic switch more often (*limavady-pme specification*, Release 2.0: the 1.2
+GHz grade, Area and power): 38.20 mW in the sign-off's workload against
+release 1.5's 33.93 mW (run r41). The parent's own drop down to the M9 straps must
+be budgeted for the grade's current, and the two drops add.
+
+Swapping in the wide-word derivative
+====================================
+
+Release 3.1 holds its line store in four ``fakeram7_256x256`` instead of
+sixteen ``fakeram_256x64`` and is otherwise release 1.5. It runs at release
+1.5's ``clk`` of 943 ps with release 1.5's port budgets and the same bound
+from ``rst_n`` to the four handshake outputs. Its constraints are release
+1.1's with the SRAM derate on the new line macro. Its GDS holds
+``fakeram7_256x256`` and ``fakeram7_64x256`` cells, which are empty in the
+kit as for every release, and no ``fakeram_256x64``, so the chip's memory
+release must supply the two ``fakeram7`` macros (*limavady-pme
+specification*, Release 3.0: a derivative with a wide-word line store).
+
+The derivative's clock tree is its own. At SS its mean insertion on ``clk``
+is 244.2 ps, against release 1.5's 239.3 ps, with a skew of 35.5 ps and
+11.9 ps between the port registers, against a limit of 47.2 ps (run r41).
+The parent balances its tree to the derivative's mean arrival (*Port
+timing*), and the chip's test timing adds the derivative's own insertion
+delay, as its Liberty views give it. The arc from ``rst_n`` to the four
+handshake outputs uses most of its 943 ps bound here too, so the neighbors
+take those outputs as reset by ``rst_n`` itself, as with release 1.5.
+
+With every macro active the derivative's macros draw the same 22.8 mW as
+release 1.5's, by the specification's estimate of 4.8 mW for each line macro,
+which the IR check uses as an upper bound (*limavady-pme specification*,
+Release 3.0: a derivative with a wide-word line store, Targets and their
+derivation). Each line macro draws four times the current of a 256 x 64 one,
+over about four times its area. The static drop inside the block is 0.77% on
+VDD (5.42 mV) and 0.72% on VSS (5.03 mV) against the 2% limit (run r41),
+where release 1.5 has 0.38% and 0.36%. The parent budgets its own drop down
+to the M9 straps from the rest of its share, and the two drops add, as for
+every release.

@@ -49,6 +49,9 @@ r35   none     3.0 line-store region  +28.7        0        n/a       29.4% die 
 r36   7dac71f  3.0 routed, no spares  +13.2        0        +7.2      0          0     8,835          ``r36-wide-routed.rst``
 r37   3f292c0  clean build, all six   +18.3        0        +7.8      0          0     8,964          ``r37-closing-signoff.rst``
 r38   3f292c0  3.0 release run        +18.3        0        +7.8      0          0     8,964          ``r38-release.rst``
+r39   none     1.5 and 3.1, sign-off  +17.3 (3.1)  0        +7.5      0          0     8,840 (1.5)    ``r39-mend-first-signoff.rst``
+r40   none     2.1 SLVT, placement    +30.4        0        n/a       n/a        n/a   n/a            ``r40-grade-threshold.rst``
+r41   2cbdc61  clean, 1.5, 2.1, 3.1   +5.5 (2.1)   0        +7.5      0          0     8,840 (1.5)    ``r41-closing-release.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
@@ -107,3 +110,11 @@ figures before r36 are the flow's estimates at placement with ideal clocks.
 r36's are the sign-off's timing items on the routed layout. r37 is the
 closing run of release 3.0, a clean checkout built by ``make signoff`` with
 all six configurations, and r38 its release run.
+
+r39 to r41 are the runs of releases 1.5, 2.1 and 3.1, which carry the
+mended status crossing. r39 signed off releases 1.5 and 3.1 on their first
+layouts, r40 is the grade's placement at 833 ps
+with the threshold recovery (the flow's estimate with ideal clocks), and r41
+the closing and release run of all three from a clean checkout. The rows of
+r39 and r41 give the worst setup and hold of the releases and release 1.5's
+cell area.
