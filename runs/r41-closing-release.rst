@@ -37,7 +37,10 @@ checks side by side)::
 Release 1.5 failed ``record`` alone: ``timed_endpoints`` had no row, since the
 partial record runs had not run ``constrained``. ``signoff run
 signoff/pme_cdc.toml --record --only constrained`` wrote it (33,363, f58d9c9),
-and release 1.5's release run was repeated on f58d9c9 (@@CDCREL@@).
+and release 1.5's release run was repeated on f58d9c9 (``signoff run
+signoff/pme_cdc.toml --release``, 2,214 s)::
+
+    SIGNOFF PASS pme-cdc: 31 passed; not applicable: antenna, levels, faults
 
 ============================== ================ ================ ================
 check                          release 1.5      release 2.1      release 3.1
