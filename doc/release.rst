@@ -152,7 +152,7 @@ three releases side by side (``make signoff``), and was updated to 2cbdc61,
 whose only change for the build is the last case of the run
 ``status_crossing``, once a surviving mutant had shown that case missing. No
 layout stage was redone. The sign-off then wrote the record (``signoff run
---record --only``) and signed the three off with the release bars and the
+--record --only``) and signed the three off with the release bars (release 1.5 in a repeat once its one unrecorded figure was recorded) and the
 project's own checks (``make signoff SIGNOFF_FLAGS=--release``, run r41).
 
 =================================== ========= ========= ========= ========= ========= =========
