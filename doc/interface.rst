@@ -239,9 +239,10 @@ only, at 10 ns on every clock.
 Speed grades
 ------------
 
-The block comes in two speed grades, 1.06 GHz (releases 1.1 to 1.4 and
-3.0) and 1.2 GHz (release 2.0). The function at the ports is release 1.4's in both
-grades. In functional mode, given the same inputs at the same ``clk`` and
+The block comes in two speed grades, 1.06 GHz (releases 1.5 and 3.1) and
+1.2 GHz (release 2.1). The function at the ports is release 1.5's in both
+grades. Releases 1.4, 2.0 and 3.0 differ from them only in the status crossing
+(*pme releases*). In functional mode, given the same inputs at the same ``clk`` and
 ``hclk`` edges, every port shows the same values at the same edge, AHB-Lite
 reads included, and every cycle count in this description holds in both.
 This holds per clock. ``hclk`` is 2.5 ns in both grades, so a register read
@@ -342,17 +343,17 @@ insertion delay and scan chains are its own too.
 Wide-word derivative
 --------------------
 
-Release 3.0 is a derivative of release 1.4 in the 1.06 GHz grade whose line
+Release 3.1 is a derivative of release 1.5 in the 1.06 GHz grade whose line
 store is built from other SRAM macros. Nothing of that shows at the ports.
-Everything in this description holds for it as written for release 1.4: the
+Everything in this description holds for it as written for release 1.5: the
 ports and their budgets in the first columns of the table above, the
 registers, the cycle counts and every case of *When requests meet*. Given the
 same inputs at the same ``clk`` and ``hclk`` edges in functional mode, every
-port except ``scan_out`` shows release 1.4's value at the same edge, AHB-Lite
+port except ``scan_out`` shows release 1.5's value at the same edge, AHB-Lite
 reads included. Its layout, clock tree, insertion delay and scan chains are
 its own. In functional mode each ``scan_out`` bit is driven by the last
 flip-flop of one of those chains, and in shift mode the bits leave in the
-derivative's own chain order, which ``views/release-3.0/pme_scan_chains.tsv``
+derivative's own chain order, which ``views/release-3.1/pme_scan_chains.tsv``
 gives.
 
 Pixel input
