@@ -289,6 +289,10 @@ $(VIEW_SDC): $(FUNC_SDC)
 VIEW_MODEL_WRITER ?= flow/views.tcl
 VIEW_MODEL_INPUTS ?=
 
+# VIEW_MODEL_SETUP may name the timer's settings for flow/timing_model.tcl (releases 1.5, 2.1 and 3.1).
+VIEW_MODEL_SETUP ?=
+export VIEW_MODEL_SETUP
+
 $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef &: $(BUILD_DIR)/6_final.odb $(VIEW_SDC) $(VIEW_MODEL_WRITER) \
                                                           $(VIEW_MODEL_INPUTS)
 	$(call run,VIEW_PART=$* $(PNR_RUN) $(VIEW_MODEL_WRITER),views_$*)

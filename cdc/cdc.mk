@@ -47,12 +47,15 @@ CDC_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(CDC_BUILD_DIR) RTL_FILE
                 FLOORPLAN_DIE="$(GRADE_DIE)" PIN_TABLE=$(GRADE_PIN_TABLE) LATE_REPAIR_OPTIONS=$(REPAIR_FAILING_PATHS) \
                 SPARE_ROUTED=0 SPARE_STAGE=3_3_spare CTS_START=3_3_spare UNCLOCKED_SPARES='spare_g*_sdfh_*/CLK' \
                 HANDOFF_DIR=$(CDC_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER) \
+                VIEW_MODEL_SETUP=$(CDC_MODEL_SETUP) \
                 VIEW_MODEL_INPUTS="$(CDC_MODEL_INPUTS)" HANDOFF_EXTRA="$(CDC_PORT_TABLES)" \
                 PORT_TABLE_DETAIL=port
 
-# Views by release 1.3's model writer, with flat port tables of every port
+# Views by release 1.3's model writer, with flat port tables of every port. The timer's settings
+# for the models are shared with the grade and the derivative.
+CDC_MODEL_SETUP  = tools/model_timing.tcl
 CDC_MODEL_INPUTS = flow/port_timing.tcl flow/timing_model.py $(CDC_BUILD_DIR)/6_final.def constraints/pme_func.sdc \
-                   /opt/signoff/sdc.tcl $(RC_TCL) $(RCX_RULES)
+                   /opt/signoff/sdc.tcl $(RC_TCL) $(RCX_RULES) $(CDC_MODEL_SETUP)
 CDC_PORT_TABLES  = $(foreach corner,slow fast,$(CDC_BUILD_DIR)/views/$(DESIGN)_ports_$(corner).tsv)
 
 $(CDC_BUILD_DIR)/views/$(DESIGN)_ports_%.tsv: $(CDC_BUILD_DIR)/views/$(DESIGN)_%.lib

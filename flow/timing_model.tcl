@@ -38,6 +38,11 @@ read_spef $views/${design}_$part.spef
 # Constraints without the drivers, which the model would count into every arc
 read_constraints $::env(VIEW_SDC)
 
+# Timer settings of the models (VIEW_MODEL_SETUP)
+if {[info exists ::env(VIEW_MODEL_SETUP)] && $::env(VIEW_MODEL_SETUP) ne ""} {
+    source $::env(VIEW_MODEL_SETUP)
+}
+
 # Derates of the sign-off constraints, one command a line
 set file [open $::env(FUNC_SDC)]
 set derate_lines {}

@@ -64,14 +64,14 @@ GRADE_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_BUILD_DIR) RTL_
                   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=constraints/pme_1200_shift.sdc \
                   FLOORPLAN_DIE="$(GRADE_DIE)" PIN_TABLE=$(GRADE_PIN_TABLE) LATE_REPAIR_OPTIONS=$(GRADE_LATE_REPAIR) \
                   SPARE_ROUTED=0 SPARE_STAGE=3_3_spare CTS_START=3_3_spare UNCLOCKED_SPARES='spare_g*_sdfh_*/CLK' \
-                  HANDOFF_DIR=$(GRADE_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER) \
+                  HANDOFF_DIR=$(GRADE_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER) VIEW_MODEL_SETUP=$(CDC_MODEL_SETUP) \
                   VIEW_MODEL_INPUTS="$(GRADE_MODEL_INPUTS)" HANDOFF_EXTRA="$(GRADE_PORT_TABLES)" \
                   PORT_TABLE_DETAIL=port
 
 # Views by release 1.3's model writer, with flat port tables of every port that the models are
 # read against
 GRADE_MODEL_INPUTS = flow/port_timing.tcl flow/timing_model.py $(GRADE_BUILD_DIR)/6_final.def $(GRADE_FUNC_SDC) \
-                     /opt/signoff/sdc.tcl $(RC_TCL) $(RCX_RULES)
+                     /opt/signoff/sdc.tcl $(RC_TCL) $(RCX_RULES) $(CDC_MODEL_SETUP)
 GRADE_PORT_TABLES  = $(foreach corner,slow fast,$(GRADE_BUILD_DIR)/views/$(DESIGN)_ports_$(corner).tsv)
 
 $(GRADE_BUILD_DIR)/views/$(DESIGN)_ports_%.tsv: $(GRADE_BUILD_DIR)/views/$(DESIGN)_%.lib

@@ -93,13 +93,13 @@ WIDE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(WIDE_BUILD_DIR) RTL_FILES="
             GLOBAL_PLACE_HOOK=flow/wide_hclk_region.tcl GPLACE_EXTRA_SETTINGS="WIDE_HCLK_REGION MACRO_HALO" \
             SPARE_ROUTED=0 SPARE_STAGE=3_3_spare CTS_START=3_3_spare UNCLOCKED_SPARES='spare_g*_sdfh_*/CLK' \
             SPARE_GRID=regions SPARE_GROUPS=$(WIDE_SPARE_GROUPS) SPARE_CENTRE_OFFSET=$(WIDE_SPARE_CENTRE_OFFSET) \
-            HANDOFF_DIR=$(WIDE_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER) \
+            HANDOFF_DIR=$(WIDE_HANDOFF) VIEW_MODEL_WRITER=$(SPARE_MODEL_WRITER) VIEW_MODEL_SETUP=$(CDC_MODEL_SETUP) \
             VIEW_MODEL_INPUTS="$(WIDE_MODEL_INPUTS)" HANDOFF_EXTRA="$(WIDE_PORT_TABLES)" \
             PORT_TABLE_DETAIL=port
 
 # Views by release 1.3's model writer, with flat port tables of every port
 WIDE_MODEL_INPUTS = flow/port_timing.tcl flow/timing_model.py $(WIDE_BUILD_DIR)/6_final.def $(WIDE_FUNC_SDC) \
-                    /opt/signoff/sdc.tcl $(RC_TCL) $(RCX_RULES)
+                    /opt/signoff/sdc.tcl $(RC_TCL) $(RCX_RULES) $(CDC_MODEL_SETUP)
 WIDE_PORT_TABLES  = $(foreach corner,slow fast,$(WIDE_BUILD_DIR)/views/$(DESIGN)_ports_$(corner).tsv)
 
 $(WIDE_BUILD_DIR)/views/$(DESIGN)_ports_%.tsv: $(WIDE_BUILD_DIR)/views/$(DESIGN)_%.lib
