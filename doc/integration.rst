@@ -86,26 +86,21 @@ port budgets as the sign-off does:
 
 Read so, every one of the 804 ports of releases 1.5, 2.1 and 3.1 lies within
 these ranges of its flat slack in the port tables, setup through the slow
-model and hold through the fast one (run r41):
+model and hold through the fast one (run r42):
 
 =============== ================== ==================
 release         SS setup, model    FF hold, model
                 less flat (ps)     less flat (ps)
 =============== ================== ==================
-1.5             -18.32 to +0.13    -8.62 to +4.12
-2.1             -8.57 to -0.01     -9.09 to +3.05
-3.1             -7.04 to +1.03     -7.64 to +1.72
+1.5             -4.34 to +1.36     -0.14 to +4.12
+2.1             -2.88 to +0.60     -0.16 to +3.05
+3.1             -2.11 to +2.79     -0.26 to +1.78
 =============== ================== ==================
 
 ``make cdc-read-views``, ``make grade-read-views`` and ``make
 wide-read-views`` fail if a port reads more than 5 ps above or 15 ps below
-its flat slack, or negative where the flat slack is not. In release 1.5
-``ahb_hrdata[10]`` reads 18.32 ps below at SS (763.14 ps against 781.46 ps),
-beyond that bound, and its three neighbors ``ahb_hrdata[8]``, ``[9]`` and
-``[11]`` read 12.1 to 13.3 ps below. The model is pessimistic there, so a
-parent that times through it sees less slack than the block has. This is
-open (*pme releases*, Open and not checked). Hold through the slow model and
-setup through the fast one are not compared.
+its flat slack, or negative where the flat slack is not. Hold through the
+slow model and setup through the fast one are not compared.
 
 Clocks and resets
 =================

@@ -26,13 +26,13 @@ Releases 2.1 and 3.1 are the grade and the derivative built from release
 =========== ========= ============================================================
 release     commit    what changed
 =========== ========= ============================================================
-3.1         2cbdc61   the derivative from release 1.5's sources, a new layout by
+3.1         1d41015   the derivative from release 1.5's sources, a new layout by
                       release 3.0's flow. Release 3.0 stays as it is
-2.1         2cbdc61   the 1.2 GHz grade from release 1.5's sources, a new layout
+2.1         1d41015   the 1.2 GHz grade from release 1.5's sources, a new layout
                       by the grade's flow, which now returns SLVT cells with 40
                       ps of setup slack to LVT after the repair at placement.
                       Release 2.0 stays as it is
-1.5         2cbdc61   the status snapshot changes only when a transfer starts, so
+1.5         1d41015   the status snapshot changes only when a transfer starts, so
                       a core reset, a one-edge ``hresetn`` or both together no
                       longer let the register file load a changing snapshot.
                       Made as a patch set in ``cdc/`` with a testbench run of its
@@ -77,7 +77,7 @@ release     commit    what changed
 Releases 1.5, 2.1 and 3.1
 =========================
 
-Releases 1.5, 2.1 and 3.1 are the block at commit 2cbdc61. Release 1.5's
+Releases 1.5, 2.1 and 3.1 are the block at commit 1d41015. Release 1.5's
 sources are release 1.4's (the frozen sources with the patch sets of
 releases 1.2 and 1.4) with a patch set of its own, ``cdc/rtl.patch`` and
 ``cdc/bench.patch``, applied in that order to a copy in
@@ -115,7 +115,9 @@ at release 1.4's 943 ps with release 1.4's constraints, on release 1.1's die
 with release 1.4's pins (``grade/pins.tsv``), release 1.3's spare plan after
 scan stitching, and setup repair of failing paths alone from the clock tree
 on. Its models come from release 1.3's writer, with a port table row for
-every port. Its sign-off configuration is ``signoff/pme_cdc.toml`` (level
+every port, and the router times each input of a gate on its own while it
+writes them, as the sign-off does (``tools/model_timing.tcl``, which the
+grade and the derivative share). Its sign-off configuration is ``signoff/pme_cdc.toml`` (level
 ``pme-cdc``) with the locked limits ``signoff/pme.limits.toml``, its frozen
 checks compare it with release 1.4's final layout, and its hand-off views
 are in ``views/release-1.5``.
@@ -154,6 +156,10 @@ whose only change for the build is the last case of the run
 layout stage was redone. The sign-off then wrote the record (``signoff run
 --record --only``) and signed the three off with the release bars (release 1.5 in a repeat once its one unrecorded figure was recorded) and the
 project's own checks (``make signoff SIGNOFF_FLAGS=--release``, run r41).
+Run r42, a clean clone of 1d41015, rebuilt the same layouts, wrote the
+models with each input of a gate timed on its own, and signed the three off
+with the release bars, and every project check passed (``make signoff
+SIGNOFF_FLAGS=--release``).
 
 =================================== ========= ========= ========= ========= ========= =========
 figure                              1.4       1.5       2.0       2.1       3.0       3.1
@@ -171,7 +177,7 @@ static IR drop, VDD (%)             0.44      0.38      0.54      0.43      0.63
 static IR drop, VSS (%)             0.43      0.36      0.51      0.40      0.69      0.72
 =================================== ========= ========= ========= ========= ========= =========
 
-The figures of releases 1.5, 2.1 and 3.1 are from r41, those of release 1.4
+The figures of releases 1.5, 2.1 and 3.1 are from r42, those of release 1.4
 from r24, release 2.0's from r30 and release 3.0's from r37. The SLVT share in
 synthesis is 17.9% in release 1.5, 27.5% in release 2.1 and 19.9% in release
 3.1.
@@ -194,6 +200,8 @@ Closed in releases 1.5, 2.1 and 3.1:
   ``doc/pins``.
 * The grade's SLVT share below its limit, by threshold recovery, at the same
   cell count (11.9% after routing, run r40).
+* The models of all three within 5 ps above and 15 ps below the flat timing
+  at every port, at SS and FF (-4.34 to +4.12 ps in release 1.5, run r42).
 
 Release 3.0
 ===========
@@ -762,13 +770,6 @@ Open and not checked
 The README lists what is open in a few lines. Releases 1.5, 2.1 and 3.1
 have these items of their own:
 
-* Release 1.5's slow model reads ``ahb_hrdata[10]`` 18.32 ps below the flat
-  timing (763.14 ps against 781.46 ps), 3.3 ps beyond the specification's
-  bound of 15 ps, and ``ahb_hrdata[8]``, ``[9]`` and ``[11]`` read 12.1 to
-  13.3 ps below. ``make cdc-read-views`` fails on it, and with it ``make
-  signoff-cdc`` and ``make signoff``. The error is on the parent's safe side,
-  since the model gives the port less slack than the block has. Every other
-  port of releases 1.5 and 3.1 is within the bounds.
 * The placed cell count (65,706 in release 1.5 and 64,526 in release 3.1) is
   still above the estimate of 48,000, and is reported as it is.
 * Run r39, before the run ``status_crossing`` joined the bench, left one

@@ -52,6 +52,7 @@ r38   3f292c0  3.0 release run        +18.3        0        +7.8      0         
 r39   none     1.5 and 3.1, sign-off  +17.3 (3.1)  0        +7.5      0          0     8,840 (1.5)    ``r39-mend-first-signoff.rst``
 r40   none     2.1 SLVT, placement    +30.4        0        n/a       n/a        n/a   n/a            ``r40-grade-threshold.rst``
 r41   2cbdc61  clean, 1.5, 2.1, 3.1   +5.5 (2.1)   0        +7.5      0          0     8,840 (1.5)    ``r41-closing-release.rst``
+r42   1d41015  clean, release, models +5.5 (2.1)   0        +7.5      0          0     8,840 (1.5)    ``r42-release.rst``
 ===== ======== ====================== ============ ======== ========= ========== ===== ============== ======================================
 
 Hold before the clock tree (r01, r02) is at the slow corner with ideal
@@ -115,6 +116,8 @@ r39 to r41 are the runs of releases 1.5, 2.1 and 3.1, which carry the
 mended status crossing. r39 signed off releases 1.5 and 3.1 on their first
 layouts, r40 is the grade's placement at 833 ps
 with the threshold recovery (the flow's estimate with ideal clocks), and r41
-the closing and release run of all three from a clean checkout. The rows of
-r39 and r41 give the worst setup and hold of the releases and release 1.5's
-cell area.
+the closing and release run of all three from a clean checkout. r42 is the
+release run of all three from a clean checkout, with the models written
+again so that every port reads within its bounds. The rows of r39, r41 and
+r42 give the worst setup and hold of the releases and release 1.5's cell
+area.
